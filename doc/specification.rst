@@ -1,0 +1,392 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Arnprior-XAE block specification
+.. ----------------------------------------------------------------------------
+
+=================================
+Arnprior-XAE block specification
+=================================
+
+1. Design
+=========
+
+Arnprior-XAE is the position-embedded cross-attention engine of the camera
+bird's-eye-view detection SoC. It attends 512 object queries of one 32-wide
+attention head over a frame of image tokens. Before a token key is used, the
+block adds a position embedding computed from the token's camera and pixel
+coordinate. The block is built on ASAP7 with OpenROAD-flow-scripts and runs
+at 800 MHz.
+
+The block has two levels. The top level ``xae_top`` holds the position
+encoder, the APB register interface, the stream ports and the output merge.
+Eight copies of the hardened partition ``xae_slice`` each hold 64 queries and
+compute their attention. All eight copies share one layout, so the partition
+is closed once and placed eight times.
+
+The stream ports, registers and reset behaviour seen by software and by the
+neighbouring blocks are given in the Arnprior-XAE interface specification.
+This document gives the arithmetic, the internal schedule, the floorplan,
+the clocking and the budgets.
+
+2. Operation
+============
+
+A frame is processed in three phases.
+
+1. Query load. The 512 queries of the frame arrive on the query stream in
+   index order. The top broadcasts each query to all partitions, and the
+   partition whose ``slice_id`` equals bits 8 to 6 of the index writes it to
+   its query memory at bits 5 to 0.
+2. Tiles. Tokens arrive in tiles of 32 keys followed by the 32 values of the
+   same tokens. The position encoder adds the embedding to each key. The top
+   broadcasts keys and values to both rows of partitions, with at least one
+   idle cycle between two broadcast beats. Each partition writes the tile into
+   the free half of its double-buffered key and value memories and scores it
+   against its 64 queries.
+3. Output. After the last tile of the frame, every partition normalizes its
+   64 result rows to BF16 and sends them east. The top merges the two row
+   chains into the output stream.
+
+Every frame loads a new set of 512 queries. The token stream is not accepted
+after reset, and after the last token of a frame, until the 512th query of
+the next set has been broadcast. The query stream is accepted only from reset,
+or from the time the previous frame's last row has left the output port,
+until the 512th query has been accepted.
+
+The frame phase is visible in the ``STATUS`` register.
+
+3. Arithmetic
+=============
+
+All formats below are exact. The reference model and the RTL give identical
+bits for every input.
+
+3.1 Scores
+----------
+
+Queries, keys and values are vectors of 32 signed 8-bit integers. A query
+``q`` and a key ``k`` give the dot product ``d = sum(q[i] * k[i])``, a signed
+21-bit value. The score is
+
+.. code-block:: text
+
+   s = min(d >>> 8, 2047)
+
+where ``>>>`` is an arithmetic shift (rounding toward minus infinity). The
+score is a signed 12-bit number in units of 1/16 of a base-2 exponent, so
+that a key's weight is ``2^(s/16)`` relative to a score of zero.
+
+3.2 Exponent function
+---------------------
+
+For a difference ``x <= 0`` of two scores, the exponent function is
+
+.. code-block:: text
+
+   n = (-x) >> 4         integer part
+   f = (-x) & 15         fraction, in 1/16
+   E(x) = T[f] >> n      0 when n >= 9
+
+with the 16-entry table ``T[f] = round(256 * 2^(-f/16))``:
+
+.. code-block:: text
+
+   f     0    1    2    3    4    5    6    7
+   T   256  245  235  225  215  206  197  189
+   f     8    9   10   11   12   13   14   15
+   T   181  173  166  159  152  146  140  134
+
+``E`` is an unsigned 9-bit probability in units of 1/256, so ``E(0) = 256``
+is 1.0.
+
+3.3 Running state
+-----------------
+
+Each query holds a running maximum ``m`` (signed 12 bits), a running sum
+``l`` (unsigned 16 bits) and 32 output accumulators ``o[j]`` (signed 24
+bits). At the first key of a frame the state is ``m = -2048``, ``l = 0`` and
+``o[j] = 0``.
+
+For each key ``k`` with value ``v`` and score ``s``, in order, the state is
+updated as follows.
+
+.. code-block:: text
+
+   m'    = max(m, s)
+   alpha = E(m - m')
+   p     = E(s - m')
+   l'    = min(65535, ((l * alpha) >> 8) + p)
+   o'[j] = sat24(((o[j] * alpha) >>> 8) + p * v[j])
+
+``sat24`` clamps to the range -8,388,608 to 8,388,607. Keys are taken in
+tile order, and within a tile in token order 0 to 31.
+
+Because each key adds at most 256 to the sum and at most 32,768 in
+magnitude to an accumulator, neither saturates in a frame of at most 255
+keys. The longest frame that is exact is therefore 7 tiles (224 keys).
+Longer frames are accepted, and their sums and accumulators saturate as
+stated.
+
+The maximum and the sum share one 28-bit word of the state memory, with
+``m`` in bits 11 to 0 and ``l`` in bits 27 to 12. The 32 accumulators take
+768 bits, with ``o[j]`` in bits ``24j+23`` to ``24j`` across the three output
+state memories (memory ``n`` holds bits ``256n+255`` to ``256n``).
+
+3.4 Normalization
+-----------------
+
+After the last tile, each output ``y[j] = o[j] / l`` is formed as a BF16
+number. The sum is at least 256 after the first key, so the division is
+always defined. The steps are:
+
+1. Sum. ``ks`` is the position of the leading one of ``l`` (8 to 15).
+   ``ms = l >> (ks - 7)`` is the 8-bit mantissa (128 to 255), truncated.
+   The reciprocal is ``r = floor(32768 / ms)`` (128 to 256).
+2. Output. If ``o[j] = 0`` the result is ``0x0000``. Otherwise the sign is
+   taken, ``a = |o[j]|`` (up to 2^23), ``ka`` is the position of the leading
+   one of ``a`` (0 to 23), and ``ma`` is ``a`` shifted so that its leading
+   one is bit 7 (left for ``ka < 7``, right with truncation otherwise).
+3. Product. ``P = ma * r`` lies in 16,384 to 65,280. If bit 15 of ``P`` is
+   set, the mantissa is ``P[15:8]``, the round bit ``P[7]``, the sticky bits
+   ``P[6:0]``, and ``e = ka - ks``. Otherwise they are ``P[14:7]``,
+   ``P[6]``, ``P[5:0]``, and ``e = ka - ks - 1``.
+4. Rounding. The 7 fraction bits below the leading one are rounded to the
+   nearest value, ties to even. A carry out of the mantissa sets the fraction
+   to zero and increments ``e``.
+5. Packing. The result is ``{sign, e + 127, fraction}``. The exponent ``e``
+   lies in -16 to 16, so every nonzero result is a normal number.
+
+A row is the 32 results packed with ``y[j]`` in bits ``16j+15`` to ``16j``.
+
+3.5 Position encoder
+--------------------
+
+Each key's token carries a camera number ``c`` (0 to 7) and a pixel
+coordinate ``u``, ``v`` (unsigned 11 bits). The camera's inverse projection
+is three rows ``i`` (x, y, z) of four signed 16-bit entries
+``a[i][0..2]`` and ``t[i]``, read from the parameter memory.
+
+.. code-block:: text
+
+   r[i]    = a[i][0] * u + a[i][1] * v + a[i][2] * 1024
+   p[i][k] = (r[i] << k) + (t[i] << 14)          depth k = 0..3
+   x[3k+i] = sat8(p[i][k] >>> 16)
+
+The four depths are 1, 2, 4 and 8 units along the pixel's ray, so each pixel
+gives twelve signed 8-bit inputs ``x[0..11]``. The matrix carries the BEV
+scale, and the shift by 16 and the clamp to -128 to 127 map the BEV range
+onto the INT8 inputs.
+
+The MLP has 32 hidden and 32 output units with INT8 weights ``W1``, ``W2``
+and signed 16-bit biases ``B1``, ``B2``. The shifts ``S1`` and ``S2`` (0 to
+15) are fields of the ``CTRL`` register.
+
+.. code-block:: text
+
+   h[j] = min(127, max(0, (B1[j] + sum(W1[j][i] * x[i], i < 12)) >>> S1))
+   e[j] = sat8((B2[j] + sum(W2[j][i] * h[i], i < 32)) >>> S2)
+   key'[j] = sat8(key[j] + e[j])
+
+Values pass the encoder unchanged.
+
+3.6 Encoder schedule
+--------------------
+
+The encoder reads one 64-bit word, eight weights, per cycle from the
+parameter memory. One key needs 176 weight words, 16 bias words and three
+matrix rows, so a key at a time would take about 6,300 cycles a tile. The
+encoder therefore applies each weight word to a batch of four keys, with 32
+multipliers. A batch takes about 230 cycles, and a tile of eight batches with
+its values about 2,000 cycles, within the 3,000-cycle budget that keeps the
+encoder off the critical rate of 4,096 cycles a tile. A batch of two would
+take about 3,700 cycles.
+
+4. Partition schedule
+=====================
+
+4.1 Scoring
+-----------
+
+A partition scores one query-key pair every two cycles on 16 INT8 lanes. It
+works through a tile query by query, 32 keys for each query, so a tile
+against 64 queries takes 64 x 32 x 2 = 4,096 cycles. The key and value
+memories are read in alternate cycles, and the tile loader writes them in the
+cycles between.
+
+The running maximum, sum and accumulators of the current query are held in
+registers while its 32 keys are scored. The next query's state is read into a
+prefetch register while the current query runs, and the finished state is
+written back from a write-back register, so one query follows the next with
+no idle cycle. The first tile of a frame starts from the initial state of
+section 3.3 and reads no state.
+
+The rescale of the accumulators and of the sum feeds itself once per pair.
+Each is a loop of two register stages, and each element of a lane is updated
+in alternate cycles. No multicycle exception is needed.
+
+The next tile starts in the cycle after the last pair of the current tile if
+its buffer is full. A tile buffer becomes free once the last value of its
+tile has been read.
+
+4.2 Tile credit
+---------------
+
+``credit_out`` of a partition is registered, and is high when the partition
+has a free tile buffer and ``credit_in`` from its east neighbour is high. The
+east-most partition's ``credit_in`` is tied high. A buffer is claimed by the
+first key beat of a tile. After it receives a tile marked last, a partition
+holds its free buffers unclaimed and its credit low until all 64 rows of the
+frame have left it.
+
+The top starts a tile only when both rows give credit. It checks the credit
+at least 128 cycles after the previous tile's first beat, which is longer
+than the round trip through the chain (about 10 cycles), so the credit that
+it reads includes every claim.
+
+4.3 Rows
+--------
+
+After the last tile, a partition reads the final state of each query in
+index order, normalizes it (section 3.4) and sends it east as two 256-bit
+halves, elements 0 to 15 first. Each partition registers the row chain once,
+at its east edge, in a stage with a two-entry skid buffer and a registered
+ready. The stage takes a whole row, both halves, from one source before it
+switches. When both its own rows and rows from the west wait, it alternates
+between them row by row.
+
+The path of a row from the final-state read to the east handshake, with no
+contention, is budgeted as follows.
+
+.. table:: Row latency budget of the west-most partition
+
+   ================================  ========
+   Step                              Cycles
+   ================================  ========
+   State read and normalization      5
+   Own and three east stages         4
+   Merge at the top                  2
+   Second half, one cycle behind     1
+   Total                             12
+   ================================  ========
+
+The bound is 14 cycles.
+
+5. Memories
+===========
+
+All memories are single-port ASAP7 fakeram macros, each behind a wrapper
+module of its type. A read gives its data in the cycle after the address.
+
+.. table:: Memories
+
+   ============  ==================  ====  ==========================================
+   Memory        Macro               Per   Access
+   ============  ==================  ====  ==========================================
+   Query         fakeram7_64x256     1     Written in query load, read once a query
+   Key           fakeram7_64x256     1     Two tiles, read every second cycle
+   Value         fakeram7_64x256     1     Two tiles, read every second cycle
+   Output state  fakeram7_64x256     3     One read and one write a query run
+   Max and sum   fakeram7_64x28      1     One read and one write a query run
+   Parameters    fakeram_256x64      top   Written over APB, read by the encoder
+   ============  ==================  ====  ==========================================
+
+The key and value memories hold tile buffer ``b`` at addresses ``32b`` to
+``32b+31``, token ``t`` at ``32b+t``. The block holds 7 x 8 + 1 = 57 memories.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+.. table:: Clocks
+
+   =====  =====  ========  ========  ==========================================
+   Clock  Port   func      shift     Source
+   =====  =====  ========  ========  ==========================================
+   clk    clk    1.25 ns   10 ns     LPDDR5-6400 controller clock
+   pclk   pclk   10 ns     10 ns     APB clock, asynchronous to clk
+   =====  =====  ========  ========  ==========================================
+
+Setup uncertainty is 38 ps and hold uncertainty 8 ps in both modes. Setup is
+timed at SS (0.63 V, 100 C) with 5% OCV derates, hold at SS and FF. Clock
+skew between any two registers of the block, across levels, is at most
+100 ps.
+
+6.2 Resets
+----------
+
+Each domain has its own reset, ``rst_n`` for ``clk`` and ``presetn`` for
+``pclk``. Both assertion and release pass a two-stage synchronizer in their
+own domain, so every reset-driven output changes only at a clock edge. All
+flip-flops use synchronous resets, because no ASAP7 scan flip-flop has an
+asynchronous one. In ``shift`` mode (``test_mode`` high) the synchronizers are
+bypassed and the reset ports act directly.
+
+The synchronized core reset first clears the stream ready outputs. One cycle
+later it starts a reset pipeline of four registers in the central channel,
+whose last stage is the partitions' ``rst_n``. Each partition registers it
+once more. The ready outputs rise again only after that partition stage has
+released. The clock gate wrapper opens its gate while its domain's reset is
+asserted, so every gated register sees the reset.
+
+.. table:: Minimum reset lengths
+
+   ========  ==============================  ==========================================
+   Reset     Minimum low time                Covers
+   ========  ==============================  ==========================================
+   rst_n     32 clk cycles, and 40 ns        Synchronizer, pipeline, detection in pclk
+   presetn   4 pclk cycles                   Synchronizer, detection in clk
+   ========  ==============================  ==========================================
+
+Both clocks run during reset. What a reset of one domain alone does is given
+in the Arnprior-XAE interface specification, section 5.
+
+6.3 Modes
+---------
+
+The mode ``func`` holds ``test_mode`` and ``scan_en`` at 0. The mode ``shift``
+holds ``test_mode`` at 1, drives both clock ports at the scan shift rate and
+times the scan chains with ``scan_en`` free. Clock gates are built from
+``ICGx1_ASAP7_75t_R`` with the test enable on ``test_mode``.
+
+Scan uses eight chains in each partition and five at the top, four on
+``clk`` and one on ``pclk``. At the top the chains of the four partitions of
+a row are joined west to east, so the block has 21 chains. No chain mixes
+clock domains or ends on the first stage of a synchronizer.
+
+7. Timing budget
+================
+
+The clock period is 1,250 ps. After the 38 ps uncertainty, the port budgets
+leave 712 ps inside the block for token inputs, 772 ps for query inputs and
+652 ps for row outputs. A memory read gives its data about 240 ps after the
+clock, with the 10% derate of its typical-only view.
+
+A path between partitions starts at the east-edge register of one partition
+and ends at the east-edge register of the next. The partition's port budgets
+split the cycle between the driving and the receiving partition.
+
+.. table:: Partition port budgets
+
+   ===============================================  ==========  ==========
+   Ports                                            Input, ps   Output, ps
+   ===============================================  ==========  ==========
+   bcast_in_*, row_in_valid/half/index/data         200
+   row_out_ready, credit_in, rst_n, slice_id        200
+   bcast_out_*, row_out_valid/half/index/data                   1070
+   row_in_ready, credit_out                                     1070
+   ===============================================  ==========  ==========
+
+An output must therefore reach its pin 180 ps after the clock, which leaves
+room only for a register and a buffer, and an input has 1,012 ps to cross
+the partition to its east-edge register. The 20 ps between them is the
+channel.
+
+8. Sizing
+=========
+
+The planned sizes are 27,000 cells in each partition and 16,000 at the top,
+about 232,000 placed cells in all. The number of INT8 lanes in a partition is
+the sizing parameter. It is 16, giving one score every two cycles. The cell
+counts of the first synthesis and of the first placement are recorded in the
+run table.
