@@ -177,7 +177,8 @@ with the new high half. A read of either half reads the word from memory.
    224-255    Camera c in words 224+4c (row x), 225+4c (y), 226+4c (z); 227+4c not used
    =========  ===================================================================
 
-Weight ``n`` of a word is byte ``n``. A camera row holds ``a[i][0]`` in bits
+Weight ``n`` of a word is byte ``n``, and bias ``4n+m`` of a bias word is
+in bits ``16m+15`` to ``16m``. Bytes 4 to 7 of the odd W1 words are ignored. A camera row holds ``a[i][0]`` in bits
 15 to 0, ``a[i][1]`` in 31 to 16, ``a[i][2]`` in 47 to 32 and ``t[i]`` in 63
 to 48.
 

@@ -157,6 +157,13 @@ always defined. The steps are:
 
 A row is the 32 results packed with ``y[j]`` in bits ``16j+15`` to ``16j``.
 
+The truncations of ``ms``, ``r`` and ``ma`` give the product a relative error
+of -1.6% to +0.8% before rounding, so a result can lie up to about 3.3 units
+in the last place from the exact quotient. Results are judged against the
+reference model, which follows these steps exactly, and never against the
+exact quotient. The outputs are at most about 128 in magnitude, so ``e``
+stays within -16 to 7 in practice.
+
 3.5 Position encoder
 --------------------
 
@@ -187,6 +194,20 @@ and signed 16-bit biases ``B1``, ``B2``. The shifts ``S1`` and ``S2`` (0 to
    key'[j] = sat8(key[j] + e[j])
 
 Values pass the encoder unchanged.
+
+The intermediate values need the following signed widths, which the model
+and the RTL hold without overflow.
+
+.. table:: Encoder widths
+
+   ==================================  ============================  =====
+   Quantity                            Range                         Bits
+   ==================================  ============================  =====
+   r[i]                                +-167,706,624                 29
+   p[i][k]                             +-1,878,523,904               32
+   B1[j] + sum(W1 x)                   -196,608 to 229,375           19
+   B2[j] + sum(W2 h)                   -552,960 to 549,151           21
+   ==================================  ============================  =====
 
 3.6 Encoder schedule
 --------------------
@@ -319,8 +340,7 @@ Each domain has its own reset, ``rst_n`` for ``clk`` and ``presetn`` for
 ``pclk``. Both assertion and release pass a two-stage synchronizer in their
 own domain, so every reset-driven output changes only at a clock edge. All
 flip-flops use synchronous resets, because no ASAP7 scan flip-flop has an
-asynchronous one. In ``shift`` mode (``test_mode`` high) the synchronizers are
-bypassed and the reset ports act directly.
+asynchronous one, and every flip-flop is on a scan chain.
 
 The synchronized core reset first clears the stream ready outputs. One cycle
 later it starts a reset pipeline of four registers in the central channel,
@@ -371,16 +391,16 @@ split the cycle between the driving and the receiving partition.
    ===============================================  ==========  ==========
    Ports                                            Input, ps   Output, ps
    ===============================================  ==========  ==========
-   bcast_in_*, row_in_valid/half/index/data         200
-   row_out_ready, credit_in, rst_n, slice_id        200
-   bcast_out_*, row_out_valid/half/index/data                   1070
-   row_in_ready, credit_out                                     1070
+   bcast_in_*, row_in_valid/half/index/data         270
+   row_out_ready, credit_in, rst_n, slice_id        270
+   bcast_out_*, row_out_valid/half/index/data                   1000
+   row_in_ready, credit_out                                     1000
    ===============================================  ==========  ==========
 
-An output must therefore reach its pin 180 ps after the clock, which leaves
-room only for a register and a buffer, and an input has 1,012 ps to cross
-the partition to its east-edge register. The 20 ps between them is the
-channel.
+An output must therefore reach its pin 250 ps after the clock, less the
+38 ps of uncertainty, which leaves room only for a register and a buffer. An
+input has 942 ps to cross the partition to its east-edge register. The 20 ps
+between them is the channel.
 
 8. Sizing
 =========

@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------------
+# xae_slice_flow.sdc  Partition constraints for placement and repair
+# ----------------------------------------------------------------------------
+# Timing views are written with ::env(XAE_TIMING_VIEW) at 1, which drops set_driving_cell.
+
+set_units -time ps -capacitance fF
+
+# -- Clock -------------------------------------------------------------------
+
+create_clock -name clk -period 1250 [get_ports clk]
+
+# -- Shared budgets ----------------------------------------------------------
+
+# The flow reads a copy of this file from its results folder, so fall back to
+# the constraints folder of the project root
+set common [file join [file dirname [info script]] xae_slice_common.sdc]
+if {![file exists $common]} {
+    set common constraints/xae_slice_common.sdc
+}
+source $common
+
+# -- Test and scan ports -----------------------------------------------------
+
+# test_mode and scan_en are left free, so that repair also works on the shift
+# and capture paths. The test ports get 500 ps, the same share of the cycle as
+# the 4,000 ps of shift, and the same hold checks.
+set_input_delay  {*}$outside -max 500 [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports {test_mode scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 500 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0   [get_ports scan_out[*]]

@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------------
+# xae_slice_shift.sdc  Partition constraints in scan shift mode
+# ----------------------------------------------------------------------------
+# Timing views are written with ::env(XAE_TIMING_VIEW) at 1, which drops set_driving_cell.
+
+set_units -time ps -capacitance fF
+
+# -- Clock -------------------------------------------------------------------
+
+create_clock -name clk -period 10000 [get_ports clk]
+
+# -- Mode --------------------------------------------------------------------
+
+# Scan test forces the clock gates open and leaves scan_en free, so that
+# shift and capture are both timed
+set_case_analysis 1 [get_ports test_mode]
+
+# -- Shared budgets ----------------------------------------------------------
+
+# The flow reads a copy of this file from its results folder, so fall back to
+# the constraints folder of the project root
+set common [file join [file dirname [info script]] xae_slice_common.sdc]
+if {![file exists $common]} {
+    set common constraints/xae_slice_common.sdc
+}
+source $common
+
+# -- Scan ports --------------------------------------------------------------
+
+set_input_delay  {*}$outside -max 4000 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -min 0    [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0    [get_ports scan_out[*]]
