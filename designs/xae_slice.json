@@ -1,0 +1,89 @@
+{
+  "top": "xae_slice",
+  "files": [
+    "rtl/xae_sram_64x256.sv",
+    "rtl/xae_sram_64x28.sv",
+    "rtl/xae_clock_gate.sv",
+    "rtl/xae_bcast_stage.sv",
+    "rtl/xae_tile_loader.sv",
+    "rtl/xae_score.sv",
+    "rtl/xae_softmax.sv",
+    "rtl/xae_accum.sv",
+    "rtl/xae_state_io.sv",
+    "rtl/xae_norm.sv",
+    "rtl/xae_row_stage.sv",
+    "rtl/xae_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "xae_tb",
+    "files": [
+      "rtl/xae_sync.sv",
+      "rtl/xae_sram_256x64.sv",
+      "rtl/xae_reset_ctrl.sv",
+      "rtl/xae_apb*.sv",
+      "rtl/xae_param_mem.sv",
+      "rtl/xae_penc*.sv",
+      "rtl/xae_ingress.sv",
+      "rtl/xae_bcast_head.sv",
+      "rtl/xae_row_merge*.sv",
+      "rtl/xae_top.sv",
+      "tb/xae_tb_stream_check.sv",
+      "tb/xae_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=basic +case=basic",
+      "+test=stalls +case=workload",
+      "+test=tokrate +case=longest",
+      "+test=core_reset +case=basic",
+      "+test=apb_reset +case=basic",
+      "+test=both_resets +case=basic",
+      "+test=apb +case=basic",
+      "+test=onetile +case=onetile",
+      "+test=saturate +case=saturate",
+      "+test=extremes +case=extremes",
+      "+test=basic +case=workload +seed=3"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/xae_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/xae_slice/config.mk",
+    "sdc": [
+      "constraints/xae_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_cycles",
+    "claimed": 4096
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------------------
+# xae_top.toml  Sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+
+include = "signoff/xae_top.limits.toml"
+design  = "design.json"
+patience = 6
+
+[files]
+synth = "build/xae_top/results/asap7/xae_top/base/1_2_yosys.v"
+odb   = "build/xae_top/results/asap7/xae_top/base/6_final.odb"
+gds   = "build/xae_top/results/asap7/xae_top/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/xae_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xae_top_shift.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Clock, reset and test pins: only their drivers are stated by the limits
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "*"
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# ============================================================================
+# Memories, partitions and scan
+# ============================================================================
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "xae_slice"
+lef  = "build/xae_slice/views/xae_slice.lef"
+gds  = "build/xae_slice/results/asap7/xae_slice/base/6_final.gds"
+lib  = { slow = "build/xae_slice/views/xae_slice_slow.lib", fast = "build/xae_slice/views/xae_slice_fast.lib", typical = "build/xae_slice/views/xae_slice_typical.lib" }
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "outside reset pins, each synchronized in assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_apb.u_core.ack", "u_reset_ctrl.core_reset_flag"]
+reason = "four-phase APB handshake and the core reset state seen in pclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.request_addr", "u_apb.request_write", "u_apb.request_wdata", "u_apb.u_core.ack_rdata", "u_apb.u_core.ack_error"]
+reason = "held stable while the synchronized request or acknowledge is high"
