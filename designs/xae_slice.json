@@ -4,15 +4,15 @@
     "rtl/xae_sram_64x256.sv",
     "rtl/xae_sram_64x28.sv",
     "rtl/xae_clock_gate.sv",
-    "rtl/xae_bcast_stage.sv",
-    "rtl/xae_tile_loader.sv",
-    "rtl/xae_score.sv",
-    "rtl/xae_softmax.sv",
-    "rtl/xae_accum.sv",
-    "rtl/xae_state_io.sv",
-    "rtl/xae_norm.sv",
-    "rtl/xae_row_stage.sv",
-    "rtl/xae_slice.sv"
+    "rtl/xae_bcast_stage*.sv",
+    "rtl/xae_tile_loader*.sv",
+    "rtl/xae_score*.sv",
+    "rtl/xae_softmax*.sv",
+    "rtl/xae_accum*.sv",
+    "rtl/xae_state_io*.sv",
+    "rtl/xae_norm*.sv",
+    "rtl/xae_row_stage*.sv",
+    "rtl/xae_slice*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -32,14 +32,14 @@
     "files": [
       "rtl/xae_sync.sv",
       "rtl/xae_sram_256x64.sv",
-      "rtl/xae_reset_ctrl.sv",
+      "rtl/xae_reset_ctrl*.sv",
       "rtl/xae_apb*.sv",
-      "rtl/xae_param_mem.sv",
+      "rtl/xae_param_mem*.sv",
       "rtl/xae_penc*.sv",
-      "rtl/xae_ingress.sv",
-      "rtl/xae_bcast_head.sv",
+      "rtl/xae_ingress*.sv",
+      "rtl/xae_bcast_head*.sv",
       "rtl/xae_row_merge*.sv",
-      "rtl/xae_top.sv",
+      "rtl/xae_top*.sv",
       "tb/xae_tb_stream_check.sv",
       "tb/xae_tb.sv"
     ],

@@ -42,6 +42,11 @@ module xae_apb (
 
   logic        start;
   logic        started;
+  logic        local_access;
+  logic        refused;
+  logic        core_start;
+  logic        core_abort;
+  logic        core_done;
   logic        access_end;
   logic        sel_id;
   logic        sel_apb_status;
@@ -89,6 +94,12 @@ module xae_apb (
   // Every answer is registered at the start or on the acknowledge, so the
   // APB outputs come from flip-flops. A new request waits until the last
   // acknowledge has returned to zero.
+  assign local_access = sel_id | sel_apb_status;
+  assign refused      = ~sel_core | core_reset_seen;
+  assign core_start   = start & ~local_access & ~refused;
+  assign core_abort   = pending & core_reset_seen;
+  assign core_done    = pending & ~core_reset_seen & request & ack_seen;
+
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
       apb_pready  <= 1'b0;
@@ -105,39 +116,43 @@ module xae_apb (
 
       if (start) begin
         started <= 1'b1;
-        if (sel_id || sel_apb_status) begin
-          apb_pready  <= 1'b1;
-          apb_pslverr <= 1'b0;
-          apb_prdata  <= sel_id ? ID_VALUE : {31'd0, core_reset_seen};
-        end else if (!sel_core || core_reset_seen) begin
-          apb_pready  <= 1'b1;
-          apb_pslverr <= 1'b1;
-          apb_prdata  <= 32'd0;
-        end else begin
-          pending       <= 1'b1;
-          request_addr  <= apb_paddr[11:2];
-          request_write <= apb_pwrite;
-          request_wdata <= apb_pwdata;
-        end
       end
 
-      if (pending) begin
-        if (core_reset_seen) begin
-          pending     <= 1'b0;
-          request     <= 1'b0;
-          apb_pready  <= 1'b1;
-          apb_pslverr <= 1'b1;
-          apb_prdata  <= 32'd0;
-        end else if (request && ack_seen) begin
-          pending     <= 1'b0;
-          request     <= 1'b0;
-          apb_pready  <= 1'b1;
-          apb_pslverr <= ack_error;
-          apb_prdata  <= ack_rdata;
-        end else if (!request && !ack_seen) begin
-          request <= 1'b1;
-        end
+      if (start && !core_start) begin
+        apb_pready  <= 1'b1;
+        apb_pslverr <= ~local_access;
+      end else if (core_start) begin
+        pending <= 1'b1;
       end
+
+      if (core_abort || core_done) begin
+        pending     <= 1'b0;
+        request     <= 1'b0;
+        apb_pready  <= 1'b1;
+        apb_pslverr <= core_abort | ack_error;
+      end else if (pending && !request && !ack_seen) begin
+        request <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (start && sel_id) begin
+      apb_prdata <= ID_VALUE;
+    end else if (start && sel_apb_status) begin
+      apb_prdata <= {31'd0, core_reset_seen};
+    end else if ((start && refused) || core_abort) begin
+      apb_prdata <= 32'd0;
+    end else if (core_done) begin
+      apb_prdata <= ack_rdata;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (core_start) begin
+      request_addr  <= apb_paddr[11:2];
+      request_write <= apb_pwrite;
+      request_wdata <= apb_pwdata;
     end
   end
 
@@ -171,7 +186,8 @@ module xae_apb (
   // Request fields change only while no request is open
   always_ff @(posedge pclk) begin
     if (!apb_reset) begin
-      assert (!(start && (pending || request))) else $error("APB start during an open request");
+      assert (!(start && (pending || request)))
+        else $error("APB start during an open request");
     end
   end
 

@@ -60,8 +60,8 @@ module xae_apb_core (
   assign sel_ctrl        = ~request_addr[11] & (request_addr[10:2] == 9'h004);
   assign sel_status      = ~request_addr[11] & (request_addr[10:2] == 9'h005);
   assign sel_frame_count = ~request_addr[11] & (request_addr[10:2] == 9'h006);
-  assign refused         = param_lock & request_write & sel_ctrl
-                         | param_lock & sel_param;
+  assign refused         = (param_lock & request_write & sel_ctrl)
+                         | (param_lock & sel_param);
 
   always_comb begin
     register_rdata = 32'd0;
@@ -110,18 +110,22 @@ module xae_apb_core (
     end else if (read_wait) begin
       read_wait <= 1'b0;
       ack       <= 1'b1;
+    end else if (execute && mem_enable && !request_write) begin
+      read_wait <= 1'b1;
+    end else if (execute) begin
+      ack <= 1'b1;
+    end else if (!request_seen) begin
+      ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_wait) begin
       ack_rdata <= request_addr[2] ? mem_rdata[63:32] : mem_rdata[31:0];
       ack_error <= 1'b0;
     end else if (execute) begin
-      if (mem_enable && !request_write) begin
-        read_wait <= 1'b1;
-      end else begin
-        ack       <= 1'b1;
-        ack_rdata <= (request_write || refused) ? 32'd0 : register_rdata;
-        ack_error <= refused;
-      end
-    end else if (!request_seen) begin
-      ack <= 1'b0;
+      ack_rdata <= (request_write || refused) ? 32'd0 : register_rdata;
+      ack_error <= refused;
     end
   end
 

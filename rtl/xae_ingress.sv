@@ -271,10 +271,14 @@ module xae_ingress (
   // Checks
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(beat_load && beat_busy)) else $error("broadcast beats on consecutive cycles");
-      assert (!query_accept || phase == PHASE_QUERY) else $error("query taken outside query load");
-      assert (!token_accept || phase == PHASE_TILE) else $error("token taken outside the tile phase");
-      assert (!(key_accept && tile_beat == 6'd0) || credit_ok) else $error("tile started without credit");
+      assert (!(beat_load && beat_busy))
+        else $error("broadcast beats on consecutive cycles");
+      assert (!query_accept || phase == PHASE_QUERY)
+        else $error("query taken outside query load");
+      assert (!token_accept || phase == PHASE_TILE)
+        else $error("token taken outside the tile phase");
+      assert (!(key_accept && tile_beat == 6'd0) || credit_ok)
+        else $error("tile started without credit");
     end
   end
 

@@ -38,7 +38,8 @@ module xae_param_mem (
 
   // The lock keeps the two users apart
   always_ff @(posedge clk) begin
-    assert (!(encoder_read && apb_enable)) else $error("parameter memory claimed twice");
+    assert (!(encoder_read && apb_enable))
+      else $error("parameter memory claimed twice");
   end
 
 endmodule

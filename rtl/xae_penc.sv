@@ -91,8 +91,9 @@ module xae_penc (
   tag_t               tag1;
   tag_t               tag2;
   tag_t               tag3;
-  /* verilator lint_off UNUSEDSIGNAL */
   tag_t               tag4;
+  /* verilator lint_off UNUSEDSIGNAL */
+  tag_t               tag5;
   /* verilator lint_on UNUSEDSIGNAL */
   logic               inputs_step;
 
@@ -111,24 +112,27 @@ module xae_penc (
   logic [63:0]        weights;
   logic [63:0]        bias_word;
 
-  logic               proj_first;
-  logic [10:0]        proj_pixel;
-  logic [15:0]        proj_coef;
-  logic [11:0][28:0]  proj_rows;
-  logic [28:0]        proj_sum_next;
-  logic [28:0]        proj_carry_next;
+  logic               projection_first;
+  logic [10:0]        projection_pixel;
+  logic [15:0]        projection_coefficient;
+  logic [13:0][28:0]  projection_rows;
+  logic [28:0]        projection_sum_next;
+  logic [28:0]        projection_carry_next;
   logic [28:0]        product_sum;
   logic [28:0]        product_carry;
-  logic signed [28:0] proj_sum;
-  logic signed [15:0] proj_offset;
+  logic signed [28:0] projection_sum;
+  logic signed [15:0] projection_offset;
   logic [31:0]        inputs_new;
   logic [31:0]        inputs [12];
   logic               inputs_clk;
 
+  logic               operand_even;
+  logic               operand_odd;
+  logic               operand_hidden;
   logic [63:0]        operands [4];
   logic [31:0]        digit_one;
   logic [31:0]        digit_two;
-  logic [31:0]        digit_neg;
+  logic [31:0]        digit_negative;
   logic [3:0]         sign_count;
   logic [17:0]        pair_sum_next [4][4];
   logic [17:0]        pair_carry_next [4][4];
@@ -140,15 +144,16 @@ module xae_penc (
   logic [3:0]         sign_count3;
   logic [20:0]        offset_row;
   logic [20:0]        bias_row;
-  logic [20:0]        acc_sum [4];
-  logic [20:0]        acc_carry [4];
-  logic [20:0]        acc_sum_next [4];
-  logic [20:0]        acc_carry_next [4];
-  logic signed [20:0] acc [4];
+  logic [20:0]        accumulator_sum [4];
+  logic [20:0]        accumulator_carry [4];
+  logic [20:0]        accumulator_sum_next [4];
+  logic [20:0]        accumulator_carry_next [4];
+  logic signed [20:0] accumulator [4];
 
   logic               last4;
-  logic [3:0]         shift4;
-  logic [2:0]         lane4;
+  logic               last5;
+  logic [3:0]         shift5;
+  logic [2:0]         lane5;
   logic signed [20:0] shifted [4];
   logic [6:0]         hidden_new [4];
   logic [7:0]         embedding [4];
@@ -199,7 +204,10 @@ module xae_penc (
           seq_state <= SEQ_LAYER1;
         end
         SEQ_SETTLE_HIDDEN: begin
-          seq_state <= SEQ_LAYER2;
+          seq_wait <= ~seq_wait;
+          if (seq_wait) begin
+            seq_state <= SEQ_LAYER2;
+          end
         end
         default: begin
           if (seq_bias) begin
@@ -270,13 +278,13 @@ module xae_penc (
       tag2        <= '0;
       tag3        <= '0;
       tag4        <= '0;
-      inputs_step <= 1'b0;
+      tag5        <= '0;
     end else begin
       tag1        <= issue;
       tag2        <= tag1;
       tag3        <= tag2;
       tag4        <= tag3;
-      inputs_step <= tag4.op == OP_CAMERA;
+      tag5        <= tag4;
     end
   end
 
@@ -285,7 +293,7 @@ module xae_penc (
               | (tag2.op != OP_NONE)
               | (tag3.op != OP_NONE)
               | (tag4.op != OP_NONE)
-              | inputs_step
+              | (tag5.op != OP_NONE)
               | updating;
 
   // ==========================================================================
@@ -381,48 +389,58 @@ module xae_penc (
   // Projection, stages 2 to 5
   // ==========================================================================
 
-  // One multiplier takes a0 * u in stage 2 and a1 * v in stage 3. Camera
-  // reads are two cycles apart, so the two uses never meet. The pixel
-  // coordinate is chosen a cycle ahead.
+  // One multiplier tree takes a0 * u + a2 * 1024 in stage 2 and adds a1 * v
+  // in stage 3, keeping the result in carry-save form. Stage 4 resolves it.
+  // Camera reads are two cycles apart, so the stages never meet. Both
+  // operands are chosen a cycle ahead.
   always_ff @(posedge clk) begin
-    proj_first <= tag1.op == OP_CAMERA;
+    projection_first <= tag1.op == OP_CAMERA;
     if (tag1.op == OP_CAMERA) begin
-      proj_pixel <= slot_user[tag1.key][10:0];
+      projection_coefficient <= mem_rdata[15:0];
+      projection_pixel       <= slot_user[tag1.key][10:0];
     end else if (tag2.op == OP_CAMERA) begin
-      proj_pixel <= slot_user[tag2.key][21:11];
+      projection_coefficient <= weights[31:16];
+      projection_pixel       <= slot_user[tag2.key][21:11];
     end
   end
 
-  assign proj_coef = proj_first ? weights[15:0] : weights[31:16];
-
-  // Rows of coefficient times pixel bit, with the sign bit inverted. The last
-  // row holds -2^15 * 2047 modulo 2^29 to make up for the inversion.
+  // Rows of coefficient times pixel bit have their sign bit inverted. Row 11
+  // holds -2^15 * 2047 modulo 2^29 to make up for the inversion.
   always_comb begin
     for (int i = 0; i < 11; i++) begin
-      proj_rows[i] = 29'({~(proj_pixel[i] & proj_coef[15]), proj_coef[14:0] & {15{proj_pixel[i]}}}) << i;
+      logic [15:0] term;
+      term               = projection_coefficient & {16{projection_pixel[i]}};
+      projection_rows[i] = 29'({~term[15], term[14:0]}) << i;
     end
-    proj_rows[11] = 29'h1c008000;
+    projection_rows[11] = 29'h1c008000;
+    if (projection_first) begin
+      projection_rows[12] = 29'($signed(weights[47:32]) * 29'sd1024);
+      projection_rows[13] = 29'd0;
+    end else begin
+      projection_rows[12] = product_sum;
+      projection_rows[13] = product_carry;
+    end
   end
 
   xae_penc_tree #(
-    .ROWS  (12),
+    .ROWS  (14),
     .WIDTH (29)
-  ) u_proj_tree (
-    .rows      (proj_rows),
-    .sum_row   (proj_sum_next),
-    .carry_row (proj_carry_next)
+  ) u_projection_tree (
+    .rows      (projection_rows),
+    .sum_row   (projection_sum_next),
+    .carry_row (projection_carry_next)
   );
 
   always_ff @(posedge clk) begin
     if (tag2.op == OP_CAMERA || tag3.op == OP_CAMERA) begin
-      product_sum   <= proj_sum_next;
-      product_carry <= proj_carry_next;
+      product_sum   <= projection_sum_next;
+      product_carry <= projection_carry_next;
     end
     if (tag3.op == OP_CAMERA) begin
-      proj_sum    <= product_sum + product_carry + 29'($signed(weights[47:32]) * 29'sd1024);
-      proj_offset <= weights[63:48];
-    end else if (tag4.op == OP_CAMERA) begin
-      proj_sum    <= proj_sum + product_sum + product_carry;
+      projection_offset <= weights[63:48];
+    end
+    if (tag4.op == OP_CAMERA) begin
+      projection_sum <= product_sum + product_carry;
     end
   end
 
@@ -431,13 +449,15 @@ module xae_penc (
     for (int k = 0; k < 4; k++) begin
       logic signed [32:0] depth_point;
       logic signed [16:0] depth_scaled;
-      depth_point  = (33'(proj_sum) <<< k) + (33'(proj_offset) <<< 14);
+      depth_point  = (33'(projection_sum) <<< k) + (33'(projection_offset) <<< 14);
       depth_scaled = 17'(depth_point >>> 16);
       inputs_new[8 * k +: 8] = saturate8(21'(depth_scaled));
     end
   end
 
   // Inputs x[3k+i] of key b sit in byte k of entry 3b+i
+  assign inputs_step = tag5.op == OP_CAMERA;
+
   xae_clock_gate u_inputs_gate (
     .clk       (clk),
     .enable    (inputs_step),
@@ -457,18 +477,24 @@ module xae_penc (
   // MLP stage 2, products
   // ==========================================================================
 
-  // Operands of key b: x[0..7], x[8..11], or the heads of the hidden lanes
+  // Operands of key b: x[0..7], x[8..11], or the heads of the hidden lanes.
+  // The one-hot selects are decoded a cycle ahead, because each drives 256
+  // multiplexer inputs.
+  always_ff @(posedge clk) begin
+    operand_even   <= ~tag1.layer & ~tag1.word[0];
+    operand_odd    <= ~tag1.layer & tag1.word[0];
+    operand_hidden <= tag1.layer;
+  end
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       for (int n = 0; n < 8; n++) begin
-        if (tag2.layer) begin
-          operands[b][8 * n +: 8] = {1'b0, lane_head[b][n]};
-        end else if (!tag2.word[0]) begin
-          operands[b][8 * n +: 8] = inputs[3 * b + n % 3][8 * (n / 3) +: 8];
-        end else if (n < 4) begin
-          operands[b][8 * n +: 8] = inputs[3 * b + (n + 8) % 3][8 * ((n + 8) / 3) +: 8];
-        end else begin
-          operands[b][8 * n +: 8] = 8'd0;
+        operands[b][8 * n +: 8] = ({8{operand_even}} & inputs[3 * b + n % 3][8 * (n / 3) +: 8])
+                                | ({8{operand_hidden}} & {1'b0, lane_head[b][n]});
+        if (n < 4) begin
+          operands[b][8 * n +: 8] = operands[b][8 * n +: 8]
+                                  | ({8{operand_odd}}
+                                     & inputs[3 * b + (n + 8) % 3][8 * ((n + 8) / 3) +: 8]);
         end
       end
     end
@@ -484,9 +510,9 @@ module xae_penc (
         high   = weights[8 * n + 2 * k + 1];
         middle = weights[8 * n + 2 * k];
         low    = (k == 0) ? 1'b0 : weights[8 * n + 2 * k - 1];
-        digit_one[4 * n + k] = middle ^ low;
-        digit_two[4 * n + k] = (high & ~middle & ~low) | (~high & middle & low);
-        digit_neg[4 * n + k] = high;
+        digit_one[4 * n + k]      = middle ^ low;
+        digit_two[4 * n + k]      = (high & ~middle & ~low) | (~high & middle & low);
+        digit_negative[4 * n + k] = high;
       end
     end
   end
@@ -502,12 +528,12 @@ module xae_penc (
   for (genvar b = 0; b < 4; b++) begin : g_key
     for (genvar p = 0; p < 4; p++) begin : g_pair
       xae_penc_pair u_pair (
-        .digit_one (digit_one[8 * p +: 8]),
-        .digit_two (digit_two[8 * p +: 8]),
-        .digit_neg (digit_neg[8 * p +: 8]),
-        .operands  (operands[b][16 * p +: 16]),
-        .sum_row   (pair_sum_next[b][p]),
-        .carry_row (pair_carry_next[b][p])
+        .digit_one      (digit_one[8 * p +: 8]),
+        .digit_two      (digit_two[8 * p +: 8]),
+        .digit_negative (digit_negative[8 * p +: 8]),
+        .operands       (operands[b][16 * p +: 16]),
+        .sum_row        (pair_sum_next[b][p]),
+        .carry_row      (pair_carry_next[b][p])
       );
     end
   end
@@ -552,8 +578,8 @@ module xae_penc (
       end
       rows[8]  = offset_row;
       rows[9]  = bias_row;
-      rows[10] = first3 ? 21'd0 : acc_sum[b];
-      rows[11] = first3 ? 21'd0 : acc_carry[b];
+      rows[10] = first3 ? 21'd0 : accumulator_sum[b];
+      rows[11] = first3 ? 21'd0 : accumulator_carry[b];
     end
 
     xae_penc_tree #(
@@ -561,34 +587,47 @@ module xae_penc (
       .WIDTH (21)
     ) u_tree (
       .rows      (rows),
-      .sum_row   (acc_sum_next[b]),
-      .carry_row (acc_carry_next[b])
+      .sum_row   (accumulator_sum_next[b]),
+      .carry_row (accumulator_carry_next[b])
     );
   end
 
   always_ff @(posedge clk) begin
     if (tag3.op == OP_WEIGHT) begin
       for (int b = 0; b < 4; b++) begin
-        acc_sum[b]   <= acc_sum_next[b];
-        acc_carry[b] <= acc_carry_next[b];
+        accumulator_sum[b]   <= accumulator_sum_next[b];
+        accumulator_carry[b] <= accumulator_carry_next[b];
       end
     end
   end
 
   // ==========================================================================
-  // MLP stage 4, hidden units and embeddings
+  // MLP stage 4, accumulator resolution
   // ==========================================================================
 
-  assign last4       = tag4.layer ? (tag4.word[1:0] == 2'd3) : tag4.word[0];
-  assign shift4      = tag4.layer ? output_shift : hidden_shift;
-  assign lane4       = {tag4.group_low, tag4.word[2:1]};
-  assign hidden_step = (tag4.op == OP_WEIGHT) & ~tag4.layer & last4;
-  assign key_step    = (tag4.op == OP_WEIGHT) & tag4.layer & last4;
+  assign last4 = tag4.layer ? (tag4.word[1:0] == 2'd3) : tag4.word[0];
+
+  always_ff @(posedge clk) begin
+    if (tag4.op == OP_WEIGHT && last4) begin
+      for (int b = 0; b < 4; b++) begin
+        accumulator[b] <= accumulator_sum[b] + accumulator_carry[b];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // MLP stage 5, hidden units and embeddings
+  // ==========================================================================
+
+  assign last5       = tag5.layer ? (tag5.word[1:0] == 2'd3) : tag5.word[0];
+  assign shift5      = tag5.layer ? output_shift : hidden_shift;
+  assign lane5       = {tag5.group_low, tag5.word[2:1]};
+  assign hidden_step = (tag5.op == OP_WEIGHT) & ~tag5.layer & last5;
+  assign key_step    = (tag5.op == OP_WEIGHT) & tag5.layer & last5;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      acc[b]        = acc_sum[b] + acc_carry[b];
-      shifted[b]    = acc[b] >>> shift4;
+      shifted[b]    = accumulator[b] >>> shift5;
       hidden_new[b] = clamp_hidden(shifted[b]);
       embedding[b]  = saturate8(shifted[b]);
     end
@@ -600,7 +639,7 @@ module xae_penc (
   assign rotate = (tag2.op == OP_WEIGHT) & tag2.layer;
 
   for (genvar n = 0; n < 8; n++) begin : g_lane
-    assign lane_enable[n] = rotate | (hidden_step & (lane4 == 3'(n)));
+    assign lane_enable[n] = rotate | (hidden_step & (lane5 == 3'(n)));
 
     xae_clock_gate u_lane_gate (
       .clk       (clk),
@@ -630,9 +669,12 @@ module xae_penc (
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(start && busy)) else $error("encoder started while busy");
-      assert (!(busy && (key_load || key_pop))) else $error("key batch moved while encoding");
-      assert (!(key_step && embedding_count > 3'd1)) else $error("output units too close");
+      assert (!(start && busy))
+        else $error("encoder started while busy");
+      assert (!(busy && (key_load || key_pop)))
+        else $error("key batch moved while encoding");
+      assert (!(key_step && embedding_count > 3'd1))
+        else $error("output units too close");
     end
   end
 

@@ -5,7 +5,7 @@
 module xae_penc_pair (
   input  logic [7:0]  digit_one,
   input  logic [7:0]  digit_two,
-  input  logic [7:0]  digit_neg,
+  input  logic [7:0]  digit_negative,
   input  logic [15:0] operands,
   output logic [17:0] sum_row,
   output logic [17:0] carry_row
@@ -20,9 +20,9 @@ module xae_penc_pair (
   // inverted top digit, come in later with the offset row. The +1 of the
   // other digits rides in the two free low bits of the next row.
   for (genvar n = 0; n < 2; n++) begin : g_term
-    logic [9:0] operand_ext;
+    logic [9:0] operand_extended;
 
-    assign operand_ext = {operands[8 * n + 7], operands[8 * n +: 8], 1'b0};
+    assign operand_extended = {operands[8 * n + 7], operands[8 * n +: 8], 1'b0};
 
     for (genvar k = 0; k < 4; k++) begin : g_digit
       localparam int D = 4 * n + k;
@@ -30,14 +30,15 @@ module xae_penc_pair (
       logic [8:0] selected;
       logic [8:0] inverted;
 
-      assign selected = ({9{digit_one[D]}} & operand_ext[9:1])
-                      | ({9{digit_two[D]}} & operand_ext[8:0]);
-      assign inverted = selected ^ {9{digit_neg[D]}};
+      assign selected = ({9{digit_one[D]}} & operand_extended[9:1])
+                      | ({9{digit_two[D]}} & operand_extended[8:0]);
+      assign inverted = selected ^ {9{digit_negative[D]}};
 
       if (k == 0) begin : g_place_first
         assign rows[D] = {9'd0, ~inverted[8], inverted[7:0]};
       end else begin : g_place_next
-        assign rows[D] = 18'({~inverted[8], inverted[7:0], 1'b0, digit_neg[D - 1]} << (2 * k - 2));
+        assign rows[D] = 18'({~inverted[8], inverted[7:0], 1'b0, digit_negative[D - 1]}
+                             << (2 * k - 2));
       end
     end
   end

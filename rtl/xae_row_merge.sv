@@ -161,7 +161,8 @@ module xae_row_merge (
   // Checks
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!complete || head_index[hold_chain] == hold_index) else $error("row halves of different rows");
+      assert (!complete || head_index[hold_chain] == hold_index)
+        else $error("row halves of different rows");
     end
   end
 

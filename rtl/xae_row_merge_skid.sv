@@ -90,8 +90,10 @@ module xae_row_merge_skid (
   // Checks
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!pop || head_valid) else $error("pop from an empty buffer");
-      assert (!push || count != 2'd2 || pop) else $error("push into a full buffer");
+      assert (!pop || head_valid)
+        else $error("pop from an empty buffer");
+      assert (!push || count != 2'd2 || pop)
+        else $error("push into a full buffer");
     end
   end
 
