@@ -116,7 +116,8 @@ The order between partitions is free.
 3. Registers
 ============
 
-The APB interface follows APB3 with ``pready`` and ``pslverr``. Addresses
+The APB interface follows APB3 with ``pready`` and ``pslverr``. ``apb_pslverr``
+is high only in the cycle in which ``apb_pready`` ends a refused access. Addresses
 are byte addresses, aligned to 4. All registers are 32 bits. The ``pclk``
 registers answer with no wait state. Registers and memory in the ``clk``
 domain answer after the synchronizing handshake, in about 10 ``pclk``

@@ -202,6 +202,13 @@ module xae_tb;
     end
   endfunction
 
+  // pslverr only ends a refused access
+  always @(posedge pclk) begin
+    if (presetn && apb_pslverr === 1'b1 && apb_pready !== 1'b1) begin
+      fail("apb_pslverr high while apb_pready is low");
+    end
+  end
+
   task automatic finish_run();
     int total;
     total = errors + stream_errors;
@@ -304,6 +311,198 @@ module xae_tb;
       finish_run();
     end
     $display("case %s: %0d frames, %0d tiles, CTRL %h", case_name, frame_count, tile_count, case_ctrl[0]);
+  endtask
+
+  // ==========================================================================
+  // Reference arithmetic
+  // ==========================================================================
+
+  localparam int PowerTable [16] = '{256, 245, 235, 225, 215, 206, 197, 189,
+                                     181, 173, 166, 159, 152, 146, 140, 134};
+
+  localparam longint AccumulatorMax = 64'sd8388607;
+  localparam longint AccumulatorMin = -64'sd8388608;
+
+  // E(x) for a score difference x <= 0
+  function automatic int power(int difference);
+    int integer_part;
+    integer_part = (-difference) >> 4;
+    if (integer_part >= 9) return 0;
+    return PowerTable[(-difference) & 15] >> integer_part;
+  endfunction
+
+  function automatic int leading_one(longint value);
+    int position;
+    position = -1;
+    for (int i = 0; i < 48; i++) begin
+      if (value[i]) position = i;
+    end
+    return position;
+  endfunction
+
+  function automatic logic [15:0] bf16_quotient(longint accumulator, int sum);
+    int          sum_lead;
+    int          reciprocal;
+    longint      magnitude;
+    int          lead;
+    longint      mantissa;
+    logic [15:0] product;
+    logic [7:0]  kept;
+    bit          round_bit;
+    bit          sticky;
+    int          exponent;
+    int          fraction;
+
+    if (accumulator == 0) return 16'h0000;
+    sum_lead   = leading_one(longint'(sum));
+    reciprocal = 32768 / (sum >> (sum_lead - 7));
+    magnitude  = accumulator < 0 ? -accumulator : accumulator;
+    lead       = leading_one(magnitude);
+    mantissa   = lead < 7 ? magnitude << (7 - lead) : magnitude >> (lead - 7);
+    product    = 16'(mantissa * reciprocal);
+
+    if (product[15]) begin
+      kept      = product[15:8];
+      round_bit = product[7];
+      sticky    = product[6:0] != 7'd0;
+      exponent  = lead - sum_lead;
+    end else begin
+      kept      = product[14:7];
+      round_bit = product[6];
+      sticky    = product[5:0] != 6'd0;
+      exponent  = lead - sum_lead - 1;
+    end
+
+    fraction = int'(kept[6:0]) + int'(round_bit && (sticky || kept[0]));
+    if (fraction == 128) begin
+      fraction = 0;
+      exponent++;
+    end
+    return {accumulator < 0, 8'(exponent + 127), 7'(fraction)};
+  endfunction
+
+  // Final row of one query over the keys of the given tiles, with keys
+  // taken as encoded
+  function automatic logic [511:0] reference_row(logic [255:0] query, int first_tile, int tiles);
+    longint       accumulator [32];
+    int           maximum;
+    int           sum;
+    int           dot;
+    int           score;
+    int           next_max;
+    int           alpha;
+    int           weight;
+    logic [255:0] key;
+    logic [255:0] value;
+    logic [511:0] row;
+
+    maximum = -2048;
+    sum     = 0;
+    foreach (accumulator[j]) accumulator[j] = 0;
+    for (int beat = first_tile * TileBeats; beat < (first_tile + tiles) * TileBeats; beat++) begin
+      if (beat % TileBeats >= TileKeys) continue;
+      key   = case_tokens[beat][255:0];
+      value = case_tokens[beat + TileKeys][255:0];
+      dot   = 0;
+      for (int i = 0; i < 32; i++) begin
+        dot += int'($signed(query[8*i +: 8])) * int'($signed(key[8*i +: 8]));
+      end
+      score    = dot >>> 8;
+      score    = score > 2047 ? 2047 : score;
+      next_max = score > maximum ? score : maximum;
+      alpha    = power(maximum - next_max);
+      weight   = power(score - next_max);
+      maximum  = next_max;
+      sum      = ((sum * alpha) >> 8) + weight;
+      sum      = sum > 65535 ? 65535 : sum;
+      for (int j = 0; j < 32; j++) begin
+        accumulator[j] = ((accumulator[j] * alpha) >>> 8) + weight * longint'($signed(value[8*j +: 8]));
+        if (accumulator[j] > AccumulatorMax) accumulator[j] = AccumulatorMax;
+        if (accumulator[j] < AccumulatorMin) accumulator[j] = AccumulatorMin;
+      end
+    end
+
+    for (int j = 0; j < 32; j++) begin
+      row[16*j +: 16] = bf16_quotient(accumulator[j], sum);
+    end
+    return row;
+  endfunction
+
+  // ==========================================================================
+  // Generated frame of small accumulators
+  // ==========================================================================
+
+  // Clearing W1, B1 and B2 makes the embedding zero, so the keys arrive as
+  // sent and the bench computes the rows itself. Each query sees a ramp of
+  // scores, and a value column is either zero or holds one unit value that
+  // the later keys scale down to a few units.
+
+  // one zero column in every lane, the low one for even lanes
+  function automatic bit zero_column(int column);
+    int lane;
+    lane = column % 16;
+    return (lane % 2 == 0) == (column < 16);
+  endfunction
+
+  task automatic add_generated_frame();
+    int           frame;
+    int           tile;
+    int           slope;
+    logic [31:0]  tuser;
+    logic [255:0] key;
+    logic [255:0] value;
+    logic [255:0] query;
+
+    frame = frame_count;
+    tile  = tile_count;
+    if (frame >= MaxFrames || tile >= MaxTiles) begin
+      fail("bench: no room for the generated frame");
+      finish_run();
+    end
+
+    // keys ramp by 8 per token in elements 0 and 1
+    for (int t = 0; t < TileKeys; t++) begin
+      key         = random_word();
+      key[7:0]    = 8'(-128 + 8 * t);
+      key[15:8]   = 8'(-128 + 8 * t);
+      tuser       = random_next() & 32'h01FF_FFFF;
+      tuser[25]   = t == 0;
+      value       = '0;
+      for (int j = 0; j < 32; j++) begin
+        if (!zero_column(j) && t == (5 * j + 3) % TileKeys) begin
+          value[8*j +: 8] = (j % 3 == 0) ? 8'h01 : 8'hFF;
+        end
+      end
+      case_tokens[tile * TileBeats + t]            = {tuser, key};
+      case_tokens[tile * TileBeats + TileKeys + t] = {32'd0, value};
+    end
+
+    // slopes from -128 to 127, offset by partition
+    for (int r = 0; r < Queries; r++) begin
+      slope       = -128 + 4 * (r % 64) + (r / 64) % 4;
+      query       = '0;
+      query[7:0]  = 8'(slope);
+      query[15:8] = 8'(slope);
+      case_queries[frame * Queries + r] = query;
+      case_rows[frame * Queries + r]    = reference_row(query, tile, 1);
+    end
+
+    frame_tiles[frame]      = 1;
+    frame_first_tile[frame] = tile;
+    frame_count++;
+    tile_count++;
+  endtask
+
+  // Encoder words that zero the embedding, written outside the tile phase
+  task automatic zero_embedding();
+    for (int w = 0; w < 64; w++) begin
+      apb_write(AddrParam + 12'(8 * w), 32'd0);
+      apb_write(AddrParam + 12'(8 * w + 4), 32'd0);
+    end
+    for (int w = 192; w < 208; w++) begin
+      apb_write(AddrParam + 12'(8 * w), 32'd0);
+      apb_write(AddrParam + 12'(8 * w + 4), 32'd0);
+    end
   endtask
 
   // ==========================================================================
@@ -1092,6 +1291,23 @@ module xae_tb;
     check_idle(case_ctrl[0], "after frames");
   endtask
 
+  // The case with random traffic, then the generated frame
+  task automatic test_extremes();
+    int generated;
+    generated = frame_count;
+    add_generated_frame();
+    bring_up();
+    set_traffic(25, 25, 25, 30);
+    start_poller();
+    offer_frames(0, generated - 1);
+    wait_frames(generated);
+    zero_embedding();
+    offer_frames(generated, generated);
+    wait_frames(generated + 1);
+    stop_poller();
+    check_idle(case_ctrl[0], "after the generated frame");
+  endtask
+
   // Long output stalls across the frame boundary. The next frame's queries
   // and tokens are offered throughout and must wait for their phase.
   task automatic test_stalls();
@@ -1500,7 +1716,7 @@ module xae_tb;
       "onetile":     test_random(40, 10, 40);
       "longest":     test_random(5, 0, 95);
       "saturate":    test_random(0, 0, 100);
-      "extremes":    test_random(25, 25, 30);
+      "extremes":    test_extremes();
       default: begin
         fail({"unknown test ", test_name});
       end
