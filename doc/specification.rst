@@ -235,9 +235,17 @@ cycles between.
 
 The running maximum, sum and accumulators of the current query are held in
 registers while its 32 keys are scored. The next query's state is read into a
-prefetch register while the current query runs, and the finished state is
-written back from a write-back register, so one query follows the next with
-no idle cycle. The first tile of a frame starts from the initial state of
+prefetch register at the 17th key of the current query. The accumulators
+hold the finished state of every element in exactly one cycle, and the state
+is written to the memories in that cycle, so no separate write-back register
+is needed and one query follows the next with no idle cycle. Only the
+maximum is held one cycle longer, in a 12-bit register.
+
+Exactly one of ``alpha`` and ``p`` equals 256 in every update, because either
+the maximum rises (``p = 256``) or it holds (``alpha = 256``). Each lane
+therefore uses one multiplier, for ``o * E`` or for ``E * v``. During the
+output drain the normalizer uses the accumulator lanes' multipliers, which
+are idle then. The first tile of a frame starts from the initial state of
 section 3.3 and reads no state.
 
 The rescale of the accumulators and of the sum feeds itself once per pair.

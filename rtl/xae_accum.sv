@@ -7,8 +7,13 @@ module xae_accum (
   input  logic         reset,
   input  logic         test_mode,
 
+  // Pair in the softmax stage
+  input  logic         score_valid,
+  input  logic         score_first,
+  input  logic         score_rise,
+  input  logic         tile_fresh,
+
   // Value of the pair
-  input  logic         value_load,
   input  logic [255:0] value_rdata,
 
   // Weight of the pair
@@ -16,7 +21,6 @@ module xae_accum (
   input  logic         weight_first,
   input  logic         new_max,
   input  logic [8:0]   weight,
-  input  logic         tile_fresh,
 
   // State
   input  logic [767:0] prefetch_output,
@@ -33,15 +37,24 @@ module xae_accum (
   // the second. Each element is a loop of two register stages, the multiply
   // and then the add with saturation.
 
-  logic         lower_write;
-  logic [7:0]   lane_weight;
   logic         upper_valid;
-  logic         upper_first;
   logic         upper_write;
   logic         value_clk;
   logic         lower_clk;
   logic         upper_clk;
   logic [255:0] value_vector;
+  logic [7:0]   lane_weight;
+
+  logic         keep_lower_running;
+  logic         keep_lower_prefetch;
+  logic         keep_upper_running;
+  logic         keep_upper_prefetch;
+  logic         scale_lower_running;
+  logic         scale_lower_prefetch;
+  logic         scale_upper_running;
+  logic         scale_upper_prefetch;
+  logic         weigh_lower;
+  logic         weigh_upper;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -53,23 +66,28 @@ module xae_accum (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Operand selects
+  // --------------------------------------------------------------------------
+
+  // The selects of stage one are registered a cycle ahead, from the pair in
+  // the softmax stage for the lower elements and from the weighted pair for
+  // the upper ones, because they drive every lane. The keep selects give the
+  // state that a held maximum adds to, and the scale selects the state that
+  // a rising maximum multiplies. A fresh tile's first pair selects no state,
+  // which gives the initial state of zero.
   always_ff @(posedge clk) begin
-    upper_first <= weight_first;
+    keep_lower_running   <= score_valid & ~score_first;
+    keep_lower_prefetch  <= score_valid & score_first & ~tile_fresh;
+    keep_upper_running   <= weight_valid & ~weight_first;
+    keep_upper_prefetch  <= weight_valid & weight_first & ~tile_fresh;
+    scale_lower_running  <= score_valid & ~score_first & score_rise;
+    scale_lower_prefetch <= score_valid & score_first & ~tile_fresh & score_rise;
+    scale_upper_running  <= weight_valid & ~weight_first & new_max;
+    scale_upper_prefetch <= weight_valid & weight_first & ~tile_fresh & new_max;
+    weigh_lower          <= score_valid & ~score_rise;
+    weigh_upper          <= weight_valid & ~new_max;
   end
-
-  assign lower_write = upper_valid;
-
-  // Operand source. A fresh tile's first pair selects none of them, which
-  // gives the initial state of zero.
-  logic select_lower_running;
-  logic select_lower_prefetch;
-  logic select_upper_running;
-  logic select_upper_prefetch;
-
-  assign select_lower_running  = ~upper_valid & ~weight_first;
-  assign select_lower_prefetch = ~upper_valid & weight_first & ~tile_fresh;
-  assign select_upper_running  = upper_valid & ~upper_first;
-  assign select_upper_prefetch = upper_valid & upper_first & ~tile_fresh;
 
   // The normalizer only runs after the frame's last pair, so it borrows the
   // lane multipliers instead of holding sixteen of its own
@@ -81,7 +99,7 @@ module xae_accum (
 
   xae_clock_gate u_value_gate (
     .clk       (clk),
-    .enable    (value_load),
+    .enable    (score_valid),
     .reset     (reset),
     .test_mode (test_mode),
     .gated_clk (value_clk)
@@ -89,7 +107,7 @@ module xae_accum (
 
   xae_clock_gate u_lower_gate (
     .clk       (clk),
-    .enable    (lower_write),
+    .enable    (upper_valid),
     .reset     (reset),
     .test_mode (test_mode),
     .gated_clk (lower_clk)
@@ -116,6 +134,12 @@ module xae_accum (
   // --------------------------------------------------------------------------
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+    logic signed [23:0] lower_result;
+    logic signed [23:0] upper_result;
+    logic signed [23:0] lower_prefetch;
+    logic signed [23:0] upper_prefetch;
+    logic signed [7:0]  lower_value;
+    logic signed [7:0]  upper_value;
     logic signed [23:0] state_operand;
     logic signed [7:0]  value_element;
     logic signed [23:0] multiplicand;
@@ -124,31 +148,37 @@ module xae_accum (
     logic signed [15:0] value_addend;
     logic signed [24:0] total;
     logic signed [23:0] saturated;
-    logic signed [23:0] lower_result;
-    logic signed [23:0] upper_result;
+
+    assign lower_prefetch = prefetch_output[24*lane+23 -: 24];
+    assign upper_prefetch = prefetch_output[24*lane+407 -: 24];
+    assign lower_value    = value_vector[8*lane+7 -: 8];
+    assign upper_value    = value_vector[8*lane+135 -: 8];
 
     // Operand selection
-    assign state_operand = ({24{select_lower_running}} & lower_result)
-                         | ({24{select_lower_prefetch}} & prefetch_output[24*lane+23 -: 24])
-                         | ({24{select_upper_running}} & upper_result)
-                         | ({24{select_upper_prefetch}} & prefetch_output[24*lane+407 -: 24]);
-    assign value_element = upper_valid ? value_vector[8*lane+135 -: 8] : value_vector[8*lane+7 -: 8];
+    assign state_operand = ({24{keep_lower_running}} & lower_result)
+                         | ({24{keep_lower_prefetch}} & lower_prefetch)
+                         | ({24{keep_upper_running}} & upper_result)
+                         | ({24{keep_upper_prefetch}} & upper_prefetch);
+
+    assign value_element = upper_valid ? upper_value : lower_value;
 
     // Stage one
     // A rising maximum scales the state by the weight and adds 256 v. A held
     // maximum keeps the state and adds the weight times v, on the same
     // multiplier.
-    always_comb begin
-      if (norm_multiply) begin
-        multiplicand = {16'd0, norm_multiplicand[8*lane+7 -: 8]};
-      end else if (new_max) begin
-        multiplicand = state_operand;
-      end else begin
-        multiplicand = 24'(value_element);
-      end
-    end
+    assign multiplicand = ({24{scale_lower_running}} & lower_result)
+                        | ({24{scale_lower_prefetch}} & lower_prefetch)
+                        | ({24{scale_upper_running}} & upper_result)
+                        | ({24{scale_upper_prefetch}} & upper_prefetch)
+                        | ({24{weigh_lower}} & 24'(lower_value))
+                        | ({24{weigh_upper}} & 24'(upper_value))
+                        | {16'd0, {8{norm_multiply}} & norm_multiplicand[8*lane+7 -: 8]};
 
-    assign product = multiplicand * $signed({1'b0, lane_weight});
+    xae_accum_multiply u_multiply (
+      .multiplicand (multiplicand),
+      .multiplier   (lane_weight),
+      .product      (product)
+    );
 
     assign norm_product[16*lane+15 -: 16] = product[15:0];
 

@@ -31,9 +31,7 @@ module xae_bcast_stage (
     end
   end
 
-  // Beat fields
-  // The fields hold until the next beat arrives, at least two cycles later,
-  // and the tile loader writes its memories from them.
+  // Beat fields, loaded with a valid beat
   xae_clock_gate u_beat_gate (
     .clk       (clk),
     .enable    (in_valid),

@@ -163,7 +163,7 @@ module xae_norm (
   );
 
   // --------------------------------------------------------------------------
-  // Stage one: magnitudes, leading ones and reciprocal
+  // Stage one, mantissas and reciprocal
   // --------------------------------------------------------------------------
 
   logic        first_half;
@@ -184,7 +184,7 @@ module xae_norm (
   end
 
   // --------------------------------------------------------------------------
-  // Stage two: mantissa product
+  // Stage two, mantissa product
   // --------------------------------------------------------------------------
 
   logic       second_half;
@@ -202,7 +202,7 @@ module xae_norm (
   assign norm_multiplier = first_reciprocal[7:0];
 
   // --------------------------------------------------------------------------
-  // Stage three: rounding and packing
+  // Stage three, rounding and packing
   // --------------------------------------------------------------------------
 
   always_ff @(posedge third_clk) begin
@@ -217,15 +217,16 @@ module xae_norm (
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     logic [23:0] element;
     logic [23:0] magnitude;
-    logic [23:0] first_magnitude;
-    logic [4:0]  first_lead;
-    logic        first_negative;
+    logic [4:0]  lead;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [23:0] aligned;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [7:0]  mantissa;
+    logic [7:0]  first_mantissa;
+    logic [4:0]  first_lead;
+    logic        first_negative;
     logic [15:0] product;
-    logic [15:0] second_product;
+    logic [15:6] second_product;
+    logic        second_sticky;
     logic [4:0]  second_lead;
     logic        second_negative;
     logic        top;
@@ -238,22 +239,23 @@ module xae_norm (
     // Stage one
     assign element   = read_half ? state_rdata[24*lane+407 -: 24] : state_rdata[24*lane+23 -: 24];
     assign magnitude = element[23] ? -element : element;
+    assign lead      = leading_zeros(magnitude);
+    assign aligned   = magnitude << lead;
 
     always_ff @(posedge first_clk) begin
-      first_magnitude <= magnitude;
-      first_lead      <= leading_zeros(magnitude);
-      first_negative  <= element[23];
+      first_mantissa <= aligned[23:16];
+      first_lead     <= lead;
+      first_negative <= element[23];
     end
 
     // Stage two
-    assign aligned  = first_magnitude << first_lead;
-    assign mantissa = aligned[23:16];
-    assign product  = first_reciprocal[8] ? {mantissa, 8'd0} : norm_product[16*lane+15 -: 16];
+    assign product = first_reciprocal[8] ? {first_mantissa, 8'd0} : norm_product[16*lane+15 -: 16];
 
-    assign norm_multiplicand[8*lane+7 -: 8] = mantissa;
+    assign norm_multiplicand[8*lane+7 -: 8] = first_mantissa;
 
     always_ff @(posedge second_clk) begin
-      second_product  <= product;
+      second_product  <= product[15:6];
+      second_sticky   <= (product[5:0] != 6'd0);
       second_lead     <= first_lead;
       second_negative <= first_negative;
     end
@@ -263,7 +265,7 @@ module xae_norm (
     assign top       = second_product[15];
     assign fraction  = top ? second_product[14:8] : second_product[13:7];
     assign round_bit = top ? second_product[7] : second_product[6];
-    assign sticky    = top ? (second_product[6:0] != 7'd0) : (second_product[5:0] != 6'd0);
+    assign sticky    = second_sticky | (top & second_product[6]);
     assign rounded   = {1'b0, fraction} + {7'd0, round_bit & (sticky | fraction[0])};
 
     // e + 127 = (23 - lead) - (8 + shift) + 127, less one without the top

@@ -210,21 +210,23 @@ module xae_score (
   assign upper_half = stage_valid[3];
 
   for (genvar pair = 0; pair < 8; pair++) begin : g_pair
-    logic signed [7:0]  query_even;
-    logic signed [7:0]  query_odd;
-    logic signed [7:0]  key_even;
-    logic signed [7:0]  key_odd;
-    logic signed [15:0] product_even;
-    logic signed [15:0] product_odd;
+    logic [7:0] query_even;
+    logic [7:0] query_odd;
+    logic [7:0] key_even;
+    logic [7:0] key_odd;
 
-    assign query_even   = upper_half ? query_vector[16*pair+135 -: 8] : query_vector[16*pair+7 -: 8];
-    assign query_odd    = upper_half ? query_vector[16*pair+143 -: 8] : query_vector[16*pair+15 -: 8];
-    assign key_even     = upper_half ? key_vector[16*pair+135 -: 8] : key_vector[16*pair+7 -: 8];
-    assign key_odd      = upper_half ? key_vector[16*pair+143 -: 8] : key_vector[16*pair+15 -: 8];
-    assign product_even = query_even * key_even;
-    assign product_odd  = query_odd * key_odd;
+    assign query_even = upper_half ? query_vector[16*pair+135 -: 8] : query_vector[16*pair+7 -: 8];
+    assign query_odd  = upper_half ? query_vector[16*pair+143 -: 8] : query_vector[16*pair+15 -: 8];
+    assign key_even   = upper_half ? key_vector[16*pair+135 -: 8] : key_vector[16*pair+7 -: 8];
+    assign key_odd    = upper_half ? key_vector[16*pair+143 -: 8] : key_vector[16*pair+15 -: 8];
 
-    assign pair_sum_next[17*pair+16 -: 17] = 17'(product_even) + 17'(product_odd);
+    xae_score_pair u_pair (
+      .query_even (query_even),
+      .key_even   (key_even),
+      .query_odd  (query_odd),
+      .key_odd    (key_odd),
+      .pair_sum   (pair_sum_next[17*pair+16 -: 17])
+    );
   end
 
   always_ff @(posedge clk) begin

@@ -104,6 +104,7 @@ module xae_slice (
   logic         score_last;
   logic         score_frame_end;
   logic [11:0]  score;
+  logic         score_rise;
 
   logic         weight_valid;
   logic         weight_first;
@@ -267,6 +268,7 @@ module xae_slice (
     .score_last   (score_last),
     .score        (score),
     .tile_fresh   (tile_fresh),
+    .score_rise   (score_rise),
     .prefetch_max (prefetch_max),
     .prefetch_sum (prefetch_sum),
     .weight_valid (weight_valid),
@@ -281,13 +283,15 @@ module xae_slice (
     .clk               (clk),
     .reset             (reset),
     .test_mode         (test_mode),
-    .value_load        (score_valid),
+    .score_valid       (score_valid),
+    .score_first       (score_first),
+    .score_rise        (score_rise),
+    .tile_fresh        (tile_fresh),
     .value_rdata       (value_rdata),
     .weight_valid      (weight_valid),
     .weight_first      (weight_first),
     .new_max           (new_max),
     .weight            (weight),
-    .tile_fresh        (tile_fresh),
     .prefetch_output   (prefetch_output),
     .output_state      (output_state),
     .norm_multiply     (norm_multiply),

@@ -12,6 +12,7 @@ module xae_softmax (
   input  logic        score_last,
   input  logic [11:0] score,
   input  logic        tile_fresh,
+  output logic        score_rise,
 
   // Prefetched state of the query
   input  logic [11:0] prefetch_max,
@@ -28,6 +29,7 @@ module xae_softmax (
   output logic [11:0] max_final
 );
 
+  // Initial maximum, -2048
   localparam logic [11:0] INITIAL_MAX = 12'h800;
 
   // --------------------------------------------------------------------------
@@ -68,6 +70,7 @@ module xae_softmax (
   logic [11:0] fall;
   logic [11:0] distance;
   logic [8:0]  exponent;
+  logic        weight_last;
 
   always_comb begin
     if (!score_first) begin
@@ -83,6 +86,7 @@ module xae_softmax (
   assign rise          = score - max_operand;
   assign fall          = max_operand - score;
   assign distance      = score_greater ? rise : fall;
+  assign score_rise    = score_greater;
 
   // E is zero from an integer part of 9 on
   always_comb begin
@@ -100,8 +104,6 @@ module xae_softmax (
       weight_valid <= score_valid;
     end
   end
-
-  logic weight_last;
 
   always_ff @(posedge clk) begin
     if (score_valid) begin

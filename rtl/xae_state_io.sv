@@ -42,9 +42,9 @@ module xae_state_io (
 );
 
   // The store takes place in the one cycle in which the accumulators hold
-  // every element of the finished query: the upper elements have had their
-  // last update and the lower ones get the next query's first update at the
-  // end of the cycle. The accumulators therefore serve as the write-back
+  // every element of the finished query. The upper elements have had their
+  // last update, and the lower ones take the next query's first update at
+  // the end of that cycle, so the accumulators serve as the write-back
   // register.
   logic [4:1] store_stage;
   logic [4:1] frame_end_stage;
