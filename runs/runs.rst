@@ -1,0 +1,24 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst  Table of implementation runs
+.. ----------------------------------------------------------------------------
+
+===============================
+Arnprior-XAE implementation runs
+===============================
+
+Each run is listed with the last stage that it reached. Setup slack is at SS
+in ``func`` with 5% OCV and 38 ps uncertainty. Hold is the worst hold slack
+at FF, overflow the global-route overflow, and DRC the detailed router's
+count. A dash marks a figure that the stage does not give.
+
+.. table:: Runs
+
+   ============  =========  ==========  ========  ==========  ==========  ========  =====  ==============================
+   Run           Level      Stage       WNS, ps   TNS, ps     Hold, ps    Overflow  DRC    Area
+   ============  =========  ==========  ========  ==========  ==========  ========  =====  ==============================
+   noabc         xae_slice  Placement   -92.9     -3,962.7    -           -         -      53,416 cells, 197.4 x 124.2 um
+   abc           xae_slice  Placement   -566.6    -170,548.5  -           -         -      49,962 cells, 178.4 x 124.2 um
+   repair        xae_slice  Placement   -2.3      -5.9        -           -         -      53,507 cells, 197.4 x 124.2 um
+   ============  =========  ==========  ========  ==========  ==========  ========  =====  ==============================
+
+The records of the runs that decided something are ``slice-place.rst``.
