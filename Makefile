@@ -1,0 +1,248 @@
+# ----------------------------------------------------------------------------
+# Makefile  Arnprior-XAE implementation flow
+# ----------------------------------------------------------------------------
+
+FLOW_HOME     ?= /opt/orfs/flow
+NUM_CORES     ?= 8
+XAE_ROOT      := $(CURDIR)
+BUILD         := $(XAE_ROOT)/build
+PLATFORM_COPY := $(BUILD)/platform/asap7
+
+XAE_SLICE_SDC      ?= $(XAE_ROOT)/constraints/xae_slice_flow.sdc
+XAE_SLICE_FUNC_SDC ?= $(XAE_ROOT)/constraints/xae_slice_func.sdc
+XAE_TOP_SDC        ?= $(XAE_ROOT)/constraints/xae_top_flow.sdc
+XAE_TOP_FUNC_SDC   ?= $(XAE_ROOT)/constraints/xae_top_func.sdc
+export XAE_SLICE_SDC XAE_TOP_SDC
+
+include flow/xae_slice/files.mk
+include flow/xae_top/files.mk
+
+# Flops without a scan twin never leave synthesis
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
+
+# Synthesis maps to LVT and RVT only. SLVT then comes from timing repair on
+# failing paths alone, which holds its share under 32% of the cells.
+SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Helpers
+# ============================================================================
+
+# $(call orfs,LEVEL,TARGETS,LOG[,DONT_USE])
+orfs = mkdir -p $(BUILD)/$(1)/run && \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(XAE_ROOT)/flow/$(1)/config.mk \
+	  WORK_HOME=$(BUILD)/$(1) \
+	  PLATFORM_DIR=$(PLATFORM_COPY) \
+	  NUM_CORES=$(NUM_CORES) \
+	  DONT_USE_CELLS='$(if $(4),$(4),$(DONT_USE))' \
+	  $(2) 2>&1 | tee $(BUILD)/$(1)/run/$(3).log
+
+# $(call stamp,FILES,SETTINGS[,CONFIG,SECTIONS]) keeps the stamp's date while
+# the content of its inputs is unchanged. SECTIONS (separated by |) picks the
+# parts of CONFIG under those ruled titles, so a later stage's settings never
+# redo an earlier stage.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(sort $(1)); echo '$(2)'; $(if $(3),$(call config_sections,$(3),$(4));) } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+config_sections = awk -v want='|$(2)|' \
+	'previous ~ /^\# =+$$/ && /^\# [A-Z]/ { title = substr($$0, 3) } \
+	 { previous = $$0 } index(want, "|" title "|") && !/^\#/' $(1)
+
+# $(call openroad_run,LEVEL,SCRIPT,LOG)
+openroad_run = openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(2) 2>&1 | tee $(BUILD)/$(1)/run/$(3).log
+
+CHECK_FLOORPLAN = openroad -python -no_splash -exit flow/check_floorplan.py
+
+SLICE_RESULTS = $(BUILD)/xae_slice/results/asap7/xae_slice/base
+SLICE_REPORTS = $(BUILD)/xae_slice/reports/asap7/xae_slice/base
+TOP_RESULTS   = $(BUILD)/xae_top/results/asap7/xae_top/base
+TOP_REPORTS   = $(BUILD)/xae_top/reports/asap7/xae_top/base
+SLICE_VIEWS   = $(BUILD)/xae_slice/views
+
+# ============================================================================
+# Platform
+# ============================================================================
+
+PLATFORM_INPUTS = $(wildcard flow/platform/*)
+
+$(BUILD)/platform/platform.sha: FORCE
+	$(call stamp,$(PLATFORM_INPUTS),$(FLOW_HOME))
+
+$(BUILD)/platform/platform.done: $(BUILD)/platform/platform.sha
+	flow/platform/make_platform.sh $(FLOW_HOME)/platforms/asap7 $(PLATFORM_COPY)
+	touch $@
+
+.PHONY: platform
+platform: $(BUILD)/platform/platform.done
+
+# ============================================================================
+# Partition xae_slice
+# ============================================================================
+
+FLOORPLAN_COMMON = $(addprefix flow/common/,post_floorplan.tcl scan_insert.tcl check_constraints.tcl \
+                     check_taps.tcl narrow_straps.tcl reserve_tracks.tcl check_supply.tcl edge_pin.tcl)
+
+SLICE_CONFIG    = flow/xae_slice/config.mk
+SLICE_SYNTH     = flow/xae_slice/files.mk $(SLICE_RTL) $(wildcard $(dir $(XAE_SLICE_SDC))xae_slice_*.sdc)
+SLICE_FLOORPLAN = $(wildcard flow/xae_slice/*.tcl) \
+                  $(FLOORPLAN_COMMON)
+SLICE_PLACE     = flow/common/padding.tcl flow/common/post_global_place.tcl \
+                  flow/common/scan_stitch.tcl flow/common/check_endpoints.tcl
+SLICE_VIEWS_IN  = flow/common/write_views.tcl
+
+$(BUILD)/xae_slice/stamps/synth.sha: FORCE
+	$(call stamp,$(SLICE_SYNTH),$(SYNTH_DONT_USE),$(SLICE_CONFIG),Synthesis)
+$(BUILD)/xae_slice/stamps/floorplan.sha: FORCE
+	$(call stamp,$(SLICE_FLOORPLAN),$(DONT_USE),$(SLICE_CONFIG),Floorplan|Scan)
+$(BUILD)/xae_slice/stamps/place.sha: FORCE
+	$(call stamp,$(SLICE_PLACE),,$(SLICE_CONFIG),Placement|Scan)
+$(BUILD)/xae_slice/stamps/views.sha: FORCE
+	$(call stamp,$(SLICE_VIEWS_IN),$(XAE_SLICE_SDC))
+
+$(BUILD)/xae_slice/synth.done: $(BUILD)/xae_slice/stamps/synth.sha $(BUILD)/platform/platform.done
+	$(call orfs,xae_slice,do-yosys-canonicalize do-yosys do-1_synth,synth,$(SYNTH_DONT_USE))
+	flow/common/count_cells.py --stage synth $(SLICE_REPORTS)/synth_stat.txt | tee $(BUILD)/xae_slice/run/synth_cells.log
+	touch $@
+
+$(BUILD)/xae_slice/floorplan.done: $(BUILD)/xae_slice/stamps/floorplan.sha $(BUILD)/xae_slice/synth.done
+	$(call orfs,xae_slice,do-floorplan,floorplan)
+	touch $@
+
+# The stock placement stage repairs design rules only. Timing repair after
+# detailed placement buffers the lane selects that fan out to all sixteen
+# lanes, and its result becomes the placed database.
+$(BUILD)/xae_slice/place.done: $(BUILD)/xae_slice/stamps/place.sha $(BUILD)/xae_slice/floorplan.done
+	$(call orfs,xae_slice,do-place do-3_6_place_repair_timing,place)
+	cp $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_RESULTS)/3_place.odb
+	touch $@
+
+# Global placement alone, for CI
+$(BUILD)/xae_slice/global_place.done: $(BUILD)/xae_slice/stamps/place.sha $(BUILD)/xae_slice/floorplan.done
+	$(call orfs,xae_slice,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,global_place)
+	touch $@
+
+# Abstract and one Liberty view a corner, each in a session of its own
+$(BUILD)/xae_slice/views.done: $(BUILD)/xae_slice/stamps/views.sha $(BUILD)/xae_slice/place.done
+	mkdir -p $(SLICE_VIEWS)
+	XAE_LEVEL=xae_slice XAE_CORNER=slow XAE_ODB=$(SLICE_RESULTS)/3_place.odb XAE_SDC=$(XAE_SLICE_SDC) \
+	XAE_VIEWS=$(SLICE_VIEWS) PLATFORM_DIR=$(PLATFORM_COPY) \
+	XAE_LIBS="$$($(call orfs_var,xae_slice,SLOW_LIB_FILES))" \
+	$(call openroad_run,xae_slice,flow/common/write_views.tcl,views_slow)
+	XAE_LEVEL=xae_slice XAE_CORNER=fast XAE_ODB=$(SLICE_RESULTS)/3_place.odb XAE_SDC=$(XAE_SLICE_SDC) \
+	XAE_VIEWS=$(SLICE_VIEWS) PLATFORM_DIR=$(PLATFORM_COPY) \
+	XAE_LIBS="$$($(call orfs_var,xae_slice,FAST_LIB_FILES))" \
+	$(call openroad_run,xae_slice,flow/common/write_views.tcl,views_fast)
+	touch $@
+
+.PHONY: slice-synth slice-floorplan slice-place slice-global-place slice-views slice-report slice-picture
+slice-synth:        $(BUILD)/xae_slice/synth.done
+slice-floorplan:    $(BUILD)/xae_slice/floorplan.done
+slice-place:        $(BUILD)/xae_slice/place.done slice-report
+slice-global-place: $(BUILD)/xae_slice/global_place.done
+slice-views:        $(BUILD)/xae_slice/views.done
+
+slice-report: $(BUILD)/xae_slice/place.done
+	XAE_LEVEL=xae_slice XAE_ODB=$(SLICE_RESULTS)/3_place.odb XAE_SDC=$(XAE_SLICE_FUNC_SDC) \
+	XAE_REPORT=$(SLICE_REPORTS)/place_func_ss.rpt PLATFORM_DIR=$(PLATFORM_COPY) XAE_CONGESTION=1 XAE_TOP_LAYER=M6 XAE_CLOCK_LAYERS=M5-M6 \
+	XAE_LIBS="$$($(call orfs_var,xae_slice,SLOW_LIB_FILES))" \
+	$(call openroad_run,xae_slice,flow/common/report_place.tcl,report_place)
+	$(CHECK_FLOORPLAN) --level xae_slice --odb $(SLICE_RESULTS)/3_place.odb \
+	  | tee $(BUILD)/xae_slice/run/check_floorplan.log
+
+slice-picture: $(BUILD)/xae_slice/place.done
+	XAE_ODB=$(SLICE_RESULTS)/3_place.odb XAE_IMAGE=$(SLICE_REPORTS)/xae_slice_place.png \
+	QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/common/picture.tcl 2>&1 | tee $(BUILD)/xae_slice/run/picture.log
+
+# ============================================================================
+# Top xae_top
+# ============================================================================
+
+TOP_CONFIG    = flow/xae_top/config.mk
+TOP_SYNTH     = flow/xae_top/files.mk $(TOP_RTL) $(wildcard $(dir $(XAE_TOP_SDC))xae_top_*.sdc)
+TOP_FLOORPLAN = $(wildcard flow/xae_top/*.tcl) \
+                $(FLOORPLAN_COMMON)
+TOP_PLACE     = $(SLICE_PLACE)
+
+$(BUILD)/xae_top/stamps/synth.sha: FORCE
+	$(call stamp,$(TOP_SYNTH),$(SYNTH_DONT_USE),$(TOP_CONFIG),Synthesis)
+$(BUILD)/xae_top/stamps/floorplan.sha: FORCE
+	$(call stamp,$(TOP_FLOORPLAN),$(DONT_USE),$(TOP_CONFIG),Floorplan|Scan)
+$(BUILD)/xae_top/stamps/place.sha: FORCE
+	$(call stamp,$(TOP_PLACE),,$(TOP_CONFIG),Placement|Scan)
+
+$(BUILD)/xae_top/synth.done: $(BUILD)/xae_top/stamps/synth.sha $(BUILD)/xae_slice/views.done
+	$(call orfs,xae_top,do-yosys-canonicalize do-yosys do-1_synth,synth,$(SYNTH_DONT_USE))
+	flow/common/count_cells.py --stage synth $(TOP_REPORTS)/synth_stat.txt | tee $(BUILD)/xae_top/run/synth_cells.log
+	touch $@
+
+$(BUILD)/xae_top/floorplan.done: $(BUILD)/xae_top/stamps/floorplan.sha $(BUILD)/xae_top/synth.done
+	$(call orfs,xae_top,do-floorplan,floorplan)
+	touch $@
+
+$(BUILD)/xae_top/place.done: $(BUILD)/xae_top/stamps/place.sha $(BUILD)/xae_top/floorplan.done
+	$(call orfs,xae_top,do-place do-3_6_place_repair_timing,place)
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	touch $@
+
+.PHONY: top-synth top-floorplan top-place top-report top-picture
+top-synth:     $(BUILD)/xae_top/synth.done
+top-floorplan: $(BUILD)/xae_top/floorplan.done
+top-place:     $(BUILD)/xae_top/place.done top-report
+
+top-report: $(BUILD)/xae_top/place.done
+	XAE_LEVEL=xae_top XAE_ODB=$(TOP_RESULTS)/3_place.odb XAE_SDC=$(XAE_TOP_FUNC_SDC) \
+	XAE_REPORT=$(TOP_REPORTS)/place_func_ss.rpt PLATFORM_DIR=$(PLATFORM_COPY) XAE_CONGESTION=1 XAE_TOP_LAYER=M7 XAE_CLOCK_LAYERS=M6-M7 \
+	XAE_LIBS="$$($(call orfs_var,xae_top,SLOW_LIB_FILES))" \
+	$(call openroad_run,xae_top,flow/common/report_place.tcl,report_place)
+	$(CHECK_FLOORPLAN) --level xae_top --odb $(TOP_RESULTS)/3_place.odb \
+	  | tee $(BUILD)/xae_top/run/check_floorplan.log
+
+top-picture: $(BUILD)/xae_top/place.done
+	XAE_ODB=$(TOP_RESULTS)/3_place.odb XAE_IMAGE=$(TOP_REPORTS)/xae_top_place.png \
+	QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/common/picture.tcl 2>&1 | tee $(BUILD)/xae_top/run/picture.log
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Partition through global placement, then the floorplan and scan check
+.PHONY: ci-flow
+ci-flow: $(BUILD)/xae_slice/global_place.done
+	$(CHECK_FLOORPLAN) --level xae_slice --odb $(SLICE_RESULTS)/3_3_place_gp.odb \
+	  | tee $(BUILD)/xae_slice/run/check_floorplan_gp.log
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+
+# $(call orfs_var,LEVEL,VARIABLE) prints a variable as ORFS sees it
+orfs_var = $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(XAE_ROOT)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+	PLATFORM_DIR=$(PLATFORM_COPY) DONT_USE_CELLS='$(DONT_USE)' print-$(2) | sed 's/^$(2): //'
+
+.PHONY: clean-slice clean-top help
+clean-slice:
+	rm -rf $(BUILD)/xae_slice
+clean-top:
+	rm -rf $(BUILD)/xae_top
+
+help:
+	@echo "Targets by level and stage:"
+	@echo "  slice-synth slice-floorplan slice-place slice-views slice-picture"
+	@echo "  top-synth top-floorplan top-place top-picture"
+	@echo "  ci-flow (partition through global placement, with checks)"
+
+include flow/checks.mk

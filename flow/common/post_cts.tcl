@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------------
+# post_cts.tcl  Memory clocks on the register tree, SDC again, repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# Leaf nets: clock nets that reach flop clock pins
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+      incr sinks
+    }
+  }
+  if {$driver != "" && $sinks > 0} {
+    lassign [$driver getLocation] x y
+    lappend leaves [list $net $x $y]
+  }
+}
+if {[llength $::xae_memory_clocks] > 0 && [llength $leaves] == 0} {
+  utl::error FLW 1000 "No leaf clock net to hang the memories on"
+}
+
+foreach iterm $::xae_memory_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best == "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+}
+puts "Clock: [llength $::xae_memory_clocks] memory clock pins on register leaves"
+
+# Port budgets follow the built tree, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(XAE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------------
+# config.mk  ORFS settings of the xae_slice partition
+# ----------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = xae_slice
+export DESIGN_NICKNAME = xae_slice
+
+XAE_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export XAE_FLOW = $(XAE_ROOT)/flow
+include $(XAE_FLOW)/xae_slice/files.mk
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export VERILOG_FILES           = $(SLICE_RTL)
+export XAE_SLICE_SDC          ?= $(XAE_ROOT)/constraints/xae_slice_flow.sdc
+export SDC_FILE                = $(XAE_SLICE_SDC)
+export XAE_SDC                 = $(XAE_SLICE_SDC)
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ASAP7_USE_VT            = LVT RVT SLVT
+export CORNER                  = WC
+
+SLICE_MACROS                   = fakeram7_64x256 fakeram7_64x28
+SLICE_MACRO_LIBS               = $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export ADDITIONAL_LEFS         = $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS         = $(SLICE_MACRO_LIBS)
+
+# Repair sees both corners, memories included
+export CORNERS                 = slow fast
+export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(SLICE_MACRO_LIBS)
+export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(SLICE_MACRO_LIBS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Outline from the synthesized area, height from the memory columns
+export XAE_UTILIZATION         = 0.54
+export XAE_AREA_GROWTH         = 1.12
+export XAE_DIE_HEIGHT          = 124.192
+export XAE_CORE_MARGIN         = 1.08
+export PRE_FLOORPLAN_TCL       = $(XAE_FLOW)/xae_slice/outline.tcl
+export FOOTPRINT_TCL           = $(XAE_FLOW)/xae_slice/pins.tcl
+export POST_FLOORPLAN_TCL      = $(XAE_FLOW)/common/post_floorplan.tcl
+export XAE_RESERVED_LAYERS     = M6
+
+export MACRO_PLACEMENT_TCL     = $(XAE_FLOW)/xae_slice/macros.tcl
+export MACRO_ROWS_HALO_X       = 1.08
+export MACRO_ROWS_HALO_Y       = 1.08
+export POST_TAPCELL_TCL        = $(XAE_FLOW)/common/check_taps.tcl
+
+export PDN_TCL                 = $(XAE_FLOW)/xae_slice/pdn.tcl
+export POST_PDN_TCL            = $(XAE_FLOW)/xae_slice/post_pdn.tcl
+
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M6
+export MIN_CLK_ROUTING_LAYER   = M5
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Eight chains on clk, stitched west to east after global placement
+export XAE_SCAN_CHAINS         = clk {0 1 2 3 4 5 6 7}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Global placement pads every cell by a site, the nearest it has to padding by
+# cell type, and sets its density just above the padded utilization
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export PLACE_DENSITY_LB_ADDON  = 0.10
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 1
+export PRE_GLOBAL_PLACE_TCL    = $(XAE_FLOW)/common/padding.tcl
+export POST_GLOBAL_PLACE_TCL   = $(XAE_FLOW)/common/post_global_place.tcl
+export PRE_RESIZE_TCL          = $(XAE_FLOW)/common/padding.tcl
+export PRE_DETAIL_PLACE_TCL    = $(XAE_FLOW)/common/padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(XAE_FLOW)/common/padding.tcl
+
+# improve_placement swaps cells without regard to padding
+export ENABLE_DPO              = 0
+export HOLD_SLACK_MARGIN       = 10
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export XAE_CLOCK_TRUNK_LAYERS  = M5 M6
+export PRE_CTS_TCL             = $(XAE_FLOW)/common/pre_cts.tcl
+export POST_CTS_TCL            = $(XAE_FLOW)/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(XAE_FLOW)/common/pre_global_route.tcl

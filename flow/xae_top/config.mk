@@ -1,0 +1,109 @@
+# ----------------------------------------------------------------------------
+# config.mk  ORFS settings of the xae_top level
+# ----------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = xae_top
+export DESIGN_NICKNAME = xae_top
+
+XAE_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export XAE_FLOW = $(XAE_ROOT)/flow
+include $(XAE_FLOW)/xae_top/files.mk
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export VERILOG_FILES           = $(TOP_RTL)
+export XAE_TOP_SDC            ?= $(XAE_ROOT)/constraints/xae_top_flow.sdc
+export SDC_FILE                = $(XAE_TOP_SDC)
+export XAE_SDC                 = $(XAE_TOP_SDC)
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ASAP7_USE_VT            = LVT RVT SLVT
+export CORNER                  = WC
+
+# Partitions are hardened: abstract and one Liberty view a corner
+XAE_SLICE_VIEWS               ?= $(XAE_ROOT)/build/xae_slice/views
+TOP_MEMORY_LIB                 = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS         = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(XAE_SLICE_VIEWS)/xae_slice.lef
+export ADDITIONAL_LIBS         = $(TOP_MEMORY_LIB) $(XAE_SLICE_VIEWS)/xae_slice_slow.lib
+
+export CORNERS                 = slow fast
+export SLOW_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(TOP_MEMORY_LIB) $(XAE_SLICE_VIEWS)/xae_slice_slow.lib
+export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(TOP_MEMORY_LIB) $(XAE_SLICE_VIEWS)/xae_slice_fast.lib
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Two rows of four partitions between a west and an east strip. Each strip
+# is as wide as its units need at the planned utilization, at least the plan's.
+export XAE_WEST_UNITS          = u_penc u_ingress u_apb u_param_mem u_bcast_* u_reset_ctrl
+export XAE_EAST_UNITS          = u_row_merge
+export XAE_WEST_STRIP          = 30.0
+export XAE_EAST_STRIP          = 12.0
+export XAE_UTILIZATION         = 0.54
+export XAE_AREA_GROWTH         = 1.12
+export XAE_CHANNEL             = 10.0
+export XAE_EDGE_BAND           = 2.16
+export XAE_CORE_MARGIN         = 1.08
+export PRE_FLOORPLAN_TCL       = $(XAE_FLOW)/xae_top/outline.tcl
+export FOOTPRINT_TCL           = $(XAE_FLOW)/xae_top/pins.tcl
+export POST_FLOORPLAN_TCL      = $(XAE_FLOW)/common/post_floorplan.tcl
+export XAE_RESERVED_LAYERS     = M6 M7
+
+export MACRO_PLACEMENT_TCL     = $(XAE_FLOW)/xae_top/macros.tcl
+export MACRO_ROWS_HALO_X       = 1.08
+export MACRO_ROWS_HALO_Y       = 1.08
+export POST_TAPCELL_TCL        = $(XAE_FLOW)/common/check_taps.tcl
+
+export PDN_TCL                 = $(XAE_FLOW)/xae_top/pdn.tcl
+export POST_PDN_TCL            = $(XAE_FLOW)/xae_top/post_pdn.tcl
+
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
+export MIN_CLK_ROUTING_LAYER   = M6
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Chains 0 to 15 run through the partitions in the RTL
+export XAE_SCAN_CHAINS         = clk {16 17 18 19} pclk {20}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Global placement pads every cell by a site, the nearest it has to padding by
+# cell type. The channels keep the average utilization near 0.3, so the
+# density is set outright, which holds the strip logic together.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export PLACE_DENSITY           = 0.70
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 1
+export PRE_GLOBAL_PLACE_TCL    = $(XAE_FLOW)/common/padding.tcl
+export POST_GLOBAL_PLACE_TCL   = $(XAE_FLOW)/common/post_global_place.tcl
+export PRE_RESIZE_TCL          = $(XAE_FLOW)/common/padding.tcl
+export PRE_DETAIL_PLACE_TCL    = $(XAE_FLOW)/common/padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(XAE_FLOW)/common/padding.tcl
+
+# improve_placement swaps cells without regard to padding
+export ENABLE_DPO              = 0
+export HOLD_SLACK_MARGIN       = 10
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export XAE_CLOCK_TRUNK_LAYERS  = M6 M7
+export XAE_HARDENED            = xae_slice
+export PRE_CTS_TCL             = $(XAE_FLOW)/common/pre_cts.tcl
+export POST_CTS_TCL            = $(XAE_FLOW)/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(XAE_FLOW)/common/pre_global_route.tcl
