@@ -255,7 +255,7 @@ module xae_reset_xprop_tb;
     `GATED_DATA (slice.u_norm.first_query) \
     `GATED_DATA (slice.u_norm.first_shift) \
     `GATED_DATA (slice.u_norm.first_reciprocal) \
-    `GATED_DATA (slice.u_norm.g_lane[0].first_magnitude) \
+    `GATED_DATA (slice.u_norm.g_lane[0].first_mantissa) \
     `GATED_DATA (slice.u_norm.g_lane[0].first_lead) \
     `GATED_DATA (slice.u_norm.g_lane[0].first_negative) \
     `GATED_DATA (slice.u_norm.second_query) \
@@ -353,6 +353,7 @@ module xae_reset_xprop_tb;
     `CONTROL    (u_penc.tag2)
     `CONTROL    (u_penc.tag3)
     `CONTROL    (u_penc.tag4)
+    `CONTROL    (u_penc.tag5)
 
     // Broadcast heads
     `GATE       (u_bcast_north.u_beat_gate)
