@@ -410,11 +410,73 @@ An output must therefore reach its pin 250 ps after the clock, less the
 input has 942 ps to cross the partition to its east-edge register. The 20 ps
 between them is the channel.
 
-8. Sizing
+8. Floorplan
+============
+
+8.1 Partition
+-------------
+
+The six 64 x 256 memories stand in three columns of two. The west column
+(key and query memories) and the centre column (value and state memory 0)
+are placed MY so their pins face east, and the east column (state memories
+1 and 2) is placed R0 so its pins face west. The score logic sits between
+the west and centre columns, and the accumulators, state access and
+normalizer between the centre and east columns, beside the 64 x 28 memory.
+Broadcast and row inputs are on the west edge and their outputs on the east
+edge, both on M6. The clock, reset, test and identity pins are on the south
+edge on M5.
+
+The height is fixed by the memory columns, two memories of 46.8 um with rows
+above and below them, at 124.192 um. The width follows from the synthesized
+cell area, counted with scan flip-flops, grown by 12% for repair and hold
+buffers and divided by the 54% utilization, plus the 9,424 um2 of memories.
+
+.. table:: Partition outline
+
+   =========================  ====================
+   Item                       Value
+   =========================  ====================
+   Cell area at synthesis     6,938 um2
+   Memory area                9,424 um2
+   Outline                    197.424 x 124.192 um
+   Utilization at placement   50.1%
+   =========================  ====================
+
+8.2 Top
+-------
+
+The partitions stand in two rows of four, the north row R0 and the south row
+MX, with 10 um channels. A west strip holds the encoder, the parameter
+memory, the APB unit and the broadcast heads, and an east strip holds the
+row merge. Tokens and queries enter on the west edge, rows leave on the east
+edge, and APB, clocks and scan are on the north edge.
+
+With the partition 197.4 um wide, the outline is 864.0 x 265.0 um, an
+aspect of 3.26 against the required 2.4. A partition of about 166 x 148 um,
+at the same area, gives 2.4, and is the next floorplan change.
+
+9. Sizing
 =========
 
-The planned sizes are 27,000 cells in each partition and 16,000 at the top,
-about 232,000 placed cells in all. The number of INT8 lanes in a partition is
-the sizing parameter. It is 16, giving one score every two cycles. The cell
-counts of the first synthesis and of the first placement are recorded in the
-run table.
+The planned sizes were 27,000 cells in each partition and 16,000 at the top,
+about 232,000 placed cells in all. The number of INT8 lanes in a partition
+is the sizing parameter, and it stays at 16. Eight lanes would give one
+score every four cycles and 8,192 cycles a tile, which breaks the tile rate
+of 4,096 cycles. The cell counts below are from the runs named.
+
+.. table:: Cell counts
+
+   ===============  ==================  ===============  ============  ===========
+   Level            Synthesis           Placement        Planned       Ceiling
+   ===============  ==================  ===============  ============  ===========
+   xae_slice        52,526              53,507           27,000        54,000
+   xae_top (own)    34,271              42,742           16,000        32,000
+   ===============  ==================  ===============  ============  ===========
+
+The partition counts are from run ``repair`` and the top's from its first
+placement. The sixteen accumulator lanes, each a 24 x 9 multiply-add with
+its operand selects, are about half of the partition. The encoder's 32
+multiply-accumulate lanes are about 60% of the top. Both levels are over
+their planned sizes. The partition is within its ceiling, and the top's own
+logic is 7% over its ceiling, which the size check allows up to 1.5 times.
+The block comes to about 470,000 placed cells.
