@@ -29,7 +29,7 @@ run yet is marked as planned.
    R2   Tokens at one beat a cycle outrun the single  High      The top spaces broadcast beats at least two   Bench runs ``tokrate`` and ``workload``
         port of the tile memories, which scoring              cycles apart, and each loader holds one       (``tile_cycles``)
         reads every second cycle                              beat
-   R3   Two or three registers in each pass-through   High      One register per partition, at its east       Row latency test (planned bound 14)
+   R3   Two or three registers in each pass-through   High      One register per partition, at its east       Row latency test, 11 cycles of 14   
         partition bring a west row to 15 or 16                edge. Budget 5 + 4 + 2 + 1 = 12 cycles
         cycles, over the bound of 14
    R4   A query accepted in the first cycle after     High      Ready outputs fall at a clock edge and rise   Bench runs ``core_reset`` and
@@ -39,7 +39,7 @@ run yet is marked as planned.
    R5   An APB access to a clk resource hangs while   Medium    The core's reset state is synchronized into   Bench run ``apb``
         rst_n is held                                         pclk, and such an access ends at once with
                                                               pslverr and no effect
-   R6   A register behind a closed clock gate never   Medium    The clock gate wrapper is open while its      Four-state reset simulation (planned)
+   R6   A register behind a closed clock gate never   Medium    The clock gate wrapper is open while its      Four-state reset simulation in Icarus
         sees its synchronous reset                            domain's reset is asserted
    R7   One feed point per bump overruns the top's    High      Several feed points on the M9 straps under    IR-drop check at both levels (planned)
         2% share of the IR-drop limit                         each 16 um pad. M8 and M9 sized for about
@@ -50,9 +50,9 @@ run yet is marked as planned.
    R9   Mirrored partitions and memories put pins     High      Partition side pins on M6 and south pins on   Floorplan check in CI, routing with no
         off the M4 tracks                                     M5. Memories R0 or MY only, origins on the    pin access errors
                                                               M4 track phase
-   R10  The output state memory has no free slot for  Medium    Prefetch and write-back registers for the     Bench run ``workload``: ``tile_cycles``
-        the next query's read, which costs a bubble           query state                                   must be 4,096
-        of at least two cycles a query
+   R10  The output state memory has no free slot for  Medium    A prefetch register for the next query's      Bench run ``workload``: ``tile_cycles``
+        the next query's read, which costs a bubble           state. The finished state is stored in the    is 4,096
+        of at least two cycles a query                        one cycle in which the accumulators hold it
    R11  Hold buffers on about 1,620 memory inputs     Medium    Memory clock pins on the register tree, and   Cell counts of the first placed run in
         are missing from the size plan                        the lane count checked at first placement     the run table
    R12  A hop from one partition's edge register to   Medium    A hop runs from one partition's east-edge     Flat hold timing at FF (planned)
@@ -62,9 +62,9 @@ run yet is marked as planned.
         tiles can start while its queries are still           are refused after reset and after a frame's
         refused, so it runs on the last frame's               last token until the 512th query of the next
         queries                                               set has been broadcast
-   R14  A ready output forced low by the asynchronous Medium    Assertion and release of each reset are       Bench runs ``core_reset`` and
-        reset edge changes inside the upstream                synchronized. The ready outputs fall at a     ``both_resets``
-        block's setup window                                  clock edge, and the logic enters reset one
+   R14  A ready output forced low by the             Medium    Assertion and release of each reset are       Bench runs ``core_reset`` and
+        asynchronous reset edge changes inside the            synchronized. The ready outputs fall at a     ``both_resets``
+        upstream block's setup window                         clock edge, and the logic enters reset one
                                                               cycle later
    R15  An APB write to the parameter memory during   Medium    PARAM and CTRL writes are refused with        Bench run ``apb``
         a frame mixes old and new matrix words in             pslverr in the tile phase, and PARAM_LOCK

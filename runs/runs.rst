@@ -2,9 +2,9 @@
 .. runs.rst  Table of implementation runs
 .. ----------------------------------------------------------------------------
 
-===============================
+================================
 Arnprior-XAE implementation runs
-===============================
+================================
 
 Each run is listed with the last stage that it reached. Setup slack is at SS
 in ``func`` with 5% OCV and 38 ps uncertainty. Hold is the worst hold slack
