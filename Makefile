@@ -143,6 +143,10 @@ $(BUILD)/xae_slice/views.done: $(BUILD)/xae_slice/stamps/views.sha $(BUILD)/xae_
 	XAE_VIEWS=$(SLICE_VIEWS) PLATFORM_DIR=$(PLATFORM_COPY) \
 	XAE_LIBS="$$($(call orfs_var,xae_slice,FAST_LIB_FILES))" \
 	$(call openroad_run,xae_slice,flow/common/write_views.tcl,views_fast)
+	XAE_LEVEL=xae_slice XAE_CORNER=typical XAE_ODB=$(SLICE_RESULTS)/3_place.odb XAE_SDC=$(XAE_SLICE_SDC) \
+	XAE_VIEWS=$(SLICE_VIEWS) PLATFORM_DIR=$(PLATFORM_COPY) \
+	XAE_LIBS="$$($(call orfs_var,xae_slice,TC_NLDM_LIB_FILES)) $(PLATFORM_COPY)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_COPY)/lib/NLDM/fakeram7_64x28.lib" \
+	$(call openroad_run,xae_slice,flow/common/write_views.tcl,views_typical)
 	touch $@
 
 .PHONY: slice-synth slice-floorplan slice-place slice-global-place slice-views slice-report slice-picture

@@ -37,20 +37,19 @@ output_ns = [0.0, 0.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
-# Neighbour partitions and the top's edge registers
 [[timing.port]]
-name      = "*"
-modes     = ["func"]
-input_ns  = [0.0, 0.27]
-output_ns = [0.0, 1.0]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5
-
-[[timing.port]]
-name      = "*"
+name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+# Neighbour partitions and the top's edge registers, in both modes
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.27]
+output_ns = [0.0, 1.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 

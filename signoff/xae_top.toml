@@ -36,6 +36,39 @@ output_ns = [0.0, 0.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
+# Functional ports keep their budgets in shift mode
+[[timing.port]]
+name      = "s_axis_tok_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "s_axis_qry_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "m_axis_out_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
 [[timing.port]]
 name      = "*"
 driver    = "BUFx4_ASAP7_75t_R"
