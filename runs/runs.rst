@@ -19,6 +19,9 @@ count. A dash marks a figure that the stage does not give.
    noabc         xae_slice  Placement   -92.9     -3,962.7    -           -         -      53,416 cells, 197.4 x 124.2 um
    abc           xae_slice  Placement   -566.6    -170,548.5  -           -         -      49,962 cells, 178.4 x 124.2 um
    repair        xae_slice  Placement   -2.3      -5.9        -           -         -      53,507 cells, 197.4 x 124.2 um
+   open          xae_top    Placement   -628.5    -61,033.9   -           -         -      42,742 cells, 864.0 x 265.0 um
+   strips        xae_top    Placement   +64.4     0.0         -           -         -      38,780 cells, 889.9 x 265.0 um
    ============  =========  ==========  ========  ==========  ==========  ========  =====  ==============================
 
-The records of the runs that decided something are ``slice-place.rst``.
+The records of the runs that decided something are ``slice-place.rst`` and
+``top-place.rst``.
