@@ -451,8 +451,10 @@ memory, the APB unit and the broadcast heads, and an east strip holds the
 row merge. Tokens and queries enter on the west edge, rows leave on the east
 edge, and APB, clocks and scan are on the north edge.
 
-With the partition 197.4 um wide, the outline is 864.0 x 265.0 um, an
-aspect of 3.26 against the required 2.4. A partition of about 166 x 148 um,
+The west strip is 54 um wide, from the cell area of its units at the
+planned utilization, and the east strip 12.1 um. With the partition 197.4 um
+wide, the outline is 889.9 x 265.0 um, an aspect of 3.36 against the
+required 2.4. A partition of about 166 x 148 um,
 at the same area, gives 2.4, and is the next floorplan change.
 
 9. Sizing
@@ -469,14 +471,13 @@ of 4,096 cycles. The cell counts below are from the runs named.
    ===============  ==================  ===============  ============  ===========
    Level            Synthesis           Placement        Planned       Ceiling
    ===============  ==================  ===============  ============  ===========
-   xae_slice        52,526              53,507           27,000        54,000
-   xae_top (own)    34,271              42,742           16,000        32,000
+   xae_slice        52,526              53,505           27,000        54,000
+   xae_top (own)    34,271              38,809           16,000        32,000
    ===============  ==================  ===============  ============  ===========
 
-The partition counts are from run ``repair`` and the top's from its first
-placement. The sixteen accumulator lanes, each a 24 x 9 multiply-add with
+The counts are from run ``place-0534a8b``. The sixteen accumulator lanes, each a 24 x 9 multiply-add with
 its operand selects, are about half of the partition. The encoder's 32
 multiply-accumulate lanes are about 60% of the top. Both levels are over
 their planned sizes. The partition is within its ceiling, and the top's own
 logic is 7% over its ceiling, which the size check allows up to 1.5 times.
-The block comes to about 470,000 placed cells.
+The block comes to about 467,000 placed cells.

@@ -21,7 +21,13 @@ count. A dash marks a figure that the stage does not give.
    repair        xae_slice  Placement   -2.3      -5.9        -           -         -      53,507 cells, 197.4 x 124.2 um
    open          xae_top    Placement   -628.5    -61,033.9   -           -         -      42,742 cells, 864.0 x 265.0 um
    strips        xae_top    Placement   +64.4     0.0         -           -         -      38,780 cells, 889.9 x 265.0 um
+   place-0534a8b xae_slice  Placement   0.0       0.0         -           -         -      53,505 cells, 197.4 x 124.2 um
+   place-0534a8b xae_top    Placement   +54.1     0.0         -           -         -      38,809 cells, 889.9 x 265.0 um
    ============  =========  ==========  ========  ==========  ==========  ========  =====  ==============================
+
+Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
+placement-stage timing repair at both levels. Its report excerpts, floorplan
+check results and layout pictures are in ``runs/place-0534a8b/``.
 
 The records of the runs that decided something are ``slice-place.rst`` and
 ``top-place.rst``.
