@@ -475,9 +475,9 @@ of 4,096 cycles. The cell counts below are from the runs named.
    xae_top (own)    34,271              38,809           16,000        32,000
    ===============  ==================  ===============  ============  ===========
 
-The counts are from run ``place-0534a8b``. The sixteen accumulator lanes, each a 24 x 9 multiply-add with
-its operand selects, are about half of the partition. The encoder's 32
-multiply-accumulate lanes are about 60% of the top. Both levels are over
-their planned sizes. The partition is within its ceiling, and the top's own
-logic is 7% over its ceiling, which the size check allows up to 1.5 times.
-The block comes to about 467,000 placed cells.
+The counts are from run ``place-0534a8b``. The sixteen accumulator lanes,
+each a 24 x 9 multiply-add with its operand selects, are about half of the
+partition. The encoder's 32 multiply-accumulate lanes are about 60% of the
+top. Both levels are over their planned sizes. The partition is within its
+ceiling, and the top's own logic is 7% over its ceiling, which the size
+check allows up to 1.5 times. The block comes to about 467,000 placed cells.
