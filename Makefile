@@ -222,11 +222,14 @@ top-picture: $(BUILD)/xae_top/place.done
 # Continuous integration
 # ============================================================================
 
-# Partition through global placement, then the floorplan and scan check
+# Partition through placement, then the floorplan and scan check on the
+# legalized database. The global placement stage's own hooks stop the run
+# on an unconstrained endpoint, an unmatched constraint, an illegal macro or
+# an open supply.
 .PHONY: ci-flow
-ci-flow: $(BUILD)/xae_slice/global_place.done
-	$(CHECK_FLOORPLAN) --level xae_slice --odb $(SLICE_RESULTS)/3_3_place_gp.odb \
-	  | tee $(BUILD)/xae_slice/run/check_floorplan_gp.log
+ci-flow: $(BUILD)/xae_slice/place.done
+	$(CHECK_FLOORPLAN) --level xae_slice --odb $(SLICE_RESULTS)/3_place.odb \
+	  | tee $(BUILD)/xae_slice/run/check_floorplan_ci.log
 
 # ============================================================================
 # Housekeeping
