@@ -250,6 +250,6 @@ help:
 	@echo "Targets by level and stage:"
 	@echo "  slice-synth slice-floorplan slice-place slice-views slice-picture"
 	@echo "  top-synth top-floorplan top-place top-picture"
-	@echo "  ci-flow (partition through global placement, with checks)"
+	@echo "  ci-flow (partition through placement, with the floorplan check)"
 
 include flow/checks.mk
