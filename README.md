@@ -15,7 +15,8 @@ ports. The block is built on ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 ![Placed partition, memories in three columns](runs/place-0534a8b/xae_slice_place.png)
 
 The block is **not signed off**. The RTL, the testbench and both levels'
-placements exist. Clock trees, routing and the full sign-off run are open.
+placements exist. Clock trees, routing and the full sign-off run are open,
+and every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -42,7 +43,7 @@ Python 3, and the sign-off command `signoff`, which is the project's
 sign-off. Only a `SIGNOFF PASS` from it is a sign-off.
 
 ```
-make test            # the checks that CI runs
+make test            # the checks that CI runs, about 50 minutes
 make slice-place     # partition through placement
 make top-place       # top level through placement
 ```
