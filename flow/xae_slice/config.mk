@@ -41,10 +41,14 @@ export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(SLICE_MACRO_LIBS)
 # Floorplan
 # ============================================================================
 
-# Outline from the synthesized area, height from the memory columns
+# Outline from the synthesized area. The height gives the top its 2.4:1
+# aspect and is a whole number of reserved-track periods (0.32) plus one M6
+# tenth of a period (0.032), so R0 and MX copies keep the
+# pattern. The growth covers taps, scan, repair, the tree and hold buffers
+# from synthesis to the final layout: 1.12 gave 50.1% at placement.
 export XAE_UTILIZATION         = 0.54
-export XAE_AREA_GROWTH         = 1.12
-export XAE_DIE_HEIGHT          = 124.192
+export XAE_AREA_GROWTH         = 1.08
+export XAE_DIE_HEIGHT          = 147.872
 export XAE_CORE_MARGIN         = 1.08
 export PRE_FLOORPLAN_TCL       = $(XAE_FLOW)/xae_slice/outline.tcl
 export FOOTPRINT_TCL           = $(XAE_FLOW)/xae_slice/pins.tcl
@@ -99,3 +103,18 @@ export PRE_CTS_TCL             = $(XAE_FLOW)/common/pre_cts.tcl
 export POST_CTS_TCL            = $(XAE_FLOW)/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(XAE_FLOW)/common/pre_global_route.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Global routing repairs design rules and timing on its own parasitics and
+# antennas by diodes; detailed routing repairs antennas again.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL    = $(XAE_FLOW)/common/pre_final_report.tcl
