@@ -108,7 +108,7 @@ $(BUILD)/xae_slice/stamps/floorplan.sha: FORCE
 $(BUILD)/xae_slice/stamps/place.sha: FORCE
 	$(call stamp,$(SLICE_PLACE),,$(SLICE_CONFIG),Placement|Scan)
 $(BUILD)/xae_slice/stamps/views.sha: FORCE
-	$(call stamp,$(SLICE_VIEWS_IN),$(XAE_SLICE_SDC))
+	$(call stamp,$(SLICE_VIEWS_IN),$(XAE_SLICE_SDC) $(VIEW_SOURCE))
 
 $(BUILD)/xae_slice/synth.done: $(BUILD)/xae_slice/stamps/synth.sha $(BUILD)/platform/platform.done
 	$(call orfs,xae_slice,do-yosys-canonicalize do-yosys do-1_synth,synth,$(SYNTH_DONT_USE))
@@ -132,21 +132,40 @@ $(BUILD)/xae_slice/global_place.done: $(BUILD)/xae_slice/stamps/place.sha $(BUIL
 	$(call orfs,xae_slice,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,global_place)
 	touch $@
 
-# Abstract and one Liberty view a corner, each in a session of its own
-$(BUILD)/xae_slice/views.done: $(BUILD)/xae_slice/stamps/views.sha $(BUILD)/xae_slice/place.done
+# Hand-off views: abstract, one Liberty view a corner (each in a session of
+# its own, so no corner takes another's delays), netlist and SPEF. They come
+# from the final database and its extraction. VIEW_SOURCE = cts, place or
+# global_place writes them from an earlier database with estimated
+# parasitics, for trials and for CI, whose top is only synthesized.
+VIEW_SOURCE ?= final
+ifeq ($(VIEW_SOURCE),final)
+SLICE_VIEW_ODB  = $(SLICE_RESULTS)/6_final.odb
+SLICE_VIEW_SPEF = $(SLICE_RESULTS)/6_final.spef
+else ifeq ($(VIEW_SOURCE),cts)
+SLICE_VIEW_ODB  = $(SLICE_RESULTS)/4_cts.odb
+SLICE_VIEW_SPEF =
+else ifeq ($(VIEW_SOURCE),place)
+SLICE_VIEW_ODB  = $(SLICE_RESULTS)/3_place.odb
+SLICE_VIEW_SPEF =
+else ifeq ($(VIEW_SOURCE),global_place)
+SLICE_VIEW_ODB  = $(SLICE_RESULTS)/3_3_place_gp.odb
+SLICE_VIEW_SPEF =
+else
+$(error VIEW_SOURCE must be final, cts, place or global_place)
+endif
+
+# $(call slice_view,CORNER,LIBS)
+slice_view = XAE_LEVEL=xae_slice XAE_CORNER=$(1) XAE_ODB=$(SLICE_VIEW_ODB) XAE_SPEF=$(SLICE_VIEW_SPEF) \
+	XAE_TREE_BUILT=$(if $(filter final cts,$(VIEW_SOURCE)),1,0) \
+	XAE_SDC=$(XAE_SLICE_SDC) XAE_VIEWS=$(SLICE_VIEWS) PLATFORM_DIR=$(PLATFORM_COPY) XAE_LIBS="$(2)" \
+	$(call openroad_run,xae_slice,flow/common/write_views.tcl,views_$(1))
+
+$(BUILD)/xae_slice/views.done: $(BUILD)/xae_slice/stamps/views.sha $(BUILD)/xae_slice/$(VIEW_SOURCE).done
 	mkdir -p $(SLICE_VIEWS)
-	XAE_LEVEL=xae_slice XAE_CORNER=slow XAE_ODB=$(SLICE_RESULTS)/3_place.odb XAE_SDC=$(XAE_SLICE_SDC) \
-	XAE_VIEWS=$(SLICE_VIEWS) PLATFORM_DIR=$(PLATFORM_COPY) \
-	XAE_LIBS="$$($(call orfs_var,xae_slice,SLOW_LIB_FILES))" \
-	$(call openroad_run,xae_slice,flow/common/write_views.tcl,views_slow)
-	XAE_LEVEL=xae_slice XAE_CORNER=fast XAE_ODB=$(SLICE_RESULTS)/3_place.odb XAE_SDC=$(XAE_SLICE_SDC) \
-	XAE_VIEWS=$(SLICE_VIEWS) PLATFORM_DIR=$(PLATFORM_COPY) \
-	XAE_LIBS="$$($(call orfs_var,xae_slice,FAST_LIB_FILES))" \
-	$(call openroad_run,xae_slice,flow/common/write_views.tcl,views_fast)
-	XAE_LEVEL=xae_slice XAE_CORNER=typical XAE_ODB=$(SLICE_RESULTS)/3_place.odb XAE_SDC=$(XAE_SLICE_SDC) \
-	XAE_VIEWS=$(SLICE_VIEWS) PLATFORM_DIR=$(PLATFORM_COPY) \
-	XAE_LIBS="$$($(call orfs_var,xae_slice,TC_NLDM_LIB_FILES)) $(PLATFORM_COPY)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_COPY)/lib/NLDM/fakeram7_64x28.lib" \
-	$(call openroad_run,xae_slice,flow/common/write_views.tcl,views_typical)
+	$(call slice_view,slow,$$($(call orfs_var,xae_slice,SLOW_LIB_FILES)))
+	$(call slice_view,fast,$$($(call orfs_var,xae_slice,FAST_LIB_FILES)))
+	$(call slice_view,typical,$$($(call orfs_var,xae_slice,TC_NLDM_LIB_FILES)) $(addprefix $(PLATFORM_COPY)/lib/NLDM/,fakeram7_64x256.lib fakeram7_64x28.lib))
+	$(if $(SLICE_VIEW_SPEF),cp $(SLICE_VIEW_SPEF) $(SLICE_VIEWS)/xae_slice.spef && cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/xae_slice.v)
 	touch $@
 
 .PHONY: slice-synth slice-floorplan slice-place slice-global-place slice-views slice-report slice-picture
@@ -219,16 +238,65 @@ top-picture: $(BUILD)/xae_top/place.done
 	openroad -no_init -no_splash -exit flow/common/picture.tcl 2>&1 | tee $(BUILD)/xae_top/run/picture.log
 
 # ============================================================================
+# Clock tree, routing and finishing, the same stages at both levels
+# ============================================================================
+
+BACK_END_CTS   = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/balance_leaves.tcl flow/common/padding.tcl
+BACK_END_ROUTE = flow/common/pre_global_route.tcl flow/common/padding.tcl
+BACK_END_FINAL = flow/common/pre_final_report.tcl
+
+# $(call back_end,LEVEL) defines the stamps and stages after placement
+define back_end
+$(BUILD)/$(1)/stamps/cts.sha: FORCE
+	$$(call stamp,$(BACK_END_CTS),,flow/$(1)/config.mk,Clock tree)
+$(BUILD)/$(1)/stamps/route.sha: FORCE
+	$$(call stamp,$(BACK_END_ROUTE),,flow/$(1)/config.mk,Routing)
+$(BUILD)/$(1)/stamps/final.sha: FORCE
+	$$(call stamp,$(BACK_END_FINAL),,flow/$(1)/config.mk,Finishing)
+
+$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/stamps/cts.sha $(BUILD)/$(1)/place.done
+	$$(call orfs,$(1),do-cts,cts)
+	touch $$@
+
+# Global routing with repair on its parasitics, judged before detailed routing
+$(BUILD)/$(1)/grt.done: $(BUILD)/$(1)/stamps/route.sha $(BUILD)/$(1)/cts.done
+	$$(call orfs,$(1),do-5_1_grt,grt)
+	touch $$@
+
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/grt.done
+	$$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+	touch $$@
+
+# Density fill, extraction, final report and GDS
+$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/stamps/final.sha $(BUILD)/$(1)/route.done
+	$$(call orfs,$(1),do-finish do-gds,final)
+	touch $$@
+endef
+
+$(eval $(call back_end,xae_slice))
+$(eval $(call back_end,xae_top))
+
+.PHONY: slice-cts slice-grt slice-route slice-final top-cts top-grt top-route top-final
+slice-cts:   $(BUILD)/xae_slice/cts.done
+slice-grt:   $(BUILD)/xae_slice/grt.done
+slice-route: $(BUILD)/xae_slice/route.done
+slice-final: $(BUILD)/xae_slice/final.done
+top-cts:     $(BUILD)/xae_top/cts.done
+top-grt:     $(BUILD)/xae_top/grt.done
+top-route:   $(BUILD)/xae_top/route.done
+top-final:   $(BUILD)/xae_top/final.done
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
-# Partition through placement, then the floorplan and scan check on the
-# legalized database. The global placement stage's own hooks stop the run
-# on an unconstrained endpoint, an unmatched constraint, an illegal macro or
-# an open supply.
+# Partition through global placement, then the floorplan and scan check on
+# its database. The global placement stage's own hooks stop the run on an
+# unconstrained endpoint, an unmatched constraint, an illegal macro or an
+# open supply.
 .PHONY: ci-flow
-ci-flow: $(BUILD)/xae_slice/place.done
-	$(CHECK_FLOORPLAN) --level xae_slice --odb $(SLICE_RESULTS)/3_place.odb \
+ci-flow: $(BUILD)/xae_slice/global_place.done
+	$(CHECK_FLOORPLAN) --level xae_slice --odb $(SLICE_RESULTS)/3_3_place_gp.odb \
 	  | tee $(BUILD)/xae_slice/run/check_floorplan_ci.log
 
 # ============================================================================

@@ -4,7 +4,7 @@
 
 set block [ord::get_db_block]
 
-# Leaf nets: clock nets that reach flop clock pins
+# Leaf nets: clock nets whose every sink is a flop
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] != "CLOCK"} {
@@ -12,14 +12,18 @@ foreach net [$block getNets] {
   }
   set driver ""
   set sinks 0
+  set others 0
   foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
       incr sinks
+    } else {
+      incr others
     }
   }
-  if {$driver != "" && $sinks > 0} {
+  if {$driver != "" && $sinks > 0 && $others == 0} {
     lassign [$driver getLocation] x y
     lappend leaves [list $net $x $y]
   }
@@ -49,6 +53,8 @@ set ::clock_tree_built 1
 read_sdc $::env(XAE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(XAE_FLOW)/common/balance_leaves.tcl
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# write_views.tcl  Abstract and one-corner Liberty view of a placed level
+# write_views.tcl  Abstract and one-corner Liberty view of a level
 # ----------------------------------------------------------------------------
 
 # One corner a session, because with several loaded every view takes the
@@ -17,13 +17,39 @@ read_db $::env(XAE_ODB)
 # With XAE_TIMING_VIEW set the constraints leave out set_driving_cell, which
 # write_timing_model would count into every arc from the clock port
 set ::env(XAE_TIMING_VIEW) 1
-read_sdc $::env(XAE_SDC)
+set routed [expr {[info exists ::env(XAE_SPEF)] && $::env(XAE_SPEF) != ""}]
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# A level with its tree is timed through it, so the arcs carry its insertion
+set ::clock_tree_built $::env(XAE_TREE_BUILT)
+read_sdc $::env(XAE_SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Extracted parasitics of the routed level, else estimates from placement
+if {$routed} {
+  read_spef $::env(XAE_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${level}_${corner} $views/${level}_${corner}.lib
+
+# Mean register insertion, which the level above balances its tree against.
+# Without a tree it is zero.
+set sum 0.0
+set count 0
+dict for {clock pins} [::clock_arrival::latencies] {
+  dict for {pin corners} $pins {
+    set sum [expr {$sum + [lindex [dict values $corners] 0]}]
+    incr count
+  }
+}
+set file [open $views/${level}_${corner}.latency w]
+puts $file "$corner [expr {$sum / $count}]"
+close $file
 if {$corner == "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/${level}.lef
 }

@@ -102,8 +102,30 @@ export HOLD_SLACK_MARGIN       = 10
 # ============================================================================
 
 export XAE_CLOCK_TRUNK_LAYERS  = M6 M7
+
+# The partitions' insertion is balanced by the project's own pass after the
+# tree, from the latency that their views record, not by the tree builder
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export XAE_HARDENED            = xae_slice
+export XAE_BLOCK_LATENCY       = $(XAE_SLICE_VIEWS)/xae_slice_slow.latency
 export PRE_CTS_TCL             = $(XAE_FLOW)/common/pre_cts.tcl
 export POST_CTS_TCL            = $(XAE_FLOW)/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(XAE_FLOW)/common/pre_global_route.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Global routing repairs design rules and timing on its own parasitics and
+# antennas by diodes; detailed routing repairs antennas again.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL    = $(XAE_FLOW)/common/pre_final_report.tcl
+XAE_SLICE_GDS                 ?= $(XAE_ROOT)/build/xae_slice/results/asap7/xae_slice/base/6_final.gds
+export ADDITIONAL_GDS          = $(XAE_SLICE_GDS)

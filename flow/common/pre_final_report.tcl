@@ -1,0 +1,9 @@
+# ----------------------------------------------------------------------------
+# pre_final_report.tcl  Resistance of the top metals for the supply analysis
+# ----------------------------------------------------------------------------
+
+# The platform's RC setting gives M8 and M9 no resistance, which stops the
+# final report's supply analysis (PSM-0021). These are the values of the
+# extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
