@@ -62,6 +62,19 @@ set_input_delay  {*}$apb_outside -min 0    $apb_inputs
 set_output_delay {*}$apb_outside -max 4500 $apb_outputs
 set_output_delay {*}$apb_outside -min 0    $apb_outputs
 
+# -- Scan chain ends by clock ------------------------------------------------
+
+# Chains 0 to 19 shift on clk and chain 20 on pclk, so each end is timed
+# against the mean arrival of its own domain
+set clk_scan_inputs  {}
+set clk_scan_outputs {}
+for {set chain 0} {$chain < 20} {incr chain} {
+    lappend clk_scan_inputs  [get_ports "scan_in\[$chain\]"]
+    lappend clk_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set pclk_scan_input  [get_ports "scan_in\[20\]"]
+set pclk_scan_output [get_ports "scan_out\[20\]"]
+
 # -- Asynchronous resets -----------------------------------------------------
 
 set first_stages [get_pins -hierarchical *sync_stage1*/D]

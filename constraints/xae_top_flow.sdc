@@ -22,10 +22,22 @@ source $common
 
 # -- Test and scan ports -----------------------------------------------------
 
-# test_mode and scan_en are left free, so that repair also works on the shift
+# scan_en is left free, so that repair also works on the shift
 # and capture paths. The test ports get 500 ps, the same share of the cycle as
 # the 4,000 ps of shift, and the same hold checks.
-set_input_delay  {*}$outside -max 500 [get_ports {test_mode scan_en scan_in[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {test_mode scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 500 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0   [get_ports scan_out[*]]
+set_input_delay  {*}$outside -max 500 [get_ports scan_en]
+set_input_delay  {*}$outside -min 0   [get_ports scan_en]
+set_input_delay  {*}$outside -max 500 $clk_scan_inputs
+set_input_delay  {*}$outside -min 0   $clk_scan_inputs
+set_output_delay {*}$outside -max 500 $clk_scan_outputs
+set_output_delay {*}$outside -min 0   $clk_scan_outputs
+set_input_delay  {*}$apb_outside -max 500 $pclk_scan_input
+set_input_delay  {*}$apb_outside -min 0   $pclk_scan_input
+set_output_delay {*}$apb_outside -max 500 $pclk_scan_output
+set_output_delay {*}$apb_outside -min 0   $pclk_scan_output
+
+# test_mode drives only the clock gates' test enable, which both modes hold
+# constant (0 in func, 1 in shift). Held at 0 here, the gates are timed as
+# gates, and repair spends nothing on a 1,250 ps budget from a static pin to
+# the partitions' gates, a path that no mode has.
+set_case_analysis 0 [get_ports test_mode]

@@ -32,7 +32,11 @@ source $common
 # Flip-flops check their scan inputs whatever scan_en holds, so the chain ends
 # keep a budget in this mode too. It is 500 ps, the same share of the cycle as
 # the 4,000 ps of shift.
-set_input_delay  {*}$outside -max 500 [get_ports scan_in[*]]
-set_input_delay  {*}$outside -min 0   [get_ports scan_in[*]]
-set_output_delay {*}$outside -max 500 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0   [get_ports scan_out[*]]
+set_input_delay  {*}$outside -max 500 $clk_scan_inputs
+set_input_delay  {*}$outside -min 0   $clk_scan_inputs
+set_output_delay {*}$outside -max 500 $clk_scan_outputs
+set_output_delay {*}$outside -min 0   $clk_scan_outputs
+set_input_delay  {*}$apb_outside -max 500 $pclk_scan_input
+set_input_delay  {*}$apb_outside -min 0   $pclk_scan_input
+set_output_delay {*}$apb_outside -max 500 $pclk_scan_output
+set_output_delay {*}$apb_outside -min 0   $pclk_scan_output

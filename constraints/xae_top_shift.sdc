@@ -28,9 +28,16 @@ source $common
 
 # -- Scan ports --------------------------------------------------------------
 
-# Both clock ports carry the tester's shift clock, so the ends of the pclk
-# chain are timed against clk like the others
-set_input_delay  {*}$outside -max 4000 [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$outside -min 0    [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 4000 [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0    [get_ports scan_out[*]]
+# Both clock ports carry the tester's shift clock. The pclk tree is far
+# shorter than the clk tree, so the ends of the pclk chain are timed against
+# pclk's own mean arrival.
+set_input_delay  {*}$outside -max 4000 [get_ports scan_en]
+set_input_delay  {*}$outside -min 0    [get_ports scan_en]
+set_input_delay  {*}$outside -max 4000 $clk_scan_inputs
+set_input_delay  {*}$outside -min 0    $clk_scan_inputs
+set_output_delay {*}$outside -max 4000 $clk_scan_outputs
+set_output_delay {*}$outside -min 0    $clk_scan_outputs
+set_input_delay  {*}$apb_outside -max 4000 $pclk_scan_input
+set_input_delay  {*}$apb_outside -min 0    $pclk_scan_input
+set_output_delay {*}$apb_outside -max 4000 $pclk_scan_output
+set_output_delay {*}$apb_outside -min 0    $pclk_scan_output
