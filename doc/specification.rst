@@ -421,15 +421,23 @@ The six 64 x 256 memories stand in three columns of two. The west column
 are placed MY so their pins face east, and the east column (state memories
 1 and 2) is placed R0 so its pins face west. The score logic sits between
 the west and centre columns, and the accumulators, state access and
-normalizer between the centre and east columns, beside the 64 x 28 memory.
-Broadcast and row inputs are on the west edge and their outputs on the east
-edge, both on M6. The clock, reset, test and identity pins are on the south
-edge on M5.
+normalizer between the centre and east columns, with the 64 x 28 memory at
+the north edge of that band, above the columns. Broadcast and row inputs
+are on the west edge and their outputs on the east edge, both on M6. The
+clock, reset, test and identity pins are on the south edge on M5.
 
-The height is fixed by the memory columns, two memories of 46.8 um with rows
-above and below them, at 124.192 um. The width follows from the synthesized
-cell area, counted with scan flip-flops, grown by 12% for repair and hold
-buffers and divided by the 54% utilization, plus the 9,424 um2 of memories.
+The two memories of a column are 12.96 um apart. Over a memory only M6 runs
+east-west, so the gap is the channel by which the score and accumulator
+bands trade data across the centre column. With a gap of one row pair the
+centre column's gap overflowed at global routing.
+
+The width follows from the synthesized cell area, counted with scan
+flip-flops, grown by 20% for taps, repair, the clock tree and hold buffers,
+divided by the 54% utilization, plus the 9,424 um2 of memories, all over the
+core height. The height is chosen so that the top comes out at 2.4:1 (8.2),
+and is a whole number of reserved-track periods plus one tenth of a period,
+so the partition keeps the reserved M6 tracks in both the R0 and the MX
+copy.
 
 .. table:: Partition outline
 
@@ -438,8 +446,9 @@ buffers and divided by the 54% utilization, plus the 9,424 um2 of memories.
    =========================  ====================
    Cell area at synthesis     6,938 um2
    Memory area                9,424 um2
-   Outline                    197.424 x 124.192 um
-   Utilization at placement   50.1%
+   Area allowance             1.20
+   Outline                    168.912 x 151.392 um
+   Utilization after tree     54.4%
    =========================  ====================
 
 8.2 Top
@@ -451,11 +460,23 @@ memory, the APB unit and the broadcast heads, and an east strip holds the
 row merge. Tokens and queries enter on the west edge, rows leave on the east
 edge, and APB, clocks and scan are on the north edge.
 
-The west strip is 54 um wide, from the cell area of its units at the
-planned utilization, and the east strip 12.1 um. With the partition 197.4 um
-wide, the outline is 889.9 x 265.0 um, an aspect of 3.36 against the
-required 2.4. A partition of about 166 x 148 um,
-at the same area, gives 2.4, and is the next floorplan change.
+Each strip is as wide as the cell area of its units needs at the planned
+utilization over the core height. The top's width is the west strip, four
+partitions, three channels and the east strip, and its height two
+partitions, the central channel and the edge bands. The outline below is
+the one that the 54% partition utilization and the channels give, and is
+the top's outline goal.
+
+.. table:: Top outline
+
+   =========================  ====================
+   Item                       Value
+   =========================  ====================
+   Outline                    768.960 x 319.360 um
+   Die area                   245,575 um2
+   Aspect                     2.41
+   Channels                   10 um
+   =========================  ====================
 
 9. Sizing
 =========
@@ -481,3 +502,49 @@ partition. The encoder's 32 multiply-accumulate lanes are about 60% of the
 top. Both levels are over their planned sizes. The partition is within its
 ceiling, and the top's own logic is 7% over its ceiling, which the size
 check allows up to 1.5 times. The block comes to about 467,000 placed cells.
+
+10. Power
+=========
+
+10.1 Estimate
+-------------
+
+The estimate is for the sustained workload at TT, 0.7 V, 800 MHz. The
+memories take the powers that the requirements give. Logic and clock are
+estimated from the cell counts of section 9 with about 1 fF switched per
+cell at an activity of 0.1, and about 60 pF of clock pins and wire
+switching every cycle. The figure measured on the routed layout with the
+workload's activity replaces it once both levels are signed off.
+
+.. table:: Power estimate
+
+   =========================================  ==========
+   Item                                       Power
+   =========================================  ==========
+   48 memories of 64 x 256, 3 mW each         144 mW
+   8 memories of 64 x 28 and the 256 x 64     9 mW
+   Clock network                              24 mW
+   Logic                                      17 mW
+   Total                                      194 mW
+   =========================================  ==========
+
+Over the 245,575 um2 of the top's outline this is about 0.8 W/mm2.
+
+10.2 IR drop
+------------
+
+Static drop is at most 3% of each rail. It is split between the levels as
+the table gives, and each level is signed off against its own share.
+
+.. table:: IR-drop split
+
+   ================================================  ===========
+   Part of the grid                                  Share
+   ================================================  ===========
+   Bumps, M9 and M8 mesh, M7 and M6 to partitions    2.0%
+   Partition M6 pins, M5 and M6 straps, M1 rails     1.0%
+   ================================================  ===========
+
+The top's mesh is fed at bumps on a 50 um grid, VDD and VSS offset by half a
+pitch in both directions. Each bump is given as three points on every M9
+strap of its net under its 16 um pad.

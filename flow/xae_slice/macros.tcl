@@ -41,8 +41,10 @@ set maxsum [find_memory u_maxsum_mem]
 set width  [ord::dbu_to_microns [[$key getMaster] getWidth]]
 set height [ord::dbu_to_microns [[$key getMaster] getHeight]]
 
-# Two memories a column, the pair centred in height
-set gap $row_grid
+# Two memories a column, the pair centred in height. The gap between them is
+# a horizontal channel: over a memory only M6 runs east-west, and the score
+# and accumulator bands trade data across the centre column.
+set gap [expr {6 * $row_grid}]
 set column_height [expr {2 * $height + $gap}]
 set lower_y [snap [expr {$core_ly + ($core_uy - $core_ly - $column_height) / 2}] $row_grid]
 set upper_y [expr {$lower_y + $height + $gap}]
@@ -65,12 +67,13 @@ place_macro -macro_name [$state0 getName] -location [list $centre_x $lower_y] -o
 place_macro -macro_name [$state1 getName] -location [list $east_x $upper_y]   -orientation R0
 place_macro -macro_name [$state2 getName] -location [list $east_x $lower_y]   -orientation R0
 
-# Maximum and sum memory in the accumulator band, level with the column gap
+# Maximum and sum memory in the accumulator band against the core's north
+# edge, above the columns, where it stands in no channel
 set small_width  [ord::dbu_to_microns [[$maxsum getMaster] getWidth]]
 set small_height [ord::dbu_to_microns [[$maxsum getMaster] getHeight]]
 set band_lx [expr {$centre_x + $width}]
 set small_x [snap [expr {($band_lx + $east_x - $small_width) / 2}] $site_grid]
-set small_y [snap [expr {$lower_y + $height + $gap / 2 - $small_height / 2}] $row_grid]
+set small_y [expr {floor(($core_uy - $small_height) / $row_grid) * $row_grid}]
 place_macro -macro_name [$maxsum getName] -location [list $small_x $small_y] -orientation R0
 
 # Room for hold buffers along every pin edge. A soft blockage keeps global

@@ -1,0 +1,71 @@
+.. ----------------------------------------------------------------------------
+.. slice-grt.rst  Global routing of the partition and the column gap
+.. ----------------------------------------------------------------------------
+
+==========================================
+Run slice-grt: overflow in the column gap
+==========================================
+
+1. Run
+======
+
+The partition of 168.9 x 151.4 um, after its tree and repair (utilization
+54.4%), was routed globally on M2 to M6 with the stock layer adjustment of
+0.25 and the reserved M6 tracks obstructed. The memory columns had two
+memories each, 2.16 um apart, and the 64 x 28 memory stood in the
+accumulator band level with that gap.
+
+The router had not removed the overflow after 30 extra iterations, turned
+off the clock root's non-default rule and started again. The run was
+stopped there.
+
+.. code-block:: text
+
+   M6         Horizontal     375779        239937          36.15%
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 29/30
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_1_0_clk_regs
+
+2. Diagnosis
+============
+
+The congestion report after 25 iterations lists 2,888 congested cells,
+4,759 tracks of horizontal overflow and 593 of vertical. Binned by 10 um, the
+worst cells are at x 60 to 110 um and y 70 to 80 um: the centre column and
+the accumulator band at the height of the column gap.
+
+.. table:: Horizontal and vertical overflow by 10 um bin, worst five
+
+   ================  ==========
+   Bin (x, y), um    Overflow
+   ================  ==========
+   80, 70            1,403
+   60, 70            561
+   100, 70           271
+   90, 90            211
+   90, 100           183
+   ================  ==========
+
+Over a memory only M6 runs east-west, and a third of M6 is taken by the
+reserved tracks and the straps. Routes between the score band and the
+accumulator band therefore squeeze through the 2.16 um gap of the centre
+column, whose exit the 64 x 28 memory blocked.
+
+3. Fix
+======
+
+The two memories of each column now stand 12.96 um apart. The outline is
+unchanged. In a second run the 64 x 28 memory stood at the top of the
+accumulator band, level with the top of the columns. The overflow fell to
+702 congested cells after 15 iterations and 580 after 20, now gathered at
+x 90 to 120 um and y 110 to 125 um, around that memory. The run was stopped
+and the memory moved to the core's north edge, above the columns.
+
+.. table:: Global routing overflow, congested cells in the report
+
+   ==========================================  ==============  ==============
+   Floorplan                                   Iteration 15    Iteration 20
+   ==========================================  ==============  ==============
+   Gap 2.16 um, 64 x 28 level with the gap     3,092           2,724
+   Gap 12.96 um, 64 x 28 at the column tops    702             580
+   ==========================================  ==============  ==============
