@@ -127,9 +127,9 @@ $(BUILD)/xae_slice/place.done: $(BUILD)/xae_slice/stamps/place.sha $(BUILD)/xae_
 	cp $(SLICE_RESULTS)/3_6_place_repair_timing.odb $(SLICE_RESULTS)/3_place.odb
 	touch $@
 
-# Global placement alone, for CI
+# Global placement and its legalization, without timing repair, for CI
 $(BUILD)/xae_slice/global_place.done: $(BUILD)/xae_slice/stamps/place.sha $(BUILD)/xae_slice/floorplan.done
-	$(call orfs,xae_slice,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,global_place)
+	$(call orfs,xae_slice,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp,global_place)
 	touch $@
 
 # Hand-off views: abstract, one Liberty view a corner (each in a session of
@@ -148,7 +148,7 @@ else ifeq ($(VIEW_SOURCE),place)
 SLICE_VIEW_ODB  = $(SLICE_RESULTS)/3_place.odb
 SLICE_VIEW_SPEF =
 else ifeq ($(VIEW_SOURCE),global_place)
-SLICE_VIEW_ODB  = $(SLICE_RESULTS)/3_3_place_gp.odb
+SLICE_VIEW_ODB  = $(SLICE_RESULTS)/3_5_place_dp.odb
 SLICE_VIEW_SPEF =
 else
 $(error VIEW_SOURCE must be final, cts, place or global_place)
@@ -290,13 +290,13 @@ top-final:   $(BUILD)/xae_top/final.done
 # Continuous integration
 # ============================================================================
 
-# Partition through global placement, then the floorplan and scan check on
-# its database. The global placement stage's own hooks stop the run on an
-# unconstrained endpoint, an unmatched constraint, an illegal macro or an
-# open supply.
+# Partition through global placement and legalization, then the floorplan
+# and scan check on its database. The global placement stage's own hooks
+# stop the run on an unconstrained endpoint, an unmatched constraint, an
+# illegal macro or an open supply.
 .PHONY: ci-flow
 ci-flow: $(BUILD)/xae_slice/global_place.done
-	$(CHECK_FLOORPLAN) --level xae_slice --odb $(SLICE_RESULTS)/3_3_place_gp.odb \
+	$(CHECK_FLOORPLAN) --level xae_slice --odb $(SLICE_RESULTS)/3_5_place_dp.odb \
 	  | tee $(BUILD)/xae_slice/run/check_floorplan_ci.log
 
 # ============================================================================

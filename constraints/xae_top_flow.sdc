@@ -10,6 +10,18 @@ set_units -time ps -capacitance fF
 create_clock -name clk  -period 1250  [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
+# The partitions' views carry their own clock insertion in every arc, while
+# before the tree the top's registers are ideal. Until the tree is built the
+# partitions' clock pins take the negative of that insertion, as the
+# balanced tree will.
+if {(![info exists ::clock_tree_built] || !$::clock_tree_built)
+    && [info exists ::env(XAE_BLOCK_LATENCY)] && [file exists $::env(XAE_BLOCK_LATENCY)]} {
+    set latency_file [open $::env(XAE_BLOCK_LATENCY)]
+    set insertion [lindex [read $latency_file] 1]
+    close $latency_file
+    set_clock_latency [expr {-$insertion * 1e12}] [get_pins u_slice*/clk]
+}
+
 # -- Shared budgets and crossings --------------------------------------------
 
 # The flow reads a copy of this file from its results folder, so fall back to

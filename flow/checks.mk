@@ -30,7 +30,7 @@ test-function:
 
 # Constraints and taps: the partition's placed database, the top's netlist
 test-early: ci-flow top-synth
-	signoff run signoff/xae_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out build/signoff/ci_slice_early
+	signoff run signoff/xae_slice.toml --early $(SLICE_RESULTS)/3_5_place_dp.odb --out build/signoff/ci_slice_early
 	signoff run signoff/xae_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci_top_early
 
 # ============================================================================

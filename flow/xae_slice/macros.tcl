@@ -76,6 +76,12 @@ set small_x [snap [expr {($band_lx + $east_x - $small_width) / 2}] $site_grid]
 set small_y [expr {floor(($core_uy - $small_height) / $row_grid) * $row_grid}]
 place_macro -macro_name [$maxsum getName] -location [list $small_x $small_y] -orientation R0
 
+# The channels between the two memories of each column stay free of logic
+# at global placement, so their tracks serve the routes across the column
+foreach column_x [list $west_x $centre_x $east_x] {
+  create_blockage -region [list $column_x [expr {$lower_y + $height}] [expr {$column_x + $width}] $upper_y] -soft
+}
+
 # Room for hold buffers along every pin edge. A soft blockage keeps global
 # placement out of the strip and leaves it to legalization and repair.
 set strip 2.16
