@@ -21,18 +21,21 @@ builds both levels to GDS, the partition first, and runs the sign-off.
 
 .. table:: Hand-off files
 
-   ==================  ===================================================  ==================================
-   View                File                                                 Made by
-   ==================  ===================================================  ==================================
-   GDS                 ``build/<level>/results/asap7/<level>/base/6_final.gds``  ``make slice-final``, ``top-final``
-   Netlist             ``build/<level>/results/asap7/<level>/base/6_final.v``    same
-   SPEF                ``build/<level>/results/asap7/<level>/base/6_final.spef`` same
-   Constraints         ``constraints/<level>_func.sdc``, ``_shift.sdc``     committed
-   Partition LEF       ``build/xae_slice/views/xae_slice.lef``              ``make slice-views``
-   Partition Liberty   ``build/xae_slice/views/xae_slice_<corner>.lib``     same, one session a corner
-   Partition latency   ``build/xae_slice/views/xae_slice_<corner>.latency`` same
-   Manufacturability   ``build/signoff/manufacturability_<level>.txt``      ``make signoff``
-   ==================  ===================================================  ==================================
+   ==================  =================================================  ============================
+   View                File                                               Made by
+   ==================  =================================================  ============================
+   GDS                 ``results/asap7/<level>/base/6_final.gds``         ``make slice-final``,
+                                                                          ``make top-final``
+   Netlist             ``results/asap7/<level>/base/6_final.v``           same
+   SPEF                ``results/asap7/<level>/base/6_final.spef``        same
+   Constraints         ``constraints/<level>_func.sdc``, ``_shift.sdc``   committed
+   Partition LEF       ``views/xae_slice.lef``                            ``make slice-views``
+   Partition Liberty   ``views/xae_slice_<corner>.lib``                   same, one session a corner
+   Partition latency   ``views/xae_slice_<corner>.latency``               same
+   Manufacturability   ``build/signoff/manufacturability_<level>.txt``    ``make signoff``
+   ==================  =================================================  ============================
+
+The results and views paths are under ``build/<level>/``.
 
 The partition's Liberty views are written from an SDC without a driving
 cell on its inputs, each corner in a session of its own, so no view carries

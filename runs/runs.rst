@@ -13,21 +13,31 @@ count. A dash marks a figure that the stage does not give.
 
 .. table:: Runs
 
-   ============  =========  ==========  ========  ==========  ==========  ========  =====  ==============================
-   Run           Level      Stage       WNS, ps   TNS, ps     Hold, ps    Overflow  DRC    Area
-   ============  =========  ==========  ========  ==========  ==========  ========  =====  ==============================
-   noabc         xae_slice  Placement   -92.9     -3,962.7    -           -         -      53,416 cells, 197.4 x 124.2 um
-   abc           xae_slice  Placement   -566.6    -170,548.5  -           -         -      49,962 cells, 178.4 x 124.2 um
-   repair        xae_slice  Placement   -2.3      -5.9        -           -         -      53,507 cells, 197.4 x 124.2 um
-   open          xae_top    Placement   -628.5    -61,033.9   -           -         -      42,742 cells, 864.0 x 265.0 um
-   strips        xae_top    Placement   +64.4     0.0         -           -         -      38,780 cells, 889.9 x 265.0 um
-   place-0534a8b xae_slice  Placement   0.0       0.0         -           -         -      53,505 cells, 197.4 x 124.2 um
-   place-0534a8b xae_top    Placement   +54.1     0.0         -           -         -      38,809 cells, 889.9 x 265.0 um
-   ============  =========  ==========  ========  ==========  ==========  ========  =====  ==============================
+   =============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
+   Run            Level      Stage       WNS, ps  TNS, ps     Hold, ps  Overflow  DRC  Area
+   =============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
+   noabc          xae_slice  Placement   -92.9    -3,962.7    -         -         -    53,416 cells, 197.4 x 124.2 um
+   abc            xae_slice  Placement   -566.6   -170,548.5  -         -         -    49,962 cells, 178.4 x 124.2 um
+   repair         xae_slice  Placement   -2.3     -5.9        -         -         -    53,507 cells, 197.4 x 124.2 um
+   open           xae_top    Placement   -628.5   -61,033.9   -         -         -    42,742 cells, 864.0 x 265.0 um
+   strips         xae_top    Placement   +64.4    0.0         -         -         -    38,780 cells, 889.9 x 265.0 um
+   place-0534a8b  xae_slice  Placement   0.0      0.0         -         -         -    53,505 cells, 197.4 x 124.2 um
+   place-0534a8b  xae_top    Placement   +54.1    0.0         -         -         -    38,809 cells, 889.9 x 265.0 um
+   cts-162        xae_slice  Clock tree  -        -           -         -         -    utilization 0.594, 162.4 x 147.9 um
+   grt-gap2       xae_slice  Global rt.  -13.5    -61.0       met       2,888     -    168.9 x 151.4 um
+   grt-gap13      xae_slice  Global rt.  -        -           -         580       -    168.9 x 151.4 um
+   grt-north      xae_slice  Global rt.  -        -           -         313       -    168.9 x 151.4 um
+   grt-block      xae_slice  Global rt.  +0.007   0.0         met       242       -    66,926 cells, 168.9 x 151.4 um
+   cts-top        xae_top    Clock tree  -496.9   -1.14e6     met       -         -    768.96 x 319.36 um
+   =============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
 placement-stage timing repair at both levels. Its report excerpts, floorplan
 check results and layout pictures are in ``runs/place-0534a8b/``.
 
-The records of the runs that decided something are ``slice-place.rst`` and
-``top-place.rst``.
+The records of the runs that decided something are ``slice-place.rst``,
+``top-place.rst``, ``slice-cts.rst``, ``slice-grt.rst`` and ``top-cts.rst``.
+For global routing runs the overflow column gives congested cells in the
+router's report after 20 iterations, except ``grt-block``, which gives the
+final total in tracks. Setup and hold of the ``grt`` runs are those after
+the tree's repair, with placement parasitics.

@@ -68,4 +68,29 @@ and the memory moved to the core's north edge, above the columns.
    ==========================================  ==============  ==============
    Gap 2.16 um, 64 x 28 level with the gap     3,092           2,724
    Gap 12.96 um, 64 x 28 at the column tops    702             580
+   Gap 12.96 um, 64 x 28 at the north edge     420             313
+   Same, soft blockages over the channels      369             11,001
    ==========================================  ==============  ==============
+
+With the 64 x 28 memory at the north edge the hot spot returned to the
+centre column's channel, which global placement had filled with
+accumulator logic, so each column's channel was given a soft placement
+blockage. The overflow then swung between iterations and stood at 168
+tracks after 25. The router gave up after 30 with 242 tracks of overflow,
+183 of them on M6, at x 70 to 100 um and y 60 to 70 um, just below the
+channel.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              413402        238329           57.65%             2 /  0 / 16
+   M4              425481        212142           49.86%             2 /  0 / 37
+   M6              239937         80331           33.48%             2 /  0 / 183
+   Total          2137912       1042854           48.78%             7 /  2 / 242
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The remaining overflow is 0.02% of the demand and local, so global routing
+now ends with it (``-allow_congestion``) and detailed routing takes it over.
+This breaks the rule of starting detailed routing only without overflow,
+and is recorded as such; the next floorplan change is a wider channel in
+the centre column.

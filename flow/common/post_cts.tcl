@@ -52,9 +52,24 @@ puts "Clock: [llength $::xae_memory_clocks] memory clock pins on register leaves
 set ::clock_tree_built 1
 read_sdc $::env(XAE_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-source $::env(XAE_FLOW)/common/balance_leaves.tcl
 
-repair_timing_helper
+# The latency that stood in for a hardened block's insertion before the tree
+# is taken off its clock pin, since the tree and the block's view carry it now
+if {[info exists ::env(XAE_HARDENED)]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(XAE_HARDENED)} {
+      unset_clock_latency [get_pins [$inst getName]/clk]
+    }
+  }
+}
+
+estimate_parasitics -placement
+if {![info exists ::env(XAE_BALANCE_CLOCKS)] || $::env(XAE_BALANCE_CLOCKS)} {
+  source $::env(XAE_FLOW)/common/balance_leaves.tcl
+}
+
+# Hold repair on the scan hops takes about one buffer a flop, more than the
+# stock limit of 20% of the instances
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -114,6 +114,10 @@ export PRE_GLOBAL_ROUTE_TCL    = $(XAE_FLOW)/common/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# Global routing left 242 tracks of overflow (183 on M6) below the centre
+# column's channel after 30 iterations, which detailed routing takes over
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # ============================================================================
 # Finishing
 # ============================================================================
