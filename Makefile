@@ -35,9 +35,11 @@ FORCE:
 # Helpers
 # ============================================================================
 
-# $(call orfs,LEVEL,TARGETS,LOG[,DONT_USE])
+# $(call orfs,LEVEL,TARGETS,LOG[,DONT_USE]) runs the flow's targets in the order
+# given (-j 1): under a parallel make, do-1_synth would start before do-yosys
+# has written its netlist.
 orfs = mkdir -p $(BUILD)/$(1)/run && \
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(XAE_ROOT)/flow/$(1)/config.mk \
 	  WORK_HOME=$(BUILD)/$(1) \
 	  PLATFORM_DIR=$(PLATFORM_COPY) \
