@@ -198,7 +198,7 @@ TOP_CONFIG    = flow/xae_top/config.mk
 TOP_SYNTH     = flow/xae_top/files.mk $(TOP_RTL) $(wildcard $(dir $(XAE_TOP_SDC))xae_top_*.sdc)
 TOP_FLOORPLAN = $(wildcard flow/xae_top/*.tcl) \
                 $(FLOORPLAN_COMMON)
-TOP_PLACE     = $(SLICE_PLACE)
+TOP_PLACE     = $(SLICE_PLACE) flow/xae_top/setup_repair.tcl
 
 $(BUILD)/xae_top/stamps/synth.sha: FORCE
 	$(call stamp,$(TOP_SYNTH),$(SYNTH_DONT_USE),$(TOP_CONFIG),Synthesis)
@@ -243,7 +243,8 @@ top-picture: $(BUILD)/xae_top/place.done
 # Clock tree, routing and finishing, the same stages at both levels
 # ============================================================================
 
-BACK_END_CTS   = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/balance_leaves.tcl flow/common/padding.tcl
+BACK_END_CTS   = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/balance_leaves.tcl flow/common/padding.tcl \
+                 flow/xae_top/clock_trunk.tcl
 BACK_END_ROUTE = flow/common/pre_global_route.tcl flow/common/padding.tcl
 BACK_END_FINAL = flow/common/pre_final_report.tcl
 

@@ -34,11 +34,13 @@ source $common
 
 # -- Test and scan ports -----------------------------------------------------
 
-# scan_en is left free, so that repair also works on the shift
-# and capture paths. The test ports get 500 ps, the same share of the cycle as
-# the 4,000 ps of shift, and the same hold checks.
-set_input_delay  {*}$outside -max 500 [get_ports scan_en]
-set_input_delay  {*}$outside -min 0   [get_ports scan_en]
+# scan_en is left free, so that repair also works on the shift and capture
+# paths. Only shift times it, with 6,000 ps from the port to the partitions'
+# flops (a 10,000 ps period less its 4,000 ps budget). Here it gets the same
+# time, so the input delay is 1,250 - 6,000 ps. The other scan ports get 500
+# ps, the same share of the cycle as the 4,000 ps of shift.
+set_input_delay  {*}$outside -max -4750 [get_ports scan_en]
+set_input_delay  {*}$outside -min 0     [get_ports scan_en]
 set_input_delay  {*}$outside -max 500 $clk_scan_inputs
 set_input_delay  {*}$outside -min 0   $clk_scan_inputs
 set_output_delay {*}$outside -max 500 $clk_scan_outputs

@@ -89,8 +89,45 @@ channel.
    Total          2137912       1042854           48.78%             7 /  2 / 242
    [ERROR GRT-0116] Global routing finished with congestion.
 
-The remaining overflow is 0.02% of the demand and local, so global routing
-now ends with it (``-allow_congestion``) and detailed routing takes it over.
-This breaks the rule of starting detailed routing only without overflow,
-and is recorded as such; the next floorplan change is a wider channel in
-the centre column.
+The remaining overflow was 0.02% of the demand and local, so that run let
+global routing end with it (``-allow_congestion``). The repair that follows
+global routing then moved cells, and the incremental route after it ran for
+three hours and stopped.
+
+.. code-block:: text
+
+   global_route -end_incremental -congestion_report_file .../congestion_post_repair_design.rpt
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 0%
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Elapsed time: 3:19:15[h:]min:sec.
+
+4. Layer adjustment on M6
+=========================
+
+The router counts the reserved M6 tracks twice: once as obstructions and
+again in the platform's 25% adjustment, which stands for tracks lost to pin
+access. M6 has no pins inside the partition's outline, and over the
+memories it is the only horizontal layer. Its adjustment was set to 0.10 and
+then to 0 by the global-route hook, the other layers keeping 0.25, and
+``-allow_congestion`` was taken out, so that overflow stops the run.
+
+.. table:: Final global-route overflow in tracks, same placement and tree
+
+   ============================  ======  ======  ======  =====
+   M6 adjustment                 M2      M4      M6      Total
+   ============================  ======  ======  ======  =====
+   0.25 (stock)                  16      37      183     242
+   0.10                          7       16      126     152
+   0                             0       0       0       0
+   ============================  ======  ======  ======  =====
+
+At 0.10 the overflow was left at x 80 to 100 um and y 125 to 150 um, above
+the centre column's north memory, mostly on the broadcast nets. At 0 the
+router met the demand after 12 extra iterations, with M6 at 32% of its
+capacity.
+
+.. code-block:: text
+
+   M6         Horizontal     375779        375779           0.00%
+   M6              375779        121158           32.24%             0 /  0 /  0
+   Total          2273754        969903           42.66%             0 /  0 /  0

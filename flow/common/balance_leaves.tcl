@@ -15,7 +15,8 @@ set balance_passes 6
 proc leaf_latencies {corner clock_name} {
   set sums {}
   set counts {}
-  dict for {clock pins} [::clock_arrival::latencies] {
+  set hardened [expr {[info exists ::env(XAE_HARDENED)] ? $::env(XAE_HARDENED) : {}}]
+  dict for {clock pins} [::clock_arrival::latencies $hardened] {
     if {$clock != $clock_name} {
       continue
     }

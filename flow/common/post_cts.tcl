@@ -63,6 +63,11 @@ if {[info exists ::env(XAE_HARDENED)]} {
   }
 }
 
+# The top's own trunk to the partitions, and the delay of its register tree
+if {[info exists ::env(XAE_TRUNK_CLOCK)] && $::env(XAE_TRUNK_CLOCK) != ""} {
+  source $::env(XAE_FLOW)/xae_top/clock_trunk.tcl
+}
+
 estimate_parasitics -placement
 if {![info exists ::env(XAE_BALANCE_CLOCKS)] || $::env(XAE_BALANCE_CLOCKS)} {
   source $::env(XAE_FLOW)/common/balance_leaves.tcl

@@ -25,3 +25,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Clock: [llength $::xae_memory_clocks] memory clock pins held off the tree builder"
+
+# With a trunk of the project's own (XAE_TRUNK_CLOCK), the hardened blocks'
+# clock pins are taken off too; clock_trunk.tcl drives them after the tree.
+set ::xae_block_clocks {}
+if {[info exists ::env(XAE_TRUNK_CLOCK)] && $::env(XAE_TRUNK_CLOCK) != ""} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $hardened} {
+      continue
+    }
+    set iterm [$inst findITerm $::env(XAE_TRUNK_CLOCK)]
+    if {$iterm != "NULL" && [$iterm getNet] != "NULL"} {
+      lappend ::xae_block_clocks $iterm
+      $iterm disconnect
+    }
+  }
+  puts "Clock: [llength $::xae_block_clocks] partition clock pins held off the tree builder"
+}

@@ -114,9 +114,16 @@ export PRE_GLOBAL_ROUTE_TCL    = $(XAE_FLOW)/common/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Global routing left 242 tracks of overflow (183 on M6) below the centre
-# column's channel after 30 iterations, which detailed routing takes over
-export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The first global route, with the platform's 0.25 on every layer, left 242
+# tracks of overflow (183 on M6) over and north of the centre column, and
+# the incremental route after repair then ran three hours and stopped
+# (GRT-0232). M6 loses a fifth of its tracks to the reservation, which the
+# router already sees as blockages, and it has no pins inside the outline,
+# so the adjustment that stands for pin access is taken off it. At 0.10
+# there were still 126 tracks of overflow on M6 north of the centre column.
+# Overflow stops the run before detailed routing.
+export XAE_GRT_LAYER_ADJUSTMENTS = M6 0.0
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # ============================================================================
 # Finishing

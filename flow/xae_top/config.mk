@@ -91,7 +91,7 @@ export PRE_GLOBAL_PLACE_TCL    = $(XAE_FLOW)/common/padding.tcl
 export POST_GLOBAL_PLACE_TCL   = $(XAE_FLOW)/common/post_global_place.tcl
 export PRE_RESIZE_TCL          = $(XAE_FLOW)/common/padding.tcl
 export PRE_DETAIL_PLACE_TCL    = $(XAE_FLOW)/common/padding.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(XAE_FLOW)/common/padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(XAE_FLOW)/xae_top/setup_repair.tcl
 
 # improve_placement swaps cells without regard to padding
 export ENABLE_DPO              = 0
@@ -103,11 +103,19 @@ export HOLD_SLACK_MARGIN       = 10
 
 export XAE_CLOCK_TRUNK_LAYERS  = M6 M7
 
-# The tree builder balances the partitions' insertion from their views'
-# clock tree paths. The project's own balancing pass misbehaved at this
-# level (leaves left 220 ps apart at about 1 ns of insertion), so it is off
-# here.
-export XAE_BALANCE_CLOCKS      = 0
+# The tree builder gives the top's registers their tree from the clk port.
+# The partitions' clock pins stay off it and get the project's own trunk
+# (clock_trunk.tcl): down the channel below the port, along the central
+# channel as a balanced binary tree to a tap for each column, with a buffer
+# at most 90 um from the next. A chain of delay buffers ahead of the
+# register tree then puts the top's registers level with the partitions'
+# (pin arrival plus the insertion that the partition's view records). The
+# stock tree left the top's registers from 647 to 900 ps at SS, so the leaf
+# balancing pass of the partition follows, with each column's tap as one
+# leaf at its partitions' mean insertion.
+export XAE_TRUNK_CLOCK         = clk
+export XAE_TRUNK_SEGMENT       = 90
+export XAE_BALANCE_CLOCKS      = 1
 export XAE_HARDENED            = xae_slice
 export XAE_BLOCK_LATENCY       = $(XAE_SLICE_VIEWS)/xae_slice_slow.latency
 export PRE_CTS_TCL             = $(XAE_FLOW)/common/pre_cts.tcl
