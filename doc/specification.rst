@@ -460,21 +460,25 @@ memory, the APB unit and the broadcast heads, and an east strip holds the
 row merge. Tokens and queries enter on the west edge, rows leave on the east
 edge, and APB, clocks and scan are on the north edge.
 
-Each strip is as wide as the cell area of its units needs at the planned
-utilization over the core height. The top's width is the west strip, four
-partitions, three channels and the east strip, and its height two
-partitions, the central channel and the edge bands. The outline below is
-the one that the 54% partition utilization and the channels give, and is
-the top's outline goal.
+The west strip is as wide as the cell area of its units needs at the
+planned utilization over the core height. The east strip is set by routing
+instead. Each bit of the output row can come from either chain, so about 512
+nets cross the height of the central channel inside the strip, besides the
+row merge's own wiring. At 12 um its vertical tracks overflowed by about
+20,000 at global routing, and it is 36 um wide, which triples them. The
+top's width is the west strip, four partitions, three channels and the east
+strip, and its height two partitions, the central channel and the edge
+bands. The outline below is the one that the 54% partition utilization, the
+channels and the strips give, and is the top's outline goal.
 
 .. table:: Top outline
 
    =========================  ====================
    Item                       Value
    =========================  ====================
-   Outline                    768.960 x 319.360 um
-   Die area                   245,575 um2
-   Aspect                     2.41
+   Outline                    793.152 x 319.360 um
+   Die area                   253,301 um2
+   Aspect                     2.48
    Channels                   10 um
    =========================  ====================
 

@@ -51,6 +51,9 @@ module xae_row_merge (
   logic         hold_free;
   logic         start;
   logic         pick;
+  logic         complete_early;
+  logic         start_early;
+  logic         pop_early [2];
   logic         hold_clk;
   logic         out_clk;
 
@@ -68,7 +71,8 @@ module xae_row_merge (
     .head_half  (head_half[0]),
     .head_index (head_index[0]),
     .head_data  (head_data[0]),
-    .pop        (pop[0])
+    .pop        (pop[0]),
+    .pop_early  (pop_early[0])
   );
 
   xae_row_merge_skid u_south (
@@ -84,7 +88,8 @@ module xae_row_merge (
     .head_half  (head_half[1]),
     .head_index (head_index[1]),
     .head_data  (head_data[1]),
-    .pop        (pop[1])
+    .pop        (pop[1]),
+    .pop_early  (pop_early[1])
   );
 
   // Row assembly
@@ -99,6 +104,16 @@ module xae_row_merge (
   assign pick         = (candidate[0] & candidate[1]) ? ~last_chain : candidate[1];
   assign pop[0]       = (complete & ~hold_chain) | (start & ~pick);
   assign pop[1]       = (complete & hold_chain) | (start & pick);
+
+  // Gate enables
+  // The clock gates open on the same terms without the output ready, which
+  // arrives late from its port, and the registers behind them load on the
+  // exact terms or in reset, as before. A gate's enable must settle ahead of
+  // its early clock.
+  assign complete_early = hold_valid & head_valid[hold_chain] & head_half[hold_chain];
+  assign start_early    = (~hold_valid | complete_early) & (candidate[0] | candidate[1]);
+  assign pop_early[0]   = (complete_early & ~hold_chain) | (start_early & ~pick);
+  assign pop_early[1]   = (complete_early & hold_chain) | (start_early & pick);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -116,15 +131,17 @@ module xae_row_merge (
 
   xae_clock_gate u_hold_gate (
     .clk       (clk),
-    .enable    (start),
+    .enable    (start_early),
     .reset     (reset),
     .test_mode (test_mode),
     .gated_clk (hold_clk)
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_index <= head_index[pick];
-    hold_data  <= head_data[pick];
+    if (start | reset) begin
+      hold_index <= head_index[pick];
+      hold_data  <= head_data[pick];
+    end
   end
 
   // Output register
@@ -146,16 +163,18 @@ module xae_row_merge (
 
   xae_clock_gate u_out_gate (
     .clk       (clk),
-    .enable    (complete),
+    .enable    (complete_early),
     .reset     (reset),
     .test_mode (test_mode),
     .gated_clk (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    m_axis_out_tdata <= {head_data[hold_chain], hold_data};
-    m_axis_out_tuser <= hold_index;
-    m_axis_out_tlast <= row_count == 9'd511;
+    if (complete | reset) begin
+      m_axis_out_tdata <= {head_data[hold_chain], hold_data};
+      m_axis_out_tuser <= hold_index;
+      m_axis_out_tlast <= row_count == 9'd511;
+    end
   end
 
   // Checks

@@ -19,7 +19,8 @@ module xae_row_merge_skid (
   output logic         head_half,
   output logic [8:0]   head_index,
   output logic [255:0] head_data,
-  input  logic         pop
+  input  logic         pop,
+  input  logic         pop_early
 );
 
   logic [1:0]   count;
@@ -27,6 +28,8 @@ module xae_row_merge_skid (
   logic         push;
   logic         load_head;
   logic         load_tail;
+  logic         head_enable;
+  logic         tail_enable;
   logic         head_clk;
   logic         tail_clk;
   logic         tail_half;
@@ -41,6 +44,13 @@ module xae_row_merge_skid (
   assign load_head = pop ? (count == 2'd2) | push : push & (count == 2'd0);
   assign load_tail = push & (count_next == 2'd2);
 
+  // Gate enables
+  // pop_early covers pop without the output ready, so the gates open on
+  // terms that settle early and the entries load on the exact ones or in
+  // reset, as before
+  assign head_enable = pop_early ? (count == 2'd2) | push : push & (count == 2'd0);
+  assign tail_enable = push & (count != 2'd0);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       count    <= 2'd0;
@@ -54,37 +64,41 @@ module xae_row_merge_skid (
   // Head entry
   xae_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (load_head),
+    .enable    (head_enable),
     .reset     (reset),
     .test_mode (test_mode),
     .gated_clk (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    if (count == 2'd2) begin
-      head_half  <= tail_half;
-      head_index <= tail_index;
-      head_data  <= tail_data;
-    end else begin
-      head_half  <= in_half;
-      head_index <= in_index;
-      head_data  <= in_data;
+    if (load_head | reset) begin
+      if (count == 2'd2) begin
+        head_half  <= tail_half;
+        head_index <= tail_index;
+        head_data  <= tail_data;
+      end else begin
+        head_half  <= in_half;
+        head_index <= in_index;
+        head_data  <= in_data;
+      end
     end
   end
 
   // Tail entry
   xae_clock_gate u_tail_gate (
     .clk       (clk),
-    .enable    (load_tail),
+    .enable    (tail_enable),
     .reset     (reset),
     .test_mode (test_mode),
     .gated_clk (tail_clk)
   );
 
   always_ff @(posedge tail_clk) begin
-    tail_half  <= in_half;
-    tail_index <= in_index;
-    tail_data  <= in_data;
+    if (load_tail | reset) begin
+      tail_half  <= in_half;
+      tail_index <= in_index;
+      tail_data  <= in_data;
+    end
   end
 
   // Checks

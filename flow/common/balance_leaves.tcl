@@ -89,9 +89,12 @@ proc delay_branch {input count tag} {
   lassign [[[sta::sta_to_db_pin $input] getInst] getLocation] x y
   set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  # A chain is spread over a few rows, so that its short clock nets don't
+  # crowd one routing cell on the trunk layers
   for {set k 0} {$k < $count} {incr k} {
+    set offset [expr {($k % 8) * 0.54 * ($y > ([$core yMin] + [$core yMax]) / 2 ? -1 : 1)}]
     insert_buffer -buffer_cell $::xae_balance_cell -net [get_nets -of_objects $input] -load_pins $input \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + $offset}]] \
       -buffer_name clkbal_${tag}_$k -net_name clkbal_net_${tag}_$k
     [[sta::sta_to_db_pin $input] getNet] setSigType CLOCK
   }

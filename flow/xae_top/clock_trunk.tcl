@@ -217,7 +217,7 @@ for {set k 0} {$k < 60} {incr k} {
   set previous $gap
   set master [[ord::get_db] findMaster $::xae_delay_cell]
   set inst [odb::dbInst_create $block $master clktrunk_delay_$k]
-  $inst setLocation $chain_x $chain_y
+  $inst setLocation $chain_x [expr {$chain_y + ($k % 8) * [um 0.54] * ($chain_y > [$core yMax] / 2 ? -1 : 1)}]
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block clktrunk_delay_${k}_net]
   $net setSigType CLOCK

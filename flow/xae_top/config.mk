@@ -42,11 +42,15 @@ export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(TOP_MEMORY_LIB) $(XAE_SL
 # ============================================================================
 
 # Two rows of four partitions between a west and an east strip. Each strip
-# is as wide as its units need at the planned utilization, at least the plan's.
+# is as wide as its units need at the planned utilization, at least the
+# minimum given here. The east strip's minimum comes from routing: each bit
+# of the output row can come from either chain, so about 512 nets cross the
+# height of the central channel inside the strip, and at 12 um its vertical
+# tracks overflowed by about 20,000 at global routing.
 export XAE_WEST_UNITS          = u_penc u_ingress u_apb u_param_mem u_bcast_* u_reset_ctrl
 export XAE_EAST_UNITS          = u_row_merge
 export XAE_WEST_STRIP          = 30.0
-export XAE_EAST_STRIP          = 12.0
+export XAE_EAST_STRIP          = 36.0
 export XAE_UTILIZATION         = 0.54
 export XAE_AREA_GROWTH         = 1.12
 export XAE_CHANNEL             = 10.0
@@ -131,6 +135,11 @@ export PRE_GLOBAL_ROUTE_TCL    = $(XAE_FLOW)/common/pre_global_route.tcl
 # antennas by diodes; detailed routing repairs antennas again.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The reserved M6 and M7 tracks are obstructions to the router already, so
+# those layers keep only a small adjustment for the partitions' edge pins
+export XAE_GRT_LAYER_ADJUSTMENTS = M6 0.10 M7 0.10
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # ============================================================================
 # Finishing
