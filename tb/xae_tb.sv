@@ -582,6 +582,98 @@ module xae_tb;
   endfunction
 
   // ==========================================================================
+  // Row order
+  // ==========================================================================
+
+  // Each partition's east-edge stage alternates between its own rows and
+  // those from the west while both wait. The bench assumes no placement of
+  // the partitions, so a frame passes when some split into two rows of four,
+  // each in some west-to-east order, gives the order of its rows. Once a row
+  // of each side has passed a stage, both are taken to keep a row waiting
+  // there until one side runs out.
+
+  int row_partition [Queries];
+
+  function automatic bit stage_alternates(logic [7:0] west, int own);
+    int own_left;
+    int west_left;
+    bit own_seen;
+    bit west_seen;
+    bit last_own;
+    bit is_own;
+
+    own_left  = 64;
+    west_left = 64 * $countones(west);
+    own_seen  = 1'b0;
+    west_seen = 1'b0;
+    last_own  = 1'b0;
+    for (int i = 0; i < Queries; i++) begin
+      is_own = row_partition[i] == own;
+      if (!is_own && !west[row_partition[i]]) continue;
+      if (own_seen && west_seen && own_left > 0 && west_left > 0 && is_own == last_own) begin
+        return 1'b0;
+      end
+      if (is_own) begin
+        own_seen = 1'b1;
+        own_left--;
+      end else begin
+        west_seen = 1'b1;
+        west_left--;
+      end
+      last_own = is_own;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void check_row_order();
+    bit          alternates [256][8];
+    bit          row_fits [256];
+    logic [7:0]  west;
+    logic [7:0]  chain;
+    bit          explained;
+    string       order;
+
+    // stages by west set
+    for (int mask = 0; mask < 256; mask++) begin
+      row_fits[mask] = 1'b0;
+      for (int own = 0; own < 8; own++) begin
+        alternates[mask][own] = 1'b0;
+        if (mask != 0 && $countones(8'(mask)) <= 3 && !mask[own]) begin
+          alternates[mask][own] = stage_alternates(8'(mask), own);
+        end
+      end
+    end
+
+    // rows of four
+    for (int a = 0; a < 8; a++) begin
+      for (int b = 0; b < 8; b++) begin
+        for (int c = 0; c < 8; c++) begin
+          for (int d = 0; d < 8; d++) begin
+            west  = 8'(1 << a);
+            chain = west | 8'(1 << b) | 8'(1 << c) | 8'(1 << d);
+            if ($countones(chain) == 4 && alternates[west][b] && alternates[west | 8'(1 << b)][c]
+                && alternates[chain & ~8'(1 << d)][d]) begin
+              row_fits[chain] = 1'b1;
+            end
+          end
+        end
+      end
+    end
+
+    // two rows holding all eight
+    explained = 1'b0;
+    for (int mask = 0; mask < 256; mask++) begin
+      if (row_fits[mask] && row_fits[mask ^ 255]) explained = 1'b1;
+    end
+    if (!explained) begin
+      order = "";
+      for (int i = 0; i < 48; i++) order = {order, $sformatf("%0d", row_partition[i])};
+      fail($sformatf("frame %0d: no two rows of four alternating stages give its row order, partitions %s...",
+                     frame_index, order));
+    end
+  endfunction
+
+  // ==========================================================================
   // Stream monitors
   // ==========================================================================
 
@@ -685,11 +777,13 @@ module xae_tb;
     end
     row_seen[index] = 1'b1;
     partition_rows[partition] = index % 64 + 1;
+    row_partition[rows_out] = partition;
     rows_out++;
     if (m_axis_out_tlast != (rows_out == Queries)) begin
       fail($sformatf("m_axis_out_tlast %0d on row %0d of frame %0d", m_axis_out_tlast, rows_out, frame_index));
     end
     if (rows_out == Queries) begin
+      check_row_order();
       frames_done++;
       frame_index++;
       clear_frame();
