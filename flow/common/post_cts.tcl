@@ -28,15 +28,54 @@ foreach net [$block getNets] {
     lappend leaves [list $net $x $y]
   }
 }
-if {[llength $::xae_memory_clocks] > 0 && [llength $leaves] == 0} {
-  utl::error FLW 1000 "No leaf clock net to hang the memories on"
+
+# The net above a leaf that a memory was taken from, found up through the
+# tree's buffers and never through a clock gate, which would change what
+# clocks the memory
+proc memory_source {net sources} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[$net getName] in $sources} {
+      return [$net getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == "" || [string match ICG* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL" && [[$iterm getNet] getSigType] == "CLOCK"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input == ""} {
+      return ""
+    }
+    set net $input
+  }
+  return ""
 }
 
-foreach iterm $::xae_memory_clocks {
+set sourced {}
+foreach leaf $leaves {
+  set source [memory_source [lindex $leaf 0] $::xae_memory_nets]
+  if {$source != ""} {
+    dict lappend sourced $source $leaf
+  }
+}
+
+foreach iterm $::xae_memory_clocks source $::xae_memory_nets {
+  if {![dict exists $sourced $source]} {
+    utl::error FLW 1000 "No register leaf below $source to hang [[$iterm getInst] getName] on"
+  }
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 0
-  foreach leaf $leaves {
+  foreach leaf [dict get $sourced $source] {
     lassign $leaf net leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best == "" || $distance < $best_distance} {

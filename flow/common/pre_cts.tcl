@@ -9,8 +9,9 @@ set_wire_rc -clock -layer [lindex $::env(XAE_CLOCK_TRUNK_LAYERS) 0]
 
 # The tree builder would give the memories a macro tree of their own, clocked
 # far from the flops. Their clock pins are taken off here and hung on the
-# nearest register leaf after the tree is built.
+# nearest register leaf of their own clock net after the tree is built.
 set ::xae_memory_clocks {}
+set ::xae_memory_nets {}
 set hardened [expr {[info exists ::env(XAE_HARDENED)] ? $::env(XAE_HARDENED) : ""}]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $hardened} {
@@ -20,6 +21,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     if {[get_property $pin is_register_clock] && [$iterm getNet] != "NULL"} {
       lappend ::xae_memory_clocks $iterm
+      lappend ::xae_memory_nets [[$iterm getNet] getName]
       $iterm disconnect
     }
   }
