@@ -465,7 +465,7 @@ planned utilization over the core height. The east strip is set by routing
 instead. Each bit of the output row can come from either chain, so about 512
 nets cross the height of the central channel inside the strip, besides the
 row merge's own wiring. At 12 um its vertical tracks overflowed by about
-20,000 at global routing, and it is 36 um wide, which triples them. The
+20,000 at global routing, and it is 36.288 um wide, which triples them. The
 top's width is the west strip, four partitions, three channels and the east
 strip, and its height two partitions, the central channel and the edge
 bands. The outline below is the one that the 54% partition utilization, the
@@ -476,9 +476,9 @@ channels and the strips give, and is the top's outline goal.
    =========================  ====================
    Item                       Value
    =========================  ====================
-   Outline                    793.152 x 319.360 um
-   Die area                   253,301 um2
-   Aspect                     2.48
+   Outline                    794.880 x 319.360 um
+   Die area                   253,853 um2
+   Aspect                     2.49
    Channels                   10 um
    =========================  ====================
 

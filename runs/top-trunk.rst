@@ -90,7 +90,7 @@ to 200 um, up to 2,800 a bin), with smaller spots at the clk port (1,991)
 and along the central channel (1,449), where delay chains of the balancing
 pass stood stacked on one spot with their nets held to M6 and M7.
 
-The east strip is now 36 um wide, the outline 793.152 x 319.36 um (2.48),
+The east strip is now 36.288 um wide, the outline 794.88 x 319.36 um (2.49),
 the balancing pass spreads each chain over a few rows, and M6 and M7 keep
 an adjustment of 0.10, since their reserved tracks are obstructions to the
 router already.
