@@ -29,6 +29,10 @@ count. A dash marks a figure that the stage does not give.
    grt-north      xae_slice  Global rt.  -        -           -         313       -    168.9 x 151.4 um
    grt-block      xae_slice  Global rt.  +0.007   0.0         met       242       -    66,926 cells, 168.9 x 151.4 um
    cts-top        xae_top    Clock tree  -496.9   -1.14e6     met       -         -    768.96 x 319.36 um
+   grt-m6         xae_slice  Global rt.  -        -           -         0         -    M6 adjustment 0, 168.9 x 151.4 um
+   top-trunk      xae_top    Global rt.  -89.7    -           met       35,452    -    own trunk, east strip 12 um
+   first-pass     xae_slice  Sign-off    -49.6    -1,274      -17.7     0         0    55.7% utilization, 168.9 x 151.4 um
+   first-pass     xae_top    Sign-off    -132.0   -9,134      -40.9     0         0    794.88 x 319.36 um
    =============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
@@ -36,7 +40,10 @@ placement-stage timing repair at both levels. Its report excerpts, floorplan
 check results and layout pictures are in ``runs/place-0534a8b/``.
 
 The records of the runs that decided something are ``slice-place.rst``,
-``top-place.rst``, ``slice-cts.rst``, ``slice-grt.rst`` and ``top-cts.rst``.
+``top-place.rst``, ``slice-cts.rst``, ``slice-grt.rst``, ``top-cts.rst``,
+``top-trunk.rst``, ``mutants.rst`` and ``first-pass.rst``. Figures of the
+``first-pass`` rows are sign-off's (SS setup, FF hold, extracted), and the
+``top-trunk`` overflow is after 15 iterations.
 For global routing runs the overflow column gives congested cells in the
 router's report after 20 iterations, except ``grt-block``, which gives the
 final total in tracks. Setup and hold of the ``grt`` runs are those after

@@ -121,3 +121,27 @@ reason = "four-phase APB handshake and the core reset state seen in pclk"
 scheme = "qualified"
 from   = ["u_apb.request_addr", "u_apb.request_write", "u_apb.request_wdata", "u_apb.u_core.ack_rdata", "u_apb.u_core.ack_error"]
 reason = "held stable while the synchronized request or acknowledge is high"
+
+# ============================================================================
+# Unread inputs
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "s_axis_tok_tuser[26]", "s_axis_tok_tuser[27]",
+          "s_axis_tok_tuser[28]", "s_axis_tok_tuser[29]", "s_axis_tok_tuser[30]", "s_axis_tok_tuser[31]"]
+reason = "registers are word-aligned, so the byte-address bits 1:0 are not decoded; TUSER bits 31:26 are reserved and ignored"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_ctrl.u_sync_core.sync_stage1"]
+modes  = ["shift"]
+reason = "the same two-stage synchronizer as in func mode, which test mode does not bypass"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_reset_ctrl.u_sync_apb.sync_stage1", "u_reset_ctrl.u_sync_apb_core.sync_stage1"]
+modes  = ["shift"]
+reason = "the same two-stage synchronizers as in func mode, which test mode does not bypass"

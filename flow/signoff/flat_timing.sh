@@ -51,10 +51,10 @@ fi
 # Netlists and parasitics
 top_netlist=${XAE_FLAT_TOP_NETLIST:-build/signoff/xae_top/layout/final.v}
 slice_netlist=${XAE_FLAT_SLICE_NETLIST:-build/signoff/xae_slice/layout/final.v}
-top_spef_slow=${XAE_FLAT_TOP_SPEF_SLOW:-build/signoff/xae_top/parasitics/slow.spef}
-top_spef_fast=${XAE_FLAT_TOP_SPEF_FAST:-build/signoff/xae_top/parasitics/fast.spef}
-slice_spef_slow=${XAE_FLAT_SLICE_SPEF_SLOW:-build/signoff/xae_slice/parasitics/slow.spef}
-slice_spef_fast=${XAE_FLAT_SLICE_SPEF_FAST:-build/signoff/xae_slice/parasitics/fast.spef}
+top_spef_slow=${XAE_FLAT_TOP_SPEF_SLOW:-build/signoff/xae_top/parasitics/SS.spef}
+top_spef_fast=${XAE_FLAT_TOP_SPEF_FAST:-build/signoff/xae_top/parasitics/FF.spef}
+slice_spef_slow=${XAE_FLAT_SLICE_SPEF_SLOW:-build/signoff/xae_slice/parasitics/SS.spef}
+slice_spef_fast=${XAE_FLAT_SLICE_SPEF_FAST:-build/signoff/xae_slice/parasitics/FF.spef}
 
 # Constraints
 sdc_func=${XAE_FLAT_SDC_FUNC:-$root/constraints/xae_top_func.sdc}

@@ -12,31 +12,41 @@ hardened partitions (`xae_slice`, 64 queries each) sit under a top level
 (`xae_top`) that holds the position encoder, the APB registers and the stream
 ports. The block is built on ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 
-![Placed partition, memories in three columns](runs/place-0534a8b/xae_slice_place.png)
+![Partition, final layout](runs/first-pass/xae_slice_final.png)
 
-The block is **not signed off**. The RTL, the testbench and both levels'
-placements and clock trees exist. The partition is being routed; the top's
-clock tree leaves its registers hundreds of picoseconds ahead of the
-partitions' registers, and its timing is open. Every open item stands in
+The block is **not signed off**. Both levels have been taken to GDS and
+through the sign-off command once (run `first-pass`, `runs/first-pass.rst`).
+Both end `SIGNOFF FAIL`: the partition on its last 50 ps of setup, 18 ps of
+hold, slew, port skew and IR drop, and the top on its timing against the
+partition's final views, slew on the clock gates' test enable and an
+assertion that stops gate simulation. Every open item stands in
 `signoff/pending` with its figure.
+
+RTL freeze: commit `89c001a`. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz (1.25 ns) | Partition after tree and repair, SS with OCV, placement parasitics: setup +0.007 ps, hold met. Top after tree: setup -969 ps | `runs/slice-cts.rst`, `runs/runs.rst` |
+| Core clock | 800 MHz (1.25 ns) | Sign-off setup at SS: partition -49.6 ps, top -132 ps. Hold at FF: partition -17.7 ps, top -40.9 ps | `first-pass` |
 | Tile rate | 4,096 cycles a tile | 4,096 | testbench `workload`, `signoff run --only bench` |
-| Row latency | 14 cycles | 11 (west-most partitions), 8 (east-most) | `tests/row_latency/run.sh` |
-| Partition size | 27,000 cells planned, 54,000 ceiling | 52,526 after synthesis | `place-0534a8b` |
-| Top size (own logic) | 16,000 planned, 32,000 ceiling | 34,271 after synthesis | `place-0534a8b` |
-| Outline | about 2.4:1 | 768.96 x 319.36 um, 2.41:1 | top floorplan at b394dce |
-| Partition utilization | 54% | 54.4% after tree and hold repair | `runs/slice-cts.rst` |
-| Channels | at most 12 um | 10.2 to 10.4 um | `flow/signoff/check_final.py` on the placed databases |
-| SLVT share | at most 32% of cells | 0.4% of 489,417 placed cells, every copy counted | same |
-| Skew across levels | 100 ps | partition alone 30 ps at SS; across levels not met (top) | `runs/slice-cts.rst` |
-| Mutants | 26 of 30, 14 of 20 | both bars pass at both levels | `make test` at 0534a8b |
-| Coverage | 90% lines and branches | passes at both levels | `make test` at 0534a8b |
-| IR drop, DRC, LVS, three counts | see the specification | not measured on routed databases yet | |
+| Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `first-pass` |
+| Partition size | 27,000 cells planned, 54,000 ceiling | 52,526 after synthesis | `place-0534a8b`, sign-off `size` passes |
+| Top size (own logic) | 16,000 planned, 32,000 ceiling | 34,271 after synthesis | `place-0534a8b`, sign-off `size` passes |
+| Outline | about 2.4:1 | 794.88 x 319.36 um, 2.49:1, 253,853 um2 | `first-pass` |
+| Partition utilization | 54% | 55.7% | `first-pass` |
+| Channels | at most 12 um | 10.21 to 10.37 um | `first-pass` |
+| SLVT share | at most 32% of cells | 1.3% of 610,912 cells, every copy counted | `first-pass` |
+| Skew across levels | 100 ps | see `signoff/pending` (flat timing) | `first-pass` |
+| Manufacturability counts | 0, 0, 0 | reserved tracks 0, trunk off its layers 233 um (partition) and 763 um (top), padding 0 | `first-pass` |
+| Reserved-track DRC | no marker | partition passes | `first-pass` |
+| Scan shift | every chain | passes, 8 chains (partition), 21 chains (top) | `first-pass` |
+| DRC, LVS | no error | partition passes both; top LVS passes | `first-pass` |
+| IR drop | 1% partition, 2% top | partition 1.59% VDD, 1.64% VSS; top passes | `first-pass` |
+| Power | | 47.1 mW for one partition (workload, TT) | `first-pass` |
+| Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `make test` at e2f755f |
+| Coverage | 90% lines and branches | partition 99.7% and 99.4%, top 99.9% and 99.7% | `make test` at 89c001a |
 
 ## Use
 
@@ -62,6 +72,13 @@ counts, the DRC with dummy wires on the reserved tracks, and the row latency
 test (`flow/signoff`, `tests`). The reserved-track DRC runs only the kit
 deck's V5, M6, V6, M7 and V7 rules, because the full deck had not finished
 one latch-up rule after 53 minutes on the partition.
+
+The partition's clock tree and the top's clock trunk are the project's own
+hooks (`flow/common/post_cts.tcl`, `flow/common/balance_leaves.tcl`,
+`flow/xae_top/clock_trunk.tcl`). The top's trunk runs from the north `clk`
+port down to the central channel and along it to a tap for each column of
+partitions, and the top's registers are delayed to the partitions' mean
+register arrival, as the partition's views record it.
 
 ## Contents
 
