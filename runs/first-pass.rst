@@ -137,11 +137,32 @@ SS (tree-stage views), while the final views give 396 ps.
                                         off M5-M6, 0 cells without padding
    Manufacturability, top               fail: 0, 763 um of trunk off M6-M7, 0
    Reserved-track DRC, partition        pass: 474 dummy wires, no marker and no short
+   Reserved-track DRC, top              fail: 264 new markers (M6.S.1), no short
+   Flat timing and skew                 fail: see below
    ===================================  ===========================================================
 
-The flat timing, the skew across the levels and the top's reserved-track
-DRC are given in section 6 when they finished before this record was
-written, and stand in ``signoff/pending`` otherwise.
+The top's reserved-track DRC added 264 markers, all of rule M6.S.1, with a
+dummy wire on every reserved M6 and M7 track, and no short.
+
+Flat timing ran in sta on both levels' final netlists, with the sign-off
+SPEF of the top and of the partition for each of its eight copies. The
+fourth combination (shift at FF) had not finished when this record was
+written.
+
+.. table:: Flat timing and skew across the levels, run first-pass
+
+   ==========  ============  ============  ==========================  ==============
+   Mode        Corner        Setup WNS     Hold WNS                    Skew (clk)
+   ==========  ============  ============  ==========================  ==============
+   func        SS            -91.4 ps      -37.1 ps, row into the top  220.7 ps
+   func        FF            +256.6 ps     -47.9 ps, row into the top  152.6 ps
+   shift       SS            +681.9 ps     -37.1 ps                    220.7 ps
+   ==========  ============  ============  ==========================  ==============
+
+The skew limit is 100 ps between any two registers of the block. The top
+was balanced against the partition's tree-stage insertion (427 ps at SS),
+while its final views record 396 ps; which registers set the 220.7 ps has
+not been read yet.
 
 6. Not run or not finished
 ==========================

@@ -38,9 +38,9 @@ report, a review or a failing test.
 | Partition utilization | 54% | 55.7% | `first-pass` |
 | Channels | at most 12 um | 10.21 to 10.37 um | `first-pass` |
 | SLVT share | at most 32% of cells | 1.3% of 610,912 cells, every copy counted | `first-pass` |
-| Skew across levels | 100 ps | see `signoff/pending` (flat timing) | `first-pass` |
+| Skew across levels | 100 ps | 220.7 ps at SS, 152.6 ps at FF (flat timing) | `first-pass` |
 | Manufacturability counts | 0, 0, 0 | reserved tracks 0, trunk off its layers 233 um (partition) and 763 um (top), padding 0 | `first-pass` |
-| Reserved-track DRC | no marker | partition passes | `first-pass` |
+| Reserved-track DRC | no marker | partition passes; top 264 markers (M6.S.1) | `first-pass` |
 | Scan shift | every chain | passes, 8 chains (partition), 21 chains (top) | `first-pass` |
 | DRC, LVS | no error | partition passes both; top LVS passes | `first-pass` |
 | IR drop | 1% partition, 2% top | partition 1.59% VDD, 1.64% VSS; top passes | `first-pass` |
