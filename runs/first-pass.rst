@@ -84,14 +84,14 @@ passed here, and those entries have been removed.
    corners       pass       pass
    macros        pass       pass
    routing       pass       pass
-   drc           pass       not finished at the time of this record
+   drc           pass       open: 140 'may not bend' markers on M5 to M7
    equiv         pass       pass
    rtl           pass       pass
    bench         pass       pass
    coverage      pass       pass
    mutants       pass       pass
    gatesim       pass       open: an assertion stops every run at 1 ns
-   power         pass       pass (47.1 mW for one partition)
+   power         pass       pass (47.1 mW a partition, 12.5 mW the top's own)
    ir            open       pass
    sdc           pass       pass
    constrained   pass       pass

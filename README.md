@@ -42,7 +42,7 @@ report, a review or a failing test.
 | Manufacturability counts | 0, 0, 0 | reserved tracks 0, trunk off its layers 233 um (partition) and 763 um (top), padding 0 | `first-pass` |
 | Reserved-track DRC | no marker | partition passes; top 264 markers (M6.S.1) | `first-pass` |
 | Scan shift | every chain | passes, 8 chains (partition), 21 chains (top) | `first-pass` |
-| DRC, LVS | no error | partition passes both; top LVS passes | `first-pass` |
+| DRC, LVS | no error | partition passes both; top LVS passes, top DRC 140 markers on M5 to M7 (bends) | `first-pass` |
 | IR drop | 1% partition, 2% top | partition 1.59% VDD, 1.64% VSS; top passes | `first-pass` |
 | Power | | 47.1 mW for one partition (workload, TT) | `first-pass` |
 | Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `make test` at e2f755f |
