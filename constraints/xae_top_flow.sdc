@@ -50,8 +50,12 @@ set_input_delay  {*}$apb_outside -min 0   $pclk_scan_input
 set_output_delay {*}$apb_outside -max 500 $pclk_scan_output
 set_output_delay {*}$apb_outside -min 0   $pclk_scan_output
 
-# test_mode drives only the clock gates' test enable, which both modes hold
-# constant (0 in func, 1 in shift). Held at 0 here, the gates are timed as
-# gates, and repair spends nothing on a 1,250 ps budget from a static pin to
-# the partitions' gates, a path that no mode has.
-set_case_analysis 0 [get_ports test_mode]
+# test_mode drives only the clock gates' test enable, which both sign-off
+# modes hold constant by case analysis (0 in func, 1 in shift), so no mode
+# times a path from it. Here it is left free, so that repair buffers its net
+# for slew and load: held at 0, it had no buffer and reached the gates' SE
+# pins in 3.58 ns (run first-pass). Its input delays (max 0, min one period)
+# leave setup and hold slack on every path from it, so timing repair spends
+# nothing there.
+set_input_delay  {*}$outside -max 0    [get_ports test_mode]
+set_input_delay  {*}$outside -min 1250 [get_ports test_mode]

@@ -38,36 +38,68 @@ test-early: ci-flow top-synth
 # ============================================================================
 
 # Both levels to GDS, the partition first, then sign-off at both levels and
-# the project's own checks. Every check runs, each verdict is listed in
-# build/signoff/verdicts.txt, and the target fails when any of them is not a
-# pass. A sign-off run passes only with SIGNOFF PASS.
-VERDICTS = $(BUILD)/signoff/verdicts.txt
+# the project's own checks. Every check runs, each writes its verdict to
+# build/signoff/verdicts/, and the target lists them in
+# build/signoff/verdicts.txt and fails when any of them is not a pass. A
+# sign-off run passes only with SIGNOFF PASS. Under make -j, the partition's
+# checks run while the top is built, and the top's side by side.
+VERDICTS    = $(BUILD)/signoff/verdicts.txt
+VERDICT_DIR = $(BUILD)/signoff/verdicts
 
-# $(call verdict,NAME,COMMAND,LOG)
-verdict = if ( $(2) ) > $(BUILD)/signoff/logs/$(3).log 2>&1; then result=PASS; else result=FAIL; fi; \
-	printf '%-34s %s  %s\n' '$(1)' $$result build/signoff/logs/$(3).log | tee -a $(VERDICTS)
+SLICE_FINAL = $(BUILD)/xae_slice/final.done
+TOP_FINAL   = $(BUILD)/xae_top/final.done
 
 signoff_passes = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'
 
 ODB_FINAL = results/asap7/$(1)/base/6_final.odb
 GDS_FINAL = results/asap7/$(1)/base/6_final.gds
 
+# Each check's command, under its name
+CHECK_signoff_xae_slice           = $(call signoff_passes,xae_slice)
+CHECK_signoff_xae_top             = $(call signoff_passes,xae_top)
+CHECK_scan_shift_xae_slice        = tests/scan_shift/run.sh xae_slice
+CHECK_scan_shift_xae_top          = tests/scan_shift/run.sh xae_top
+CHECK_reset_xprop                 = tests/reset_xprop/run.sh
+CHECK_flat_timing                 = flow/signoff/flat_timing.sh
+CHECK_check_final                 = $(CHECK_FINAL)
+CHECK_manufacturability_xae_slice = $(call manufacturability,xae_slice)
+CHECK_manufacturability_xae_top   = $(call manufacturability,xae_top)
+CHECK_track_drc_xae_slice         = $(call track_drc,xae_slice)
+CHECK_track_drc_xae_top           = $(call track_drc,xae_top)
+CHECK_row_latency                 = tests/row_latency/run.sh
+
+SIGNOFF_CHECKS = signoff_xae_slice signoff_xae_top scan_shift_xae_slice scan_shift_xae_top \
+  reset_xprop flat_timing check_final manufacturability_xae_slice manufacturability_xae_top \
+  track_drc_xae_slice track_drc_xae_top row_latency
+
+# $(call verdict_rule,NAME,PREREQUISITE)
+define verdict_rule
+.PHONY: $(VERDICT_DIR)/$(1)
+$(VERDICT_DIR)/$(1): $(2)
+	@mkdir -p $(VERDICT_DIR) $(BUILD)/signoff/logs
+	@rm -f $$@
+	@if ( $$(CHECK_$(1)) ) > $(BUILD)/signoff/logs/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  printf '%-30s %s  %s\n' '$(1)' $$$$result build/signoff/logs/$(1).log | tee $$@
+endef
+
+$(eval $(call verdict_rule,signoff_xae_slice,$(SLICE_FINAL)))
+$(eval $(call verdict_rule,signoff_xae_top,$(TOP_FINAL)))
+$(eval $(call verdict_rule,scan_shift_xae_slice,$(SLICE_FINAL)))
+$(eval $(call verdict_rule,scan_shift_xae_top,$(TOP_FINAL)))
+$(eval $(call verdict_rule,reset_xprop,))
+$(eval $(call verdict_rule,flat_timing,$(TOP_FINAL)))
+$(eval $(call verdict_rule,check_final,$(TOP_FINAL)))
+$(eval $(call verdict_rule,manufacturability_xae_slice,$(SLICE_FINAL)))
+$(eval $(call verdict_rule,manufacturability_xae_top,$(TOP_FINAL)))
+$(eval $(call verdict_rule,track_drc_xae_slice,$(SLICE_FINAL)))
+$(eval $(call verdict_rule,track_drc_xae_top,$(TOP_FINAL)))
+$(eval $(call verdict_rule,row_latency,))
+
 .PHONY: signoff
-signoff: $(BUILD)/xae_top/final.done
-	@mkdir -p $(BUILD)/signoff/logs
-	@rm -f $(VERDICTS)
-	@$(call verdict,signoff xae_slice,$(call signoff_passes,xae_slice),signoff_xae_slice)
-	@$(call verdict,signoff xae_top,$(call signoff_passes,xae_top),signoff_xae_top)
-	@$(call verdict,scan shift xae_slice,tests/scan_shift/run.sh xae_slice,scan_shift_xae_slice)
-	@$(call verdict,scan shift xae_top,tests/scan_shift/run.sh xae_top,scan_shift_xae_top)
-	@$(call verdict,four-state reset,tests/reset_xprop/run.sh,reset_xprop)
-	@$(call verdict,flat timing and skew,flow/signoff/flat_timing.sh,flat_timing)
-	@$(call verdict,utilization channels outline vt,$(CHECK_FINAL),check_final)
-	@$(call verdict,manufacturability xae_slice,$(call manufacturability,xae_slice),manufacturability_xae_slice)
-	@$(call verdict,manufacturability xae_top,$(call manufacturability,xae_top),manufacturability_xae_top)
-	@$(call verdict,reserved-track DRC xae_slice,$(call track_drc,xae_slice),track_drc_xae_slice)
-	@$(call verdict,reserved-track DRC xae_top,$(call track_drc,xae_top),track_drc_xae_top)
-	@$(call verdict,row latency,tests/row_latency/run.sh,row_latency)
+signoff: $(addprefix $(VERDICT_DIR)/,$(SIGNOFF_CHECKS))
+	@cat $^ > $(VERDICTS)
+	@echo "Verdicts (build/signoff/verdicts.txt):"
+	@cat $(VERDICTS)
 	@! grep -q ' FAIL ' $(VERDICTS)
 
 CHECK_FINAL = openroad -python -no_splash -exit flow/signoff/check_final.py \

@@ -125,8 +125,18 @@ module xae_accum (
     value_vector <= value_rdata;
   end
 
-  // Checks
-  lend_idle : assert property (@(posedge clk) disable iff (reset)
+  // Checks. They start at the first reset, since until one has acted the
+  // registers hold arbitrary values. checks_on drives nothing but the
+  // assertions, so synthesis removes it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  lend_idle : assert property (@(posedge clk) disable iff (reset || !checks_on)
     !(norm_multiply && (weight_valid || upper_valid)));
 
   // --------------------------------------------------------------------------

@@ -190,8 +190,18 @@ module xae_row_stage (
     skid_data  <= row_in_data;
   end
 
-  // Checks
-  skid_overrun : assert property (@(posedge clk) disable iff (reset)
+  // Checks. They start at the first reset, since until one has acted the
+  // registers hold arbitrary values. checks_on drives nothing but the
+  // assertions, so synthesis removes it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  skid_overrun : assert property (@(posedge clk) disable iff (reset || !checks_on)
     !(west_take && skid_valid));
 
 endmodule

@@ -100,8 +100,18 @@ module xae_state_io (
     prefetch_max    <= maxsum_rdata[11:0];
   end
 
-  // Checks
-  one_access : assert property (@(posedge clk) disable iff (reset)
+  // Checks. They start at the first reset, since until one has acted the
+  // registers hold arbitrary values. checks_on drives nothing but the
+  // assertions, so synthesis removes it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  one_access : assert property (@(posedge clk) disable iff (reset || !checks_on)
     !((prefetch_read && store) || (prefetch_read && norm_read) || (store && norm_read)));
 
 endmodule

@@ -191,12 +191,22 @@ module xae_tile_loader (
     end
   end
 
-  // Checks
-  write_slot : assert property (@(posedge clk) disable iff (reset)
+  // Checks. They start at the first reset, since until one has acted the
+  // registers hold arbitrary values. checks_on drives nothing but the
+  // assertions, so synthesis removes it.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  write_slot : assert property (@(posedge clk) disable iff (reset || !checks_on)
     !(waited && port_busy));
-  beat_kept : assert property (@(posedge clk) disable iff (reset)
+  beat_kept : assert property (@(posedge clk) disable iff (reset || !checks_on)
     !(accept && pending && !write));
-  claim_free : assert property (@(posedge clk) disable iff (reset)
+  claim_free : assert property (@(posedge clk) disable iff (reset || !checks_on)
     !(claim && buffer_busy[load_buffer]));
 
 endmodule

@@ -62,34 +62,79 @@ proc port_net_inside {bterm} {
   return $net
 }
 
-# Drive an output port from a chain's last flop, past a port buffer, dropping its tie
+# A port buffer's master: the one that the flow gave its input ports
+proc port_buffer_master {} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] != "INPUT" || [$bterm getNet] == "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        return [[$iterm getInst] getMaster]
+      }
+    }
+  }
+  utl::error FLW 985 "No buffered input port to take a port buffer from"
+}
+
+# Remove a net that drives nothing, with its drivers (a tie cell, or a
+# buffer and the tie behind it)
+proc drop_dead_net {net} {
+  if {$net == "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] > 0} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] != "NULL"} {
+        lappend inputs [$input getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    drop_dead_net $input
+  }
+}
+
+# Drive a scan output port from a chain's last flop through a buffer of its
+# own, at the port, for detailed placement to legalize. The port's old
+# driver (a tie, or a buffer of one) goes. The buffer is kept from timing
+# repair, which otherwise removes it and leaves the port on the flop's
+# functional net.
 proc drive_port {bterm net} {
   set block [ord::get_db_block]
   set old_net [$bterm getNet]
-  set target $bterm
   if {$old_net != "NULL"} {
-    foreach iterm [$old_net getITerms] {
-      if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
-        foreach input [[$iterm getInst] getITerms] {
-          if {[$input isInputSignal]} {
-            set target $input
-          }
-        }
-      }
+    $bterm disconnect
+    drop_dead_net $old_net
+  }
+  set index [regsub -all {[^0-9]} [$bterm getName] ""]
+  set buffer [odb::dbInst_create $block [port_buffer_master] "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  $bterm connect $port_net
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $port_net
+    } elseif {[$iterm isInputSignal]} {
+      $iterm connect $net
     }
   }
-  set dropped [$target getNet]
-  $target disconnect
-  $target connect $net
-  if {$dropped != "NULL" && [llength [$dropped getBTerms]] == 0} {
-    set loads [lmap iterm [$dropped getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] == 0} {
-      foreach iterm [$dropped getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-      odb::dbNet_destroy $dropped
-    }
-  }
+  set core [$block getCoreArea]
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getBBox] getDX])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getBBox] getDY])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  global_connect
+  $buffer setDoNotTouch 1
 }
 
 # Scan flops by domain
