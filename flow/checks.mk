@@ -54,13 +54,26 @@ signoff_passes = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) | tee /dev/std
 ODB_FINAL = results/asap7/$(1)/base/6_final.odb
 GDS_FINAL = results/asap7/$(1)/base/6_final.gds
 
+# Flat timing reads sign-off's own netlists and SPEF, extracted in runs of
+# their own, since the full sign-off runs empty their folders as they start
+# and run beside it
+FLAT_PARASITICS = build/signoff/flat_parasitics
+FLAT_EXTRACT = signoff run signoff/xae_slice.toml --only parasitics --out $(FLAT_PARASITICS)/xae_slice && \
+  signoff run signoff/xae_top.toml --only parasitics --out $(FLAT_PARASITICS)/xae_top
+FLAT_INPUTS = XAE_FLAT_TOP_NETLIST=$(FLAT_PARASITICS)/xae_top/layout/final.v \
+  XAE_FLAT_SLICE_NETLIST=$(FLAT_PARASITICS)/xae_slice/layout/final.v \
+  XAE_FLAT_TOP_SPEF_SLOW=$(FLAT_PARASITICS)/xae_top/parasitics/SS.spef \
+  XAE_FLAT_TOP_SPEF_FAST=$(FLAT_PARASITICS)/xae_top/parasitics/FF.spef \
+  XAE_FLAT_SLICE_SPEF_SLOW=$(FLAT_PARASITICS)/xae_slice/parasitics/SS.spef \
+  XAE_FLAT_SLICE_SPEF_FAST=$(FLAT_PARASITICS)/xae_slice/parasitics/FF.spef
+
 # Each check's command, under its name
 CHECK_signoff_xae_slice           = $(call signoff_passes,xae_slice)
 CHECK_signoff_xae_top             = $(call signoff_passes,xae_top)
 CHECK_scan_shift_xae_slice        = tests/scan_shift/run.sh xae_slice
 CHECK_scan_shift_xae_top          = tests/scan_shift/run.sh xae_top
 CHECK_reset_xprop                 = tests/reset_xprop/run.sh
-CHECK_flat_timing                 = flow/signoff/flat_timing.sh
+CHECK_flat_timing                 = $(FLAT_EXTRACT) && $(FLAT_INPUTS) flow/signoff/flat_timing.sh
 CHECK_check_final                 = $(CHECK_FINAL)
 CHECK_manufacturability_xae_slice = $(call manufacturability,xae_slice)
 CHECK_manufacturability_xae_top   = $(call manufacturability,xae_top)
