@@ -64,8 +64,32 @@ proc strap_spans {from to low high horizontal blockages} {
   return $spans
 }
 
+# Whether a via at (x, y) keeps its metal on each layer inside the shapes
+# that it joins. A via whose enclosure juts out of a strap's end or edge
+# bends the metal there (M5.AUX.3 to M7.AUX.3: 140 markers in run
+# first-pass, where straps ended on a crossing strap or on a partition's
+# pin).
+proc via_fits {via x y lower_name lower upper_name upper} {
+  foreach box [$via getBoxes] {
+    set name [[$box getTechLayer] getName]
+    if {$name == $lower_name} {
+      set shape $lower
+    } elseif {$name == $upper_name} {
+      set shape $upper
+    } else {
+      continue
+    }
+    lassign $shape sx1 sy1 sx2 sy2
+    if {$x + [$box xMin] < $sx1 || $x + [$box xMax] > $sx2 || $y + [$box yMin] < $sy1 || $y + [$box yMax] > $sy2} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # One via wherever a net's shapes on two adjacent layers cross, extra lower
-# shapes (a hardened block's pins) included
+# shapes (a hardened block's pins) included, and where the via's metal
+# stays inside both
 proc narrow_vias {net_name lower_name upper_name via_name {extra_lower {}}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -95,8 +119,10 @@ proc narrow_vias {net_name lower_name upper_name via_name {extra_lower {}}} {
       set x2 [expr {min($ax2, $bx2)}]
       set y1 [expr {max($ay1, $by1)}]
       set y2 [expr {min($ay2, $by2)}]
-      if {$x1 < $x2 && $y1 < $y2} {
-        odb::dbSBox_create $swire $via [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] STRIPE
+      set x [expr {($x1 + $x2) / 2}]
+      set y [expr {($y1 + $y2) / 2}]
+      if {$x1 < $x2 && $y1 < $y2 && [via_fits $via $x $y $lower_name $a $upper_name $b]} {
+        odb::dbSBox_create $swire $via $x $y STRIPE
         incr count
       }
     }
