@@ -247,6 +247,11 @@ BACK_END_CTS   = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/ba
                  flow/xae_top/clock_trunk.tcl
 BACK_END_ROUTE = flow/common/pre_global_route.tcl flow/common/padding.tcl
 BACK_END_FINAL = flow/common/pre_final_report.tcl
+BACK_END_ECO   = flow/common/eco.tcl
+
+# ECO setup margin in ps: on the first pass's routed partition, sign-off's
+# slow-corner setup read 9 ps worse than the flow's own extraction
+XAE_ECO_MARGINS = XAE_ECO_SETUP_MARGIN=15
 
 # $(call back_end,LEVEL) defines the stamps and stages after placement
 define back_end
@@ -256,6 +261,8 @@ $(BUILD)/$(1)/stamps/route.sha: FORCE
 	$$(call stamp,$(BACK_END_ROUTE),,flow/$(1)/config.mk,Routing)
 $(BUILD)/$(1)/stamps/final.sha: FORCE
 	$$(call stamp,$(BACK_END_FINAL),,flow/$(1)/config.mk,Finishing)
+$(BUILD)/$(1)/stamps/eco.sha: FORCE
+	$$(call stamp,$(BACK_END_ECO),$$(XAE_SDC_$(1)) $(XAE_ECO_MARGINS))
 
 $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/stamps/cts.sha $(BUILD)/$(1)/place.done
 	$$(call orfs,$(1),do-cts,cts)
@@ -270,23 +277,45 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/grt.done
 	$$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
 	touch $$@
 
+# Last setup repair on the routed database, by threshold-voltage swaps
+# alone, on extracted parasitics (flow/common/eco.tcl). The router's own
+# database is kept as 5_route_routed.odb, and each ECO starts from it.
+$(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/stamps/eco.sha $(BUILD)/$(1)/route.done
+	cd $(BUILD)/$(1)/results/asap7/$(1)/base && \
+	  { [ 5_route_routed.odb -nt $(BUILD)/$(1)/route.done ] || cp 5_route.odb 5_route_routed.odb; }
+	mkdir -p $(BUILD)/$(1)/eco
+	XAE_SLOW_LIBS="$$$$($$(call orfs_var,$(1),SLOW_LIB_FILES))" \
+	XAE_FAST_LIBS="$$$$($$(call orfs_var,$(1),FAST_LIB_FILES))" \
+	PRE_FINAL_REPORT_TCL="$$$$($$(call orfs_var,$(1),PRE_FINAL_REPORT_TCL))" \
+	XAE_ECO_IN=$(BUILD)/$(1)/results/asap7/$(1)/base/5_route_routed.odb \
+	XAE_ECO_OUT=$(BUILD)/$(1)/results/asap7/$(1)/base/5_route.odb \
+	XAE_ECO_WORK=$(BUILD)/$(1)/eco XAE_SDC=$$(XAE_SDC_$(1)) PLATFORM_DIR=$(PLATFORM_COPY) \
+	$(XAE_ECO_MARGINS) \
+	$$(call openroad_run,$(1),flow/common/eco.tcl,eco)
+	touch $$@
+
 # Density fill, extraction, final report and GDS
-$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/stamps/final.sha $(BUILD)/$(1)/route.done
+$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/stamps/final.sha $(BUILD)/$(1)/eco.done
 	$$(call orfs,$(1),do-finish do-gds,final)
 	touch $$@
 endef
 
+XAE_SDC_xae_slice = $(XAE_SLICE_SDC)
+XAE_SDC_xae_top   = $(XAE_TOP_SDC)
+
 $(eval $(call back_end,xae_slice))
 $(eval $(call back_end,xae_top))
 
-.PHONY: slice-cts slice-grt slice-route slice-final top-cts top-grt top-route top-final
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-final top-cts top-grt top-route top-eco top-final
 slice-cts:   $(BUILD)/xae_slice/cts.done
 slice-grt:   $(BUILD)/xae_slice/grt.done
 slice-route: $(BUILD)/xae_slice/route.done
+slice-eco:   $(BUILD)/xae_slice/eco.done
 slice-final: $(BUILD)/xae_slice/final.done
 top-cts:     $(BUILD)/xae_top/cts.done
 top-grt:     $(BUILD)/xae_top/grt.done
 top-route:   $(BUILD)/xae_top/route.done
+top-eco:     $(BUILD)/xae_top/eco.done
 top-final:   $(BUILD)/xae_top/final.done
 
 # ============================================================================

@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Setup repair on the routed database by threshold-voltage swaps
+# ----------------------------------------------------------------------------
+
+# Setup repair on extracted parasitics that only swaps cells between
+# threshold voltages. The flavours of a cell share its footprint and pins, so
+# no cell moves and no wire changes: the routed database needs no new
+# routing, only a new GDS. Every other change that repair could make is
+# refused, and the stage fails if one happens. Margin by
+# XAE_ECO_SETUP_MARGIN (ps).
+
+set corners {slow fast}
+define_corners {*}$corners
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach corner $corners {
+  foreach lib $::env(XAE_[string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(XAE_ECO_IN)
+
+set ::clock_tree_built 1
+read_sdc $::env(XAE_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(PRE_FINAL_REPORT_TCL)] && $::env(PRE_FINAL_REPORT_TCL) != ""} {
+  source $::env(PRE_FINAL_REPORT_TCL)
+}
+
+# ============================================================================
+# Extraction
+# ============================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(XAE_ECO_WORK)/eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(XAE_ECO_WORK)/eco.spef
+}
+puts "ECO: before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ============================================================================
+# Swaps
+# ============================================================================
+
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} $master ""]
+}
+
+set block [ord::get_db_block]
+set routed {}
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set nets_before [llength [$block getNets]]
+
+# A cell swap marks its nets for the global router, which needs its own data
+# first: the routed nets are all kept (0 routed afresh), and the marks go
+# unused, since no net changes.
+global_route
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -setup_margin $::env(XAE_ECO_SETUP_MARGIN) -repair_tns 100 \
+  -skip_crit_vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
+
+# Nothing but threshold voltages may have changed
+set swapped 0
+set other {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed $name]} {
+    lappend other "new cell $name"
+    continue
+  }
+  lassign [dict get $routed $name] master location orient
+  set now [[$inst getMaster] getName]
+  if {$location != [$inst getLocation] || $orient != [$inst getOrient] || [footprint $master] != [footprint $now]} {
+    lappend other "changed cell $name ($master to $now)"
+  } elseif {$master != $now} {
+    incr swapped
+  }
+}
+if {[llength [$block getInsts]] != [dict size $routed]} {
+  lappend other "[expr {[dict size $routed] - [llength [$block getInsts]]}] cells fewer"
+}
+if {[llength [$block getNets]] != $nets_before} {
+  lappend other "net count from $nets_before to [llength [$block getNets]]"
+}
+if {[llength $other] > 0} {
+  puts [join [lrange $other 0 20] "\n"]
+  utl::error FLW 1010 "ECO changed more than threshold voltages: [llength $other] changes"
+}
+puts "ECO: $swapped cells swapped to another threshold voltage"
+
+puts "ECO: after"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $::env(XAE_ECO_OUT)
