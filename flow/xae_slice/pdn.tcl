@@ -16,6 +16,16 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.12 -offs
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
+# The 64 x 28 memory draws 3.3 mW on 88 um2, and single-cut vias from the
+# core's M5 straps to the M6 straps fed it: 11.1 mV of static drop (1.59%)
+# against about 2.3 mV at the larger memories (run first-pass). Its own M5
+# straps at a quarter of the core's pitch give it four times the vias to M4
+# and to M6.
+define_pdn_grid -name small_memory -voltage_domains CORE -macro -cells fakeram7_64x28 \
+  -orient {R0 MY} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid small_memory -layer M5 -width 0.12 -spacing 0.072 -pitch 1.28 -offset 0.3
+add_pdn_connect -grid small_memory -layers {M4 M5}
+
 # Memories: supply pins on M4, reached from the M5 straps above them
 define_pdn_grid -name memories -voltage_domains CORE -macro -default \
   -orient {R0 MY} -halo {1.08 1.08 1.08 1.08}
