@@ -66,7 +66,7 @@ repair_timing -setup -sequence vt_swap -setup_margin $::env(XAE_ECO_SETUP_MARGIN
   -skip_crit_vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
 
 # Nothing but threshold voltages may have changed
-set swapped 0
+set swaps {}
 set other {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -79,7 +79,7 @@ foreach inst [$block getInsts] {
   if {$location != [$inst getLocation] || $orient != [$inst getOrient] || [footprint $master] != [footprint $now]} {
     lappend other "changed cell $name ($master to $now)"
   } elseif {$master != $now} {
-    incr swapped
+    dict set swaps $name $now
   }
 }
 if {[llength [$block getInsts]] != [dict size $routed]} {
@@ -92,11 +92,43 @@ if {[llength $other] > 0} {
   puts [join [lrange $other 0 20] "\n"]
   utl::error FLW 1010 "ECO changed more than threshold voltages: [llength $other] changes"
 }
-puts "ECO: $swapped cells swapped to another threshold voltage"
 
 puts "ECO: after"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-write_db $::env(XAE_ECO_OUT)
+# ============================================================================
+# The swaps on the routed database as it was
+# ============================================================================
+
+# In this session the global router takes the wires off every net whose
+# cell changes (924 nets lost their wires in a trial), so the swaps are made
+# again on a fresh copy of the routed database, which no router watches,
+# and its wires are counted before and after.
+proc routed_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getWire] != "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $::env(XAE_ECO_IN)
+set fresh_block [[$fresh getChip] getBlock]
+set wired [routed_nets $fresh_block]
+dict for {name master_name} $swaps {
+  set inst [$fresh_block findInst $name]
+  set master [$fresh findMaster $master_name]
+  if {$inst == "NULL" || $master == "NULL" || ![$inst swapMaster $master]} {
+    utl::error FLW 1011 "Swap of $name to $master_name failed"
+  }
+}
+if {[routed_nets $fresh_block] != $wired} {
+  utl::error FLW 1012 "Routed nets from $wired to [routed_nets $fresh_block] after the swaps"
+}
+puts "ECO: [dict size $swaps] cells swapped to another threshold voltage, $wired routed nets kept"
+odb::write_db $fresh $::env(XAE_ECO_OUT)
