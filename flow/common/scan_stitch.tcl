@@ -104,12 +104,34 @@ proc drop_dead_net {net} {
   }
 }
 
-# Drive a scan output port from a chain's last flop through a buffer of its
-# own, at the port, for detailed placement to legalize. The port's old
-# driver (a tie, or a buffer of one) goes. The buffer is kept from timing
-# repair, which otherwise removes it and leaves the port on the flop's
-# functional net.
-proc drive_port {bterm net} {
+# A buffer at a point, clamped into the core, driving a new net
+proc place_buffer {name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [port_buffer_master] $name]
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getBBox] getDX])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getBBox] getDY])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc buffer_pin {buffer output} {
+  foreach iterm [$buffer getITerms] {
+    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# Drive a scan output port from a chain's last flop through two buffers of
+# its own, for detailed placement to legalize: one at the flop, one at the
+# port. The port's old driver (a tie, or a buffer of one) goes. The port's
+# buffer is held from timing repair, which otherwise removes it and leaves
+# the port on the flop's functional net. The flop's net meets only the
+# first buffer, which stays free: a held load there stopped slew repair
+# from buffering that net (RSZ-3006).
+proc drive_port {bterm net flop} {
   set block [ord::get_db_block]
   set old_net [$bterm getNet]
   if {$old_net != "NULL"} {
@@ -117,22 +139,17 @@ proc drive_port {bterm net} {
     drop_dead_net $old_net
   }
   set index [regsub -all {[^0-9]} [$bterm getName] ""]
-  set buffer [odb::dbInst_create $block [port_buffer_master] "scan_out_buffer_$index"]
-  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
-  $bterm connect $port_net
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm connect $port_net
-    } elseif {[$iterm isInputSignal]} {
-      $iterm connect $net
-    }
-  }
-  set core [$block getCoreArea]
   set pin [$bterm getBBox]
-  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getBBox] getDX])}]
-  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getBBox] getDY])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  lassign [$flop getLocation] fx fy
+  set drive [place_buffer "scan_out_drive_$index" $fx $fy]
+  set buffer [place_buffer "scan_out_buffer_$index" [$pin xMin] [$pin yMin]]
+  set inner_net [odb::dbNet_create $block "scan_out_inner_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  [buffer_pin $drive 0] connect $net
+  [buffer_pin $drive 1] connect $inner_net
+  [buffer_pin $buffer 0] connect $inner_net
+  [buffer_pin $buffer 1] connect $port_net
+  $bterm connect $port_net
   global_connect
   $buffer setDoNotTouch 1
 }
@@ -199,7 +216,7 @@ foreach {domain chains} $::env(XAE_SCAN_CHAINS) {
         [$flop findITerm QN] connect $previous
       }
     }
-    drive_port $scan_out $previous
+    drive_port $scan_out $previous [lindex $members end]
     puts $report "chain $chain $domain [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
   }
 }
