@@ -112,8 +112,10 @@ if {![info exists ::env(XAE_BALANCE_CLOCKS)] || $::env(XAE_BALANCE_CLOCKS)} {
   source $::env(XAE_FLOW)/common/balance_leaves.tcl
 }
 
-# Hold repair on the scan hops takes about one buffer a flop, more than the
-# stock limit of 20% of the instances
-repair_timing_helper -max_buffer_percent 40
+# Setup only: hold is repaired at global routing. On placement parasitics
+# hold repair here took 10,457 buffers for 4,938 endpoints, mostly scan
+# hops between leaves, where the first pass's global routing met the same
+# hold margin with 744.
+repair_timing_helper -setup -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -99,7 +99,14 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(XAE_FLOW)/xae_top/setup_repair.tcl
 
 # improve_placement swaps cells without regard to padding
 export ENABLE_DPO              = 0
-export HOLD_SLACK_MARGIN       = 10
+
+# Margins over the flow's own estimates. In run first-pass the partition's
+# sign-off hold at FF read up to 28 ps worse than the flow's last repair
+# (which had met its 10 ps margin), and 105 pins exceeded the 320 ps slew
+# limit at SS after detailed routing where global routing's repair had left
+# none.
+export HOLD_SLACK_MARGIN       = 25
+export SLEW_MARGIN             = 20
 
 # ============================================================================
 # Clock tree
@@ -125,6 +132,11 @@ export XAE_BLOCK_LATENCY       = $(XAE_SLICE_VIEWS)/xae_slice_slow.latency
 export PRE_CTS_TCL             = $(XAE_FLOW)/common/pre_cts.tcl
 export POST_CTS_TCL            = $(XAE_FLOW)/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING  = 1
+# The tree builder's own choice (clusters of up to 30 registers over 50 um)
+# left leaf nets whose registers saw 74 ps of clock slew at TT in run
+# first-pass, against 60 ps: smaller clusters give shorter leaf nets.
+export CTS_CLUSTER_SIZE        = 20
+export CTS_CLUSTER_DIAMETER    = 30
 export PRE_GLOBAL_ROUTE_TCL    = $(XAE_FLOW)/common/pre_global_route.tcl
 
 # ============================================================================
