@@ -75,3 +75,24 @@ flavour.
 
 This is the flow's ``eco`` stage between detailed routing and finishing.
 Hold and slew are left to margins in the earlier stages.
+
+4. Sign-off of the swapped partition
+====================================
+
+The database of section 3, finished by the flow's own targets (fill,
+report, GDS) in a folder of its own, then ``signoff run`` on it:
+
+.. table:: Sign-off of the routed partition before and after the swaps
+
+   ==========================  =============  =============
+   Figure                      first-pass     after swaps
+   ==========================  =============  =============
+   Setup at SS, ``func``       -49.6 ps       -16.5 ps
+   Hold at SS                  -5.3 ps        -5.3 ps
+   Hold at FF                  -17.7 ps       -16.3 ps
+   LVS, parasitics, equiv      pass           pass
+   ==========================  =============  =============
+
+The last setup path is the one that the swaps could not reach, from
+``row_out_ready`` to ``u_state_mem1`` ``addr_in[3]``.
+
