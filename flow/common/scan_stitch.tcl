@@ -126,11 +126,10 @@ proc buffer_pin {buffer output} {
 
 # Drive a scan output port from a chain's last flop through two buffers of
 # its own, for detailed placement to legalize: one at the flop, one at the
-# port. The port's old driver (a tie, or a buffer of one) goes. The port's
-# buffer is held from timing repair, which otherwise removes it and leaves
-# the port on the flop's functional net. The flop's net meets only the
-# first buffer, which stays free: a held load there stopped slew repair
-# from buffering that net (RSZ-3006).
+# port. The port's old driver (a tie, or a buffer of one) goes. Neither
+# buffer is held from repair: a held buffer stopped slew repair wherever a
+# net into it needed buffering (RSZ-3006, at the top's placement), and
+# repair may still remove these two.
 proc drive_port {bterm net flop} {
   set block [ord::get_db_block]
   set old_net [$bterm getNet]
@@ -151,7 +150,6 @@ proc drive_port {bterm net flop} {
   [buffer_pin $buffer 1] connect $port_net
   $bterm connect $port_net
   global_connect
-  $buffer setDoNotTouch 1
 }
 
 # Scan flops by domain
