@@ -126,10 +126,12 @@ proc buffer_pin {buffer output} {
 
 # Drive a scan output port from a chain's last flop through two buffers of
 # its own, for detailed placement to legalize: one at the flop, one at the
-# port. The port's old driver (a tie, or a buffer of one) goes. Neither
-# buffer is held from repair: a held buffer stopped slew repair wherever a
-# net into it needed buffering (RSZ-3006, at the top's placement), and
-# repair may still remove these two.
+# port. The port's old driver (a tie, or a buffer of one) goes. The flow
+# gives a tied port no buffer of its own, and global placement removes the
+# synthesis buffers before that, so in run first-pass every scan output
+# was left on its flop's functional net. Neither buffer is held from
+# repair: a held buffer stopped slew repair wherever a net into it needed
+# buffering (RSZ-3006, at the top's placement).
 proc drive_port {bterm net flop} {
   set block [ord::get_db_block]
   set old_net [$bterm getNet]

@@ -80,6 +80,12 @@ port down to the central channel and along it to a tap for each column of
 partitions, and the top's registers are delayed to the partitions' mean
 register arrival, as the partition's views record it.
 
+After detailed routing, an `eco` stage (`flow/common/eco.tcl`) repairs
+setup on the routed database's own extraction by threshold-voltage swaps
+alone, so that no cell moves and no wire changes, and it fails if any cell
+changed more than its flavour or any routed net lost its wires. Repair with
+buffers and rerouting was tried and stopped (`runs/eco-trials.rst`).
+
 ## Contents
 
 | Folder | Contents |
