@@ -33,6 +33,9 @@ count. A dash marks a figure that the stage does not give.
    top-trunk      xae_top    Global rt.  -89.7    -           met       35,452    -    own trunk, east strip 12 um
    first-pass     xae_slice  Sign-off    -49.6    -1,274      -17.7     0         0    55.7% utilization, 168.9 x 151.4 um
    first-pass     xae_top    Sign-off    -132.0   -9,134      -40.9     0         0    794.88 x 319.36 um
+   eco-trials     xae_slice  ECO         -16.5    -           -16.3     -         -    328 Vt swaps on first-pass
+   clean-7951471  xae_slice  Sign-off    -105.0   -10,640     -33.2     0         0    68,234 cells, 167.6 x 151.4 um
+   margin-trial   xae_slice  Global rt.  -19.6    -33.9       -48.3     -         -    stopped in hold repair, +6.1% area
    =============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
@@ -41,8 +44,10 @@ check results and layout pictures are in ``runs/place-0534a8b/``.
 
 The records of the runs that decided something are ``slice-place.rst``,
 ``top-place.rst``, ``slice-cts.rst``, ``slice-grt.rst``, ``top-cts.rst``,
-``top-trunk.rst``, ``mutants.rst`` and ``first-pass.rst``. Figures of the
-``first-pass`` rows are sign-off's (SS setup, FF hold, extracted), and the
+``top-trunk.rst``, ``mutants.rst``, ``first-pass.rst``, ``supply-trials.rst``,
+``eco-trials.rst``, ``margin-trial.rst`` and ``clean-7951471.rst``. Figures of the ``first-pass``,
+``eco-trials`` and ``clean-7951471`` rows are sign-off's (SS setup, FF hold,
+extracted), and the
 ``top-trunk`` overflow is after 15 iterations.
 For global routing runs the overflow column gives congested cells in the
 router's report after 20 iterations, except ``grt-block``, which gives the

@@ -98,8 +98,11 @@ export ENABLE_DPO              = 0
 # sign-off hold at FF read up to 28 ps worse than the flow's last repair
 # (which had met its 10 ps margin), and 105 pins exceeded the 320 ps slew
 # limit at SS after detailed routing where global routing's repair had left
-# none.
-export HOLD_SLACK_MARGIN       = 25
+# none. A trial partition with a 25 ps hold margin, repaired for hold at
+# global routing alone, found 7,842 endpoints under it and was still
+# repairing after 80 minutes at +6.1% area, where 10 ps gave 1,640
+# endpoints and 744 buffers (runs/margin-trial.rst); 15 ps lies between.
+export HOLD_SLACK_MARGIN       = 15
 export SLEW_MARGIN             = 20
 
 # ============================================================================
