@@ -12,40 +12,47 @@ hardened partitions (`xae_slice`, 64 queries each) sit under a top level
 (`xae_top`) that holds the position encoder, the APB registers and the stream
 ports. The block is built on ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 
-![Partition, final layout](runs/first-pass/xae_slice_final.png)
+![Partition, final layout](runs/clean-7951471/xae_slice_final.png)
 
-The block is **not signed off**. Both levels have been taken to GDS and
-through the sign-off command once (run `first-pass`, `runs/first-pass.rst`).
-Both end `SIGNOFF FAIL`: the partition on its last 50 ps of setup, 18 ps of
-hold, slew, port skew and IR drop, and the top on its timing against the
-partition's final views, slew on the clock gates' test enable and an
-assertion that stops gate simulation. Every open item stands in
-`signoff/pending` with its figure.
+The block is **not signed off**. `make signoff` was run from a clean
+checkout of 7951471 (run `clean-7951471`, `runs/clean-7951471.rst`): the
+partition went from synthesis to GDS and through every check, and ends
+`SIGNOFF OPEN` (every failure under a pending row) on setup, hold, slew,
+clock-pin slew and IR drop. The top stopped in placement on a held
+scan-output buffer; it was then built in the same folder with three later
+commits picked and the partition's stages held, so the top's figures are
+not from one clean pass. Every open item stands in `signoff/pending` with
+its figure.
 
 RTL freeze: commit `89c001a`. Later RTL changes need a reason from a
-report, a review or a failing test.
+report, a review or a failing test; since then only the partition's
+assertions changed (they start at the first reset, after a gate-simulation
+failure), which synthesis removes.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz (1.25 ns) | Sign-off setup at SS: partition -49.6 ps, top -132 ps. Hold at FF: partition -17.7 ps, top -40.9 ps | `first-pass` |
-| Tile rate | 4,096 cycles a tile | 4,096 | testbench `workload`, `signoff run --only bench` |
-| Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `first-pass` |
-| Partition size | 27,000 cells planned, 54,000 ceiling | 52,526 after synthesis | `place-0534a8b`, sign-off `size` passes |
+| Core clock | 800 MHz (1.25 ns) | Sign-off setup at SS: partition -105.0 ps, top -55.9 ps. Hold at FF: partition -33.2 ps, top -30.8 ps | `clean-7951471` |
+| Setup after the ECO stage | | partition -49.6 to -16.5 ps by 328 threshold-voltage swaps | `eco-trials` |
+| Tile rate | 4,096 cycles a tile | 4,096 | testbench `workload`, `clean-7951471` |
+| Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-7951471` |
+| Partition size | 27,000 cells planned, 54,000 ceiling | 51,822 after synthesis | `clean-7951471`, sign-off `size` passes |
 | Top size (own logic) | 16,000 planned, 32,000 ceiling | 34,271 after synthesis | `place-0534a8b`, sign-off `size` passes |
-| Outline | about 2.4:1 | 794.88 x 319.36 um, 2.49:1, 253,853 um2 | `first-pass` |
-| Partition utilization | 54% | 55.7% | `first-pass` |
-| Channels | at most 12 um | 10.21 to 10.37 um | `first-pass` |
-| SLVT share | at most 32% of cells | 1.3% of 610,912 cells, every copy counted | `first-pass` |
-| Skew across levels | 100 ps | 220.7 ps at SS, 152.6 ps at FF (flat timing) | `first-pass` |
-| Manufacturability counts | 0, 0, 0 | reserved tracks 0, trunk off its layers 233 um (partition) and 763 um (top), padding 0 | `first-pass` |
-| Reserved-track DRC | no marker | partition passes; top 264 markers (M6.S.1) | `first-pass` |
-| Scan shift | every chain | passes, 8 chains (partition), 21 chains (top) | `first-pass` |
-| DRC, LVS | no error | partition passes both; top LVS passes, top DRC 140 markers on M5 to M7 (bends) | `first-pass` |
-| IR drop | 1% partition, 2% top | partition 1.59% VDD, 1.64% VSS; top passes | `first-pass` |
-| Power | | 47.1 mW for one partition (workload, TT) | `first-pass` |
-| Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `make test` at e2f755f |
+| Outline | about 2.4:1 | 794.88 x 319.36 um, 2.49:1, 253,853 um2 | `clean-7951471` |
+| Partition utilization | 54% | 55.6% | `clean-7951471` |
+| Channels | at most 12 um | 10.21 to 10.37 um | `clean-7951471` |
+| SLVT share | at most 32% of cells | 2.0% of 603,836 cells, every copy counted | `clean-7951471` |
+| Skew across levels | 100 ps | 164.8 ps at SS, 110.4 ps at FF (flat timing) | `clean-7951471` |
+| Flat timing | no violation | setup -105.0 ps at SS; hold -16.3 ps at SS, -33.3 ps at FF; hops between levels: hold -13.7 ps at FF (row, u_slice7 to top) | `clean-7951471` |
+| Manufacturability counts | 0, 0, 0 | reserved tracks 0, trunk off its layers 241.3 um (partition) and 1,490.4 um (top), padding 0 | `clean-7951471` |
+| Reserved-track DRC | no marker | partition passes; top 10 markers (M6.S.4) | `clean-7951471` |
+| Scan shift | every chain | passes, 8 chains (partition), 21 chains (top) | `clean-7951471` |
+| DRC, LVS | no error | partition passes both; top LVS passes, top DRC 140 markers on M5 to M7 (bends) | `clean-7951471` (partition, top LVS), `first-pass` (top DRC) |
+| IR drop | 1% partition, 2% top | partition 1.48% VDD, 1.51% VSS; top passes | `clean-7951471` |
+| Power | | 47.0 mW for one partition (workload, TT) | `clean-7951471` |
+| Gate simulation | every run | passes at both levels (24 runs each) | `clean-7951471` |
+| Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `make test` at e2f755f, `clean-7951471` (partition) |
 | Coverage | 90% lines and branches | partition 99.7% and 99.4%, top 99.9% and 99.7% | `make test` at 89c001a |
 
 ## Use
