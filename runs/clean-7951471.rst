@@ -82,3 +82,66 @@ Own checks of the partition:
    Four-state reset                pass
    Row latency                     pass     11 cycles at worst
    ==============================  =======  ==========================================
+
+3. Top
+======
+
+Built from placement with the fixes of section 1 picked and the partition's
+stages held: tree 9 min, global routing 23 min, detailed routing 41 min on
+12 threads with 0 violations; the flow's own final setup -57.2 ps (TNS
+-316.9 ps). The partition's views were those of its final database in this
+run.
+
+.. figure:: clean-7951471/xae_top_final.png
+
+   Top, final layout
+
+.. table:: Top, sign-off figures
+
+   ==================================  =============================================
+   Figure                              clean-7951471 (first-pass)
+   ==================================  =============================================
+   Setup at SS, ``func``               -55.9 ps, 21 of 16,243 endpoints (-132.0)
+   Hold at SS, TT, FF                  -12.0, -17.6, -30.8 ps, 439 at FF (-40.9)
+   Slew at SS                          6 pins over 320 ps, worst 345 ps (32, 3.58 ns)
+   Port-register skew at SS            97.3 ps, 5 of 2,699 registers (136)
+   Clock-pin slew at TT                88.5 ps on 24 of 6,211 pins (90.4)
+   Gate simulation                     24 of 24 runs pass (all stopped at 1 ns)
+   DRC, 512 of 2,560 windows           no marker (140 bends)
+   IR drop, LVS, structure, crossings  pass
+   ==================================  =============================================
+
+Own checks of the top:
+
+.. table:: Top, project checks
+
+   ==============================  =======  ==========================================
+   Check                           Verdict  Figure
+   ==============================  =======  ==========================================
+   Scan shift                      pass     21 chains
+   Utilization, channels, outline  pass     55.6%, 10.21 to 10.37 um, 2.49:1
+   Vt mix                          pass     SLVT 2.0% of 603,836 cells
+   Manufacturability               fail     trunk off its layers 1,490.4 um, the rest 0
+   Reserved-track DRC              fail     10 new M6.S.4 markers near (573.6, 310.0 um)
+   Flat timing                     fail     setup -105.0 ps at SS, hold -33.3 ps at FF
+   Skew across levels              fail     164.8 ps at SS, 110.4 ps at FF
+   ==============================  =======  ==========================================
+
+The clock trunk nets that the manufacturability count finds off M6 and M7
+lie there already in the global router's guides, although the database
+holds M6 to M7 as the clock layers; the cause is not yet found.
+
+Sign-off of the top: **SIGNOFF FAIL**, 23 checks passing. The only failure
+outside the pending rows was the row for the first pass's DRC markers:
+the deck found none in this run (``nothing fails under the pending row``),
+so the row is removed. Open are slack, clocks, electrical, levels (the
+partition's own run is OPEN, not PASS) and the record. ``make signoff``
+ended with its verdict list and failed, as it must while any check fails:
+
+.. code-block:: text
+
+   signoff_xae_slice FAIL    scan_shift_xae_slice PASS   scan_shift_xae_top PASS
+   signoff_xae_top FAIL      reset_xprop PASS            flat_timing FAIL
+   check_final PASS          manufacturability_xae_slice FAIL
+   manufacturability_xae_top FAIL                        track_drc_xae_slice PASS
+   track_drc_xae_top FAIL    row_latency PASS

@@ -35,6 +35,7 @@ count. A dash marks a figure that the stage does not give.
    first-pass     xae_top    Sign-off    -132.0   -9,134      -40.9     0         0    794.88 x 319.36 um
    eco-trials     xae_slice  ECO         -16.5    -           -16.3     -         -    328 Vt swaps on first-pass
    clean-7951471  xae_slice  Sign-off    -105.0   -10,640     -33.2     0         0    68,234 cells, 167.6 x 151.4 um
+   clean-7951471  xae_top    Sign-off    -55.9    -288        -30.8     0         0    794.88 x 319.36 um
    margin-trial   xae_slice  Global rt.  -19.6    -33.9       -48.3     -         -    stopped in hold repair, +6.1% area
    =============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 

@@ -18,7 +18,9 @@ The block is **not signed off**. `make signoff` was run from a clean
 checkout of 7951471 (run `clean-7951471`, `runs/clean-7951471.rst`): the
 partition went from synthesis to GDS and through every check, and ends
 `SIGNOFF OPEN` (every failure under a pending row) on setup, hold, slew,
-clock-pin slew and IR drop. The top stopped in placement on a held
+clock-pin slew and IR drop. The top ends `SIGNOFF FAIL` only on a pending row
+for its DRC markers of the first pass, which are gone (the row is now
+removed); the rest is open. The top stopped in placement on a held
 scan-output buffer; it was then built in the same folder with three later
 commits picked and the partition's stages held, so the top's figures are
 not from one clean pass. Every open item stands in `signoff/pending` with
@@ -48,7 +50,7 @@ failure), which synthesis removes.
 | Manufacturability counts | 0, 0, 0 | reserved tracks 0, trunk off its layers 241.3 um (partition) and 1,490.4 um (top), padding 0 | `clean-7951471` |
 | Reserved-track DRC | no marker | partition passes; top 10 markers (M6.S.4) | `clean-7951471` |
 | Scan shift | every chain | passes, 8 chains (partition), 21 chains (top) | `clean-7951471` |
-| DRC, LVS | no error | partition passes both; top LVS passes, top DRC 140 markers on M5 to M7 (bends) | `clean-7951471` (partition, top LVS), `first-pass` (top DRC) |
+| DRC, LVS | no error | pass at both levels (the top's DRC on 512 of its 2,560 windows) | `clean-7951471` |
 | IR drop | 1% partition, 2% top | partition 1.48% VDD, 1.51% VSS; top passes | `clean-7951471` |
 | Power | | 47.0 mW for one partition (workload, TT) | `clean-7951471` |
 | Gate simulation | every run | passes at both levels (24 runs each) | `clean-7951471` |
