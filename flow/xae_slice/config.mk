@@ -140,6 +140,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export XAE_GRT_LAYER_ADJUSTMENTS = M6 0.0
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
+# The router's overflow iterations leave some segments of the clock nets
+# above the leaves below the clock layers, though its first pass keeps
+# them there. They are moved back onto those layers before detailed
+# routing.
+export PRE_DETAIL_ROUTE_TCL    = $(XAE_FLOW)/common/clock_guides.tcl
+
 # ============================================================================
 # Finishing
 # ============================================================================
