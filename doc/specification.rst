@@ -245,8 +245,10 @@ Exactly one of ``alpha`` and ``p`` equals 256 in every update, because either
 the maximum rises (``p = 256``) or it holds (``alpha = 256``). Each lane
 therefore uses one multiplier, for ``o * E`` or for ``E * v``. During the
 output drain the normalizer uses the accumulator lanes' multipliers, which
-are idle then. The first tile of a frame starts from the initial state of
-section 3.3 and reads no state.
+are idle then. Each lane registers its own copy of the operand selects and
+of the normalizer's select, because a single register that drives all
+sixteen lanes cannot reach them within the cycle. The first tile of a frame
+starts from the initial state of section 3.3 and reads no state.
 
 The rescale of the accumulators and of the sum feeds itself once per pair.
 Each is a loop of two register stages, and each element of a lane is updated
@@ -424,7 +426,10 @@ the west and centre columns, and the accumulators, state access and
 normalizer between the centre and east columns, with the 64 x 28 memory at
 the north edge of that band, above the columns. Broadcast and row inputs
 are on the west edge and their outputs on the east edge, both on M6. The
-clock, reset, test and identity pins are on the south edge on M5.
+clock, reset, test and identity pins are on the south edge on M5. The
+registers that drive the broadcast and row outputs are placed in the free
+rows along the east edge, above and below the east column, each in
+the band nearest its pin.
 
 The two memories of a column are 12.96 um apart. Over a memory only M6 runs
 east-west, so the gap is the channel by which the score and accumulator

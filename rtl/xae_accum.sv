@@ -27,7 +27,7 @@ module xae_accum (
   output logic [767:0] output_state,
 
   // Multipliers lent to the normalizer
-  input  logic         norm_multiply,
+  input  logic [15:0]  norm_multiply,
   input  logic [7:0]   norm_multiplier,
   input  logic [127:0] norm_multiplicand,
   output logic [255:0] norm_product
@@ -43,18 +43,6 @@ module xae_accum (
   logic         lower_clk;
   logic         upper_clk;
   logic [255:0] value_vector;
-  logic [7:0]   lane_weight;
-
-  logic         keep_lower_running;
-  logic         keep_lower_prefetch;
-  logic         keep_upper_running;
-  logic         keep_upper_prefetch;
-  logic         scale_lower_running;
-  logic         scale_lower_prefetch;
-  logic         scale_upper_running;
-  logic         scale_upper_prefetch;
-  logic         weigh_lower;
-  logic         weigh_upper;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -65,33 +53,6 @@ module xae_accum (
       upper_write <= upper_valid;
     end
   end
-
-  // --------------------------------------------------------------------------
-  // Operand selects
-  // --------------------------------------------------------------------------
-
-  // The selects of stage one are registered a cycle ahead, from the pair in
-  // the softmax stage for the lower elements and from the weighted pair for
-  // the upper ones, because they drive every lane. The keep selects give the
-  // state that a held maximum adds to, and the scale selects the state that
-  // a rising maximum multiplies. A fresh tile's first pair selects no state,
-  // which gives the initial state of zero.
-  always_ff @(posedge clk) begin
-    keep_lower_running   <= score_valid & ~score_first;
-    keep_lower_prefetch  <= score_valid & score_first & ~tile_fresh;
-    keep_upper_running   <= weight_valid & ~weight_first;
-    keep_upper_prefetch  <= weight_valid & weight_first & ~tile_fresh;
-    scale_lower_running  <= score_valid & ~score_first & score_rise;
-    scale_lower_prefetch <= score_valid & score_first & ~tile_fresh & score_rise;
-    scale_upper_running  <= weight_valid & ~weight_first & new_max;
-    scale_upper_prefetch <= weight_valid & weight_first & ~tile_fresh & new_max;
-    weigh_lower          <= score_valid & ~score_rise;
-    weigh_upper          <= weight_valid & ~new_max;
-  end
-
-  // The normalizer only runs after the frame's last pair, so it borrows the
-  // lane multipliers instead of holding sixteen of its own
-  assign lane_weight = norm_multiply ? norm_multiplier : weight[7:0];
 
   // --------------------------------------------------------------------------
   // Register groups
@@ -137,7 +98,7 @@ module xae_accum (
   end
 
   lend_idle : assert property (@(posedge clk) disable iff (reset || !checks_on)
-    !(norm_multiply && (weight_valid || upper_valid)));
+    !((|norm_multiply) && (weight_valid || upper_valid)));
 
   // --------------------------------------------------------------------------
   // Lanes
@@ -158,11 +119,48 @@ module xae_accum (
     logic signed [15:0] value_addend;
     logic signed [24:0] total;
     logic signed [23:0] saturated;
+    logic         [7:0] lane_weight;
+    logic               keep_lower_running;
+    logic               keep_lower_prefetch;
+    logic               keep_upper_running;
+    logic               keep_upper_prefetch;
+    logic               scale_lower_running;
+    logic               scale_lower_prefetch;
+    logic               scale_upper_running;
+    logic               scale_upper_prefetch;
+    logic               weigh_lower;
+    logic               weigh_upper;
 
     assign lower_prefetch = prefetch_output[24*lane+23 -: 24];
     assign upper_prefetch = prefetch_output[24*lane+407 -: 24];
     assign lower_value    = value_vector[8*lane+7 -: 8];
     assign upper_value    = value_vector[8*lane+135 -: 8];
+
+    // Operand selects
+    // Each lane registers its own selects a cycle ahead, from the pair in the
+    // softmax stage for the lower elements and from the weighted pair for
+    // the upper ones. One set of registers for all sixteen lanes missed
+    // setup by 105 ps at SS in run clean-7951471, and the keep attribute
+    // stops synthesis from merging the copies. The keep selects give the
+    // state that a held maximum adds to, and the scale selects the state
+    // that a rising maximum multiplies. A fresh tile's first pair selects no
+    // state, which gives the initial state of zero.
+    (* keep *) always_ff @(posedge clk) begin
+      keep_lower_running   <= score_valid & ~score_first;
+      keep_lower_prefetch  <= score_valid & score_first & ~tile_fresh;
+      keep_upper_running   <= weight_valid & ~weight_first;
+      keep_upper_prefetch  <= weight_valid & weight_first & ~tile_fresh;
+      scale_lower_running  <= score_valid & ~score_first & score_rise;
+      scale_lower_prefetch <= score_valid & score_first & ~tile_fresh & score_rise;
+      scale_upper_running  <= weight_valid & ~weight_first & new_max;
+      scale_upper_prefetch <= weight_valid & weight_first & ~tile_fresh & new_max;
+      weigh_lower          <= score_valid & ~score_rise;
+      weigh_upper          <= weight_valid & ~new_max;
+    end
+
+    // The normalizer only runs after the frame's last pair, so it borrows the
+    // lane multipliers instead of holding sixteen of its own
+    assign lane_weight = norm_multiply[lane] ? norm_multiplier : weight[7:0];
 
     // Operand selection
     assign state_operand = ({24{keep_lower_running}} & lower_result)
@@ -182,7 +180,7 @@ module xae_accum (
                         | ({24{scale_upper_prefetch}} & upper_prefetch)
                         | ({24{weigh_lower}} & 24'(lower_value))
                         | ({24{weigh_upper}} & 24'(upper_value))
-                        | {16'd0, {8{norm_multiply}} & norm_multiplicand[8*lane+7 -: 8]};
+                        | {16'd0, {8{norm_multiply[lane]}} & norm_multiplicand[8*lane+7 -: 8]};
 
     xae_accum_multiply u_multiply (
       .multiplicand (multiplicand),

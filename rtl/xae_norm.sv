@@ -15,7 +15,7 @@ module xae_norm (
   input  logic [15:0]  sum_rdata,
 
   // Lane multipliers of the accumulators
-  output logic         norm_multiply,
+  output logic [15:0]  norm_multiply,
   output logic [7:0]   norm_multiplier,
   output logic [127:0] norm_multiplicand,
   input  logic [255:0] norm_product,
@@ -138,6 +138,20 @@ module xae_norm (
 
   assign own_busy = draining | read_valid | first_valid | second_valid | own_valid;
 
+  // The lend select has a copy of first_valid for each lane, placed beside
+  // its multiplier. One register for all sixteen lanes missed setup by 105 ps
+  // at SS in run clean-7951471. The keep attribute stops synthesis from
+  // merging the copies back into one.
+  for (genvar lane = 0; lane < 16; lane++) begin : g_lend
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset) begin
+        norm_multiply[lane] <= 1'b0;
+      end else if (advance) begin
+        norm_multiply[lane] <= read_valid;
+      end
+    end
+  end
+
   xae_clock_gate u_first_gate (
     .clk       (clk),
     .enable    (consume),
@@ -198,7 +212,6 @@ module xae_norm (
   end
 
   // The reciprocal is 256 only for ms = 128, and then the product is a shift
-  assign norm_multiply   = first_valid;
   assign norm_multiplier = first_reciprocal[7:0];
 
   // --------------------------------------------------------------------------

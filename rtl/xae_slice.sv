@@ -128,7 +128,7 @@ module xae_slice (
 
   logic         final_read;
   logic [5:0]   final_read_query;
-  logic         norm_multiply;
+  logic [15:0]  norm_multiply;
   logic [7:0]   norm_multiplier;
   logic [127:0] norm_multiplicand;
   logic [255:0] norm_product;

@@ -64,6 +64,10 @@ export POST_TAPCELL_TCL        = $(XAE_FLOW)/common/check_taps.tcl
 export PDN_TCL                 = $(XAE_FLOW)/xae_slice/pdn.tcl
 export POST_PDN_TCL            = $(XAE_FLOW)/xae_slice/post_pdn.tcl
 
+# Placement density of the strip that holds the chain output registers at
+# the east edge; the strip's width follows from the registers' own area
+export XAE_EAST_DENSITY        = 0.5
+
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M6
 export MIN_CLK_ROUTING_LAYER   = M5

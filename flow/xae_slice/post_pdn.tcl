@@ -21,3 +21,6 @@ strap_pins VSS M6 GROUND
 # drops any strap that runs beside one
 source $::env(XAE_FLOW)/common/reserve_tracks.tcl
 source $::env(XAE_FLOW)/common/check_supply.tcl
+
+# Chain output registers
+source $::env(XAE_FLOW)/xae_slice/east_registers.tcl

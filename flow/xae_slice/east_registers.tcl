@@ -1,0 +1,220 @@
+# ----------------------------------------------------------------------------
+# east_registers.tcl  Chain output registers held at the east edge
+# ----------------------------------------------------------------------------
+
+# The broadcast and the rows leave the partition from registers at its east
+# edge, so that a hop to the next partition is one channel and one partition
+# wide. Left free, the placer put the broadcast registers beside the tile
+# loader, 126 um from their pins, and their outputs missed setup by 30 ps in
+# run clean-7951471. The registers that drive an east output port through
+# buffers and inverters alone are placed here in the free rows along the
+# east edge, north and south of the east memory column, each in the band of
+# rows nearest its port.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set site  [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+proc signal_pins {inst direction} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getIoType] eq $direction} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# Registers behind the east output ports, with the height of their port
+set east_x [$core xMax]
+set registers {}
+set ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  if {[$box xMax] < $east_x} {
+    continue
+  }
+  incr ports
+  set inst [net_driver [$bterm getNet]]
+  while {$inst ne "NULL" && ![[$inst getMaster] isSequential]} {
+    set inputs [signal_pins $inst INPUT]
+    if {[llength $inputs] != 1 || [llength [signal_pins $inst OUTPUT]] != 1} {
+      set inst "NULL"
+      break
+    }
+    set inst [net_driver [[lindex $inputs 0] getNet]]
+  }
+  if {$inst ne "NULL" && ![dict exists $registers $inst]} {
+    dict set registers $inst [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+if {$ports == 0 || [dict size $registers] == 0} {
+  utl::error FLW 1040 "East registers: $ports east output ports, [dict size $registers] registers behind them"
+}
+
+# Free bands of rows along the east edge, between the macros (with their
+# halos) that reach within a quarter of the core of it
+set widest [expr {[$core dx] / 4}]
+set blocked {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  set margin [expr {$halo eq "NULL" ? 0 : max([$halo yMin], [$halo yMax])}]
+  if {[$box xMax] > [$core xMax] - $widest} {
+    lappend blocked [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+set bands {}
+set y [$core yMin]
+foreach span [lsort -integer -index 0 $blocked] {
+  lassign $span low high
+  set low  [expr {$row_height * (($low - [$core yMin]) / $row_height) + [$core yMin]}]
+  if {$low - $y >= 4 * $row_height} {
+    lappend bands [list $y $low]
+  }
+  set y [expr {max($y, $row_height * (($high - [$core yMin] + $row_height - 1) / $row_height) + [$core yMin])}]
+}
+if {[$core yMax] - $y >= 4 * $row_height} {
+  lappend bands [list $y [$core yMax]]
+}
+
+# A band under a placement blockage is a channel kept for routing, and
+# global placement would push the registers' inverters and buffers out of it
+set open_bands {}
+foreach band $bands {
+  lassign $band low high
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] > [$core xMax] - $widest && [$box yMin] < $high && [$box yMax] > $low} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    lappend open_bands $band
+  }
+}
+set bands $open_bands
+if {[llength $bands] == 0} {
+  utl::error FLW 1041 "East registers: no free rows along the east edge"
+}
+
+# Each register goes to the band nearest its port
+set members {}
+dict for {inst port_y} $registers {
+  set best -1
+  set best_distance 0
+  foreach band $bands {
+    lassign $band low high
+    set distance [expr {$port_y < $low ? $low - $port_y : ($port_y > $high ? $port_y - $high : 0)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best [lsearch -exact $bands $band]
+      set best_distance $distance
+    }
+  }
+  dict lappend members $best $inst
+}
+
+# Rows of each band, filled from the east edge westward in the order of the
+# ports. Each register takes its padded width divided by XAE_EAST_DENSITY,
+# which leaves room beside it for its output inverter and buffer. The
+# registers stay fixed through global placement, whose own regions count
+# every macro whole and diverge here (GPL-0305), and post_global_place.tcl
+# frees them again.
+set density $::env(XAE_EAST_DENSITY)
+set fixed_spans {}
+foreach inst [$block getInsts] {
+  set status [$inst getPlacementStatus]
+  if {$status ni {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# Rows of a band that reach the east edge; those beside a macro's halo stop
+# short of it
+proc east_rows {block low high reach} {
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $low && [$box yMax] <= $high && [$box xMax] >= $reach} {
+      dict set rows [$box yMin] $row
+    }
+  }
+  return [lmap y [lsort -integer [dict keys $rows]] {dict get $rows $y}]
+}
+
+set placed 0
+dict for {index insts} $members {
+  lassign [lindex $bands $index] low high
+  set rows [east_rows $block $low $high [expr {[$core xMax] - $site_width}]]
+  if {[llength $rows] == 0} {
+    utl::error FLW 1042 "East registers: no row between [ord::dbu_to_microns $low] and [ord::dbu_to_microns $high] um"
+  }
+  set insts [lsort -command [list apply {{registers a b} {
+    expr {[dict get $registers $a] - [dict get $registers $b]}
+  }} $registers] $insts]
+  set per_row [expr {int(ceil(double([llength $insts]) / [llength $rows]))}]
+  set westmost [$core xMax]
+  for {set r 0} {$r < [llength $rows]} {incr r} {
+    set row [lindex $rows $r]
+    set box [$row getBBox]
+    set origin [$box xMin]
+    set y [$box yMin]
+    set blocked [expr {[dict exists $fixed_spans $y] ? [dict get $fixed_spans $y] : {}}]
+    set cursor [expr {[$box xMax] - $site_width}]
+    foreach inst [lrange $insts [expr {$r * $per_row}] [expr {($r + 1) * $per_row - 1}]] {
+      set width [[$inst getMaster] getWidth]
+      set step [expr {int(ceil(($width + 2.0 * $site_width) / $density / $site_width)) * $site_width}]
+      while 1 {
+        set x [expr {$origin + (($cursor - $width - $origin) / $site_width) * $site_width}]
+        set clash 0
+        foreach span $blocked {
+          lassign $span from to
+          if {$x - $site_width < $to && $x + $width + $site_width > $from} {
+            set cursor [expr {$from - $site_width}]
+            set clash 1
+            break
+          }
+        }
+        if {!$clash} {
+          break
+        }
+      }
+      if {$x < $origin} {
+        utl::error FLW 1043 "East registers: row at [ord::dbu_to_microns $y] um is full"
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      odb::dbBoolProperty_create $inst xae_held 1
+      set cursor [expr {$x + $width - $step}]
+      set westmost [expr {min($westmost, $x)}]
+      incr placed
+    }
+  }
+  puts [format "East registers: %d registers in rows %.2f to %.2f um, %d a row, to %.2f um from the edge" \
+    [llength $insts] [ord::dbu_to_microns $low] [ord::dbu_to_microns $high] $per_row \
+    [ord::dbu_to_microns [expr {[$core xMax] - $westmost}]]]
+}
+puts "East registers: $placed registers behind $ports east output ports, held for global placement"

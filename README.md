@@ -27,9 +27,12 @@ not from one clean pass. Every open item stands in `signoff/pending` with
 its figure.
 
 RTL freeze: commit `89c001a`. Later RTL changes need a reason from a
-report, a review or a failing test; since then only the partition's
-assertions changed (they start at the first reset, after a gate-simulation
-failure), which synthesis removes.
+report, a review or a failing test. Since then the partition's assertions
+changed (they start at the first reset, after a gate-simulation failure),
+which synthesis removes, and each accumulator lane got its own copy of the
+operand-select and lend-select registers, after sign-off's setup report of
+run `clean-7951471` showed single select registers driving all sixteen
+lanes 105 ps short.
 
 ## Targets and results
 
