@@ -8,8 +8,7 @@
 # loader, 126 um from their pins, and their outputs missed setup by 30 ps in
 # run clean-7951471. The registers that drive an east output port through
 # buffers and inverters alone are placed here in the free rows along the
-# east edge, north and south of the east memory column, each in the band of
-# rows nearest its port.
+# east edge, each in the band of rows nearest its port.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set site  [[lindex [$block getRows] 0] getSite]
@@ -97,23 +96,6 @@ if {[$core yMax] - $y >= 4 * $row_height} {
   lappend bands [list $y [$core yMax]]
 }
 
-# A band under a placement blockage is a channel kept for routing, and
-# global placement would push the registers' inverters and buffers out of it
-set open_bands {}
-foreach band $bands {
-  lassign $band low high
-  set covered 0
-  foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    if {[$box xMax] > [$core xMax] - $widest && [$box yMin] < $high && [$box yMax] > $low} {
-      set covered 1
-    }
-  }
-  if {!$covered} {
-    lappend open_bands $band
-  }
-}
-set bands $open_bands
 if {[llength $bands] == 0} {
   utl::error FLW 1041 "East registers: no free rows along the east edge"
 }
@@ -211,6 +193,29 @@ dict for {index insts} $members {
       set cursor [expr {$x + $width - $step}]
       set westmost [expr {min($westmost, $x)}]
       incr placed
+    }
+  }
+  # The channel between two memories of the east column is a soft placement
+  # blockage. Global placement pushed the registers' inverters and buffers
+  # 50 um west out of it, so the blockage gives way to twice the registers'
+  # strip.
+  set free_x [expr {[$core xMax] - 2 * ([$core xMax] - $westmost)}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] <= $free_x || [$box yMin] >= $high || [$box yMax] <= $low} {
+      continue
+    }
+    set kept [list [$box xMin] [$box yMin] $free_x [$box yMax]]
+    set soft [$blockage isSoft]
+    odb::dbBlockage_destroy $blockage
+    if {[lindex $kept 2] > [lindex $kept 0]} {
+      set blockage [odb::dbBlockage_create $block {*}$kept]
+      if {$soft} {
+        $blockage setSoft
+      }
+      puts [format "East registers: placement blockage cut back to %.2f um" [ord::dbu_to_microns $free_x]]
+    } else {
+      puts "East registers: placement blockage over rows [ord::dbu_to_microns $low] to [ord::dbu_to_microns $high] um removed"
     }
   }
   puts [format "East registers: %d registers in rows %.2f to %.2f um, %d a row, to %.2f um from the edge" \

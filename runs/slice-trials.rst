@@ -1,0 +1,100 @@
+.. ----------------------------------------------------------------------------
+.. slice-trials.rst  Partition trials of select copies and east registers
+.. ----------------------------------------------------------------------------
+
+=================================================================================
+Runs trial-lanes, trial-east, trial-corners and trial-channel: partition trials
+=================================================================================
+
+1. Cause
+========
+
+Sign-off setup of run ``clean-7951471`` missed by 105.0 ps at SS. Of the
+365 failing endpoints, 204 started at ``u_norm/norm_multiply`` (the
+normalizer's select of the lane multipliers), 107 at
+``u_accum/scale_lower_prefetch`` and 48 at ``u_bcast_stage/out_data``,
+whose paths end at the ``bcast_out_data`` ports:
+
+.. code-block:: text
+
+   u_accum/scale_lower_prefetch$_DFF_P_/QN    0.5077
+   u_accum/_08402_/Y (INVx4)     41.4 fF      0.5309
+   u_accum/place21867/Y (BUFx6f) 14.0 fF      0.7140
+   u_accum/place21863/Y (BUFx6f) 39.9 fF      0.7598   36 loads
+   clone32070/Y (BUFx4)                       0.9112
+   ...
+   u_accum/g_lane[8].state_addend[21]/D       1.6917   slack -0.1050
+
+   u_bcast_stage/out_data[116]/QN             0.5022
+   place12702/Y (BUFx24)         41.9 fF      0.5547
+   bcast_out_data[116]           slew 344 ps  0.6692   slack -0.0303
+
+Each select is one register that drives 384 AND inputs in sixteen lanes
+spread over the band between the centre and east memory columns. The
+400 ps from the register to the lane's first gate are mostly wire. The broadcast output registers stood at x = 41 um, next
+to the tile loader that also reads them, 126 um from their pins at the east
+edge, where the specification places them (section 8.1).
+
+2. Changes
+==========
+
+- RTL (``xae_accum``, ``xae_norm``): each lane registers its own operand
+  selects and its own copy of the lend select (``norm_multiply[15:0]``),
+  with the keep attribute so that synthesis does not merge them.
+- Flow (``flow/xae_slice/east_registers.tcl``): the 536 registers that
+  drive an east output port through buffers and inverters alone are placed
+  in the free rows along the east edge, each in the band nearest its port,
+  fixed through global placement and freed after it. The placer's own
+  regions were tried first and stopped global placement (``GPL-0305``),
+  because it counts every macro that reaches into a region whole
+  (``Utilization: -23.221 %``).
+
+3. Trials
+=========
+
+Each trial ran the partition from synthesis to global route in a folder of
+its own, on 4 threads. The figures are the flow's own, at SS with its
+parasitic estimates, at the start and end of the setup repair of each
+stage. ``release`` is run ``clean-1175498`` of the same flow without either
+change.
+
+.. table:: Setup after the tree and at global route, ps
+
+   ==============  ======================  =================  =================
+   Run             Changes                 Tree               Global route
+   ==============  ======================  =================  =================
+   release         none                    -38.9 to +0.0      -85.6 to -19.6
+   trial-lanes     both, registers also    -78.4 to +0.0      -122.4 to -0.1
+                   in the middle channel
+   trial-east      registers alone, also   -54.6 to -17.2     -185.3 to -22.3
+                   in the middle channel
+   trial-corners   both, registers north   -49.5 to +0.2      -236.0 to -135.9
+                   and south only
+                   (commit c1d6d2a)
+   trial-channel   both, channel blockage  +0.3 (met)         -173.5 to +0.1
+                   cut back
+   ==============  ======================  =================  =================
+
+The worst endpoint left by ``trial-east`` was an output of a register in
+the middle channel between the east memories (``row_out_data[208]``).
+That channel is a soft placement blockage, so global placement pushed the
+register's inverter and output buffer 50 um west of it. ``trial-corners``
+used only the rows north and south of the east column, and its row outputs
+whose pins stand near the channel, up to 54 um from the nearest of those
+rows, missed by 136 ps (61 endpoints, ``row_out_data[249]`` the worst).
+``trial-channel`` places the registers in the channel as well and cuts the
+channel's blockage back to twice the width of the registers' strip, which
+leaves room for their inverters and buffers. It met setup at global route
+with every endpoint. The floorplan check passes on its placement.
+
+4. Not yet run
+==============
+
+None of the trials went past global route, so sign-off has not judged the
+changes. The release's own partition, without them, ended sign-off with
+internal setup met and 2.9 ps short on 4 of its 546 outputs
+(``bcast_out_data``), after the ECO stage's 1,056 threshold-voltage swaps. The release's own global route shows what the hold repair costs:
+5,618 endpoints under the 15 ps margin, 1 h 44 min for the stage, 5.8% more
+area, and setup from -19.6 ps after its repair to -99.5 ps after the hold
+buffers (``u_norm/norm_multiply`` into lane 11, the path that the lane
+copies remove).
