@@ -112,6 +112,44 @@ if {![info exists ::env(XAE_BALANCE_CLOCKS)] || $::env(XAE_BALANCE_CLOCKS)} {
   source $::env(XAE_FLOW)/common/balance_leaves.tcl
 }
 
+# A register that the tree builder left on a branch net, beside the next
+# level's buffers, sees that net's slew (246 ps at TT on a branch of 100 um
+# in run clean-1175498). Each gets a leaf buffer of its own beside it.
+set lone 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  set buffers 0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[get_property $pin is_register_clock]} {
+      lappend registers $pin
+    } elseif {[get_property [get_property [$pin instance] liberty_cell] is_buffer]} {
+      incr buffers
+    }
+  }
+  if {$buffers == 0} {
+    continue
+  }
+  foreach pin $registers {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $::xae_balance_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkleaf_$lone -net_name clkleaf_net_$lone
+    [[sta::sta_to_db_pin $pin] getNet] setSigType CLOCK
+    incr lone
+  }
+}
+puts "Clock: $lone registers on branch nets moved onto leaf buffers of their own"
+
 # Setup only: hold is repaired at global routing. On placement parasitics
 # hold repair here took 10,457 buffers for 4,938 endpoints, mostly scan
 # hops between leaves, where the first pass's global routing met the same
