@@ -37,6 +37,12 @@ count. A dash marks a figure that the stage does not give.
    clean-7951471  xae_slice  Sign-off    -105.0   -10,640     -33.2     0         0    68,234 cells, 167.6 x 151.4 um
    clean-7951471  xae_top    Sign-off    -55.9    -288        -30.8     0         0    794.88 x 319.36 um
    margin-trial   xae_slice  Global rt.  -19.6    -33.9       -48.3     -         -    stopped in hold repair, +6.1% area
+   clean-1175498  xae_slice  Sign-off    -2.9     -6.1        -11.9     0         0    69,839 cells, IR 0.88%
+   trial-lanes    xae_slice  Global rt.  -0.1     -0.1        -         0         -    select copies, east registers
+   trial-east     xae_slice  Global rt.  -22.3    -22.3       -         0         -    east registers alone
+   trial-corners  xae_slice  Global rt.  -135.9   -1,300.2    -         0         -    registers off the channel
+   trial-channel  xae_slice  Global rt.  +0.1     0.0         -         0         -    commit 044eb55
+   clean-1175498  xae_top    Global rt.  -235.0   -207,871.9  -         0         -    setup repair's end
    =============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
@@ -46,9 +52,11 @@ check results and layout pictures are in ``runs/place-0534a8b/``.
 The records of the runs that decided something are ``slice-place.rst``,
 ``top-place.rst``, ``slice-cts.rst``, ``slice-grt.rst``, ``top-cts.rst``,
 ``top-trunk.rst``, ``mutants.rst``, ``first-pass.rst``, ``supply-trials.rst``,
-``eco-trials.rst``, ``margin-trial.rst`` and ``clean-7951471.rst``. Figures of the ``first-pass``,
-``eco-trials`` and ``clean-7951471`` rows are sign-off's (SS setup, FF hold,
-extracted), and the
+``eco-trials.rst``, ``margin-trial.rst``, ``clean-7951471.rst``,
+``slice-trials.rst`` and ``clean-1175498.rst``. Figures of the
+``first-pass``, ``eco-trials`` and ``clean-*`` sign-off rows are sign-off's
+(SS setup, FF hold, extracted); the ``trial-*`` rows give the flow's own
+setup after the global route's repair, and the
 ``top-trunk`` overflow is after 15 iterations.
 For global routing runs the overflow column gives congested cells in the
 router's report after 20 iterations, except ``grt-block``, which gives the

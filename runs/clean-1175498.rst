@@ -1,0 +1,104 @@
+.. ----------------------------------------------------------------------------
+.. clean-1175498.rst  make signoff from a clean checkout of 1175498
+.. ----------------------------------------------------------------------------
+
+===========================================================
+Run clean-1175498: ``make signoff`` from a clean checkout
+===========================================================
+
+1. Run
+======
+
+``make -j 6 signoff NUM_CORES=12 SIGNOFF_JOBS=6`` on a fresh clone of
+commit 1175498, with an empty ``build/``, on 15 cores shared with the
+partition trials of ``slice-trials.rst``. This is the first full run with
+the ECO stage, the 64 x 28 memory's own straps, the slew margin of 20%, the
+tree's clusters of 20 registers over 30 um, setup-only repair after the
+tree and the hold margin of 15 ps.
+
+.. table:: Partition stages (12 threads)
+
+   ===================  =========  ================================================
+   Stage                Time       Result
+   ===================  =========  ================================================
+   Synthesis            2 min      51,822 cells
+   Floorplan, place     11 min     setup met after the placement repair
+   Clock tree           6 min      setup -38.9 ps, met after repair
+   Global route         1 h 44     setup -85.6 to -19.6 ps, then 5,618 hold
+                                   endpoints; -99.5 ps after the hold buffers
+   Detailed route       31 min     0 violations
+   ECO                  3 min      1,056 threshold-voltage swaps, -163.9 to
+                                   -17.7 ps on the flow's extraction
+   Finish, views        6 min      69,839 cells
+   ===================  =========  ================================================
+
+Most of the global-route stage was hold repair under the 15 ps margin, on
+scan hops and memory inputs, which added 5.8% area. The setup that it
+lost came back in the ECO stage: the worst path after routing ran from
+the single lend-select register ``u_norm/norm_multiply`` into lane 11,
+which the RTL since gives a copy in every lane.
+
+.. figure:: clean-1175498/xae_slice_final.png
+
+   Partition, final layout
+
+2. Partition
+============
+
+``signoff run signoff/xae_slice.toml``: **SIGNOFF FAIL**, on one item: IR
+drop now passes, so its pending row had nothing under it. 22 checks pass;
+open are slack, electrical, clocks and the record.
+
+.. table:: Partition, sign-off figures
+
+   ==============================  ====================================  ===========================================
+   Figure                          clean-7951471                         clean-1175498
+   ==============================  ====================================  ===========================================
+   Setup at SS, ``func``           -105.0 ps, 315 endpoints              met
+   Output setup at SS              -30.3 ps, 50 of 546 ports             -2.9 ps, 4 of 546 ports (bcast_out_data)
+   Hold at SS, FF                  -10.7, -33.2 ps, one scan hop         -1.4 ps (2 scan hops), -11.9 ps (53
+                                                                         endpoints, memory write data)
+   Slew at SS                      55 pins, worst 414 ps                 35 pins, worst 446 ps
+   Clock-pin slew at TT            66.9 ps on 5 pins (limit 60)          246.1 ps on 7 pins
+   Port-register skew              passes                                passes
+   IR drop                         1.48% VDD, 1.51% VSS (limit 1%)       0.88% VDD, 0.85% VSS
+   Power at the workload, TT       47.0 mW                               46.6 mW
+   Cells placed                    68,234                                69,839
+   DRC, LVS, gate simulation       pass                                  pass
+   Mutants                         pass                                  pass, survivors 93, 98, 100, 105
+   ==============================  ====================================  ===========================================
+
+The clock-pin slew of 246 ps is on a register that the tree builder left
+on a branch net of 100 um, beside the twelve buffers of the next level
+(``clknet_1_0__leaf_u_norm/second_clk``). Commit 3194766 gives such
+registers leaf buffers of their own.
+
+Own checks of the partition:
+
+.. table:: Partition, project checks
+
+   ==============================  =======  ==========================================
+   Check                           Verdict  Figure
+   ==============================  =======  ==========================================
+   Scan shift                      pass     8 chains
+   Four-state reset                pass
+   Row latency                     pass     11 cycles
+   Reserved-track DRC              pass     474 dummy wires, no new marker
+   Manufacturability               fail     reserved-track wires 0, padding 0, trunk
+                                            off its layers 198.7 um
+   ==============================  =======  ==========================================
+
+The trunk wire off its layers comes from the global router's overflow
+iterations; commit 9751424 moves those guides back before detailed
+routing, after this run's checkout.
+
+3. Top level
+============
+
+The top started from the partition's final views at 06:37 (synthesis,
+floorplan and placement in 13 minutes, the tree in 4). Its global route
+started at -363.0 ps of setup (2,027 endpoints, ``u_row_merge``) and
+ended its setup repair at -235.0 ps (1,959 endpoints), where run
+clean-7951471 had gone from -164.9 to -24.1 ps; its hold repair then took
+on 4,354 endpoints, the worst a scan hop in ``u_penc`` at -192.5 ps. The
+top had not reached sign-off when this record was written.
