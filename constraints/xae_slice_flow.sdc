@@ -28,3 +28,12 @@ set_input_delay  {*}$outside -max 500 [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay  {*}$outside -min 0   [get_ports {test_mode scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 500 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0   [get_ports scan_out[*]]
+
+# -- Memory hold margin ------------------------------------------------------
+
+# Each memory hangs on a register leaf, at the end of its longest wire. Its
+# 50 ps hold time lost 27 ps between global and detailed routing in run
+# clean-1175498, which ended at -11.9 ps at FF on 53 write-data pins after
+# the flow's 15 ps margin. The flow repairs the memory inputs to 20 ps more
+# uncertainty than sign-off's 8 ps.
+set_clock_uncertainty -hold 28 [get_pins */u_macro/clk]
