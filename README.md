@@ -12,19 +12,22 @@ hardened partitions (`xae_slice`, 64 queries each) sit under a top level
 (`xae_top`) that holds the position encoder, the APB registers and the stream
 ports. The block is built on ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 
-![Partition, final layout](runs/clean-7951471/xae_slice_final.png)
+![Partition, final layout](runs/clean-1175498/xae_slice_final.png)
 
-The block is **not signed off**. `make signoff` was run from a clean
-checkout of 7951471 (run `clean-7951471`, `runs/clean-7951471.rst`): the
-partition went from synthesis to GDS and through every check, and ends
-`SIGNOFF OPEN` (every failure under a pending row) on setup, hold, slew,
-clock-pin slew and IR drop. The top ends `SIGNOFF FAIL` only on a pending row
-for its DRC markers of the first pass, which are gone (the row is now
-removed); the rest is open. The top stopped in placement on a held
-scan-output buffer; it was then built in the same folder with three later
-commits picked and the partition's stages held, so the top's figures are
-not from one clean pass. Every open item stands in `signoff/pending` with
-its figure.
+The block is **not signed off**. The latest `make signoff` from a clean
+checkout is run `clean-1175498` (`runs/clean-1175498.rst`). Its partition
+went from synthesis to GDS and through every check: setup inside the
+partition is met, and its sign-off fails only on a pending row for IR drop,
+which now passes (0.88%) and whose row is removed. It stays open on four
+outputs 2.9 ps short, hold at FF on memory write data, slew and clock-pin
+slew. The top of that run had not reached sign-off when the run was
+recorded, so the top's sign-off figures below are still those of run
+`clean-7951471`, whose top was built with three later commits picked. The
+changes made after 1175498 (lane copies of the select registers, the chain
+output registers at the east edge, clock trunk guides on their layers,
+leaf buffers for registers on branch nets and a memory hold margin in the
+flow) have been judged at global routing only (`runs/slice-trials.rst`).
+Every open item stands in `signoff/pending` with its figure.
 
 RTL freeze: commit `89c001a`. Later RTL changes need a reason from a
 report, a review or a failing test. Since then the partition's assertions
@@ -38,11 +41,11 @@ lanes 105 ps short.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz (1.25 ns) | Sign-off setup at SS: partition -105.0 ps, top -55.9 ps. Hold at FF: partition -33.2 ps, top -30.8 ps | `clean-7951471` |
-| Setup after the ECO stage | | partition -49.6 to -16.5 ps by 328 threshold-voltage swaps | `eco-trials` |
-| Tile rate | 4,096 cycles a tile | 4,096 | testbench `workload`, `clean-7951471` |
-| Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-7951471` |
-| Partition size | 27,000 cells planned, 54,000 ceiling | 51,822 after synthesis | `clean-7951471`, sign-off `size` passes |
+| Core clock | 800 MHz (1.25 ns) | Sign-off setup at SS: partition met inside, -2.9 ps on 4 of 546 outputs; top -55.9 ps. Hold at FF: partition -11.9 ps, top -30.8 ps | partition `clean-1175498`, top `clean-7951471` |
+| Setup after the ECO stage | | partition -163.9 to -17.7 ps on the flow's extraction by 1,056 threshold-voltage swaps | `clean-1175498` |
+| Tile rate | 4,096 cycles a tile | 4,096 | testbench `workload`, `clean-1175498` |
+| Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-1175498` and at c1d6d2a |
+| Partition size | 27,000 cells planned, 54,000 ceiling | 51,822 after synthesis, 69,839 placed | `clean-1175498`, sign-off `size` passes |
 | Top size (own logic) | 16,000 planned, 32,000 ceiling | 34,271 after synthesis | `place-0534a8b`, sign-off `size` passes |
 | Outline | about 2.4:1 | 794.88 x 319.36 um, 2.49:1, 253,853 um2 | `clean-7951471` |
 | Partition utilization | 54% | 55.6% | `clean-7951471` |
@@ -50,14 +53,14 @@ lanes 105 ps short.
 | SLVT share | at most 32% of cells | 2.0% of 603,836 cells, every copy counted | `clean-7951471` |
 | Skew across levels | 100 ps | 164.8 ps at SS, 110.4 ps at FF (flat timing) | `clean-7951471` |
 | Flat timing | no violation | setup -105.0 ps at SS; hold -16.3 ps at SS, -33.3 ps at FF; hops between levels: hold -13.7 ps at FF (row, u_slice7 to top) | `clean-7951471` |
-| Manufacturability counts | 0, 0, 0 | reserved tracks 0, trunk off its layers 241.3 um (partition) and 1,490.4 um (top), padding 0 | `clean-7951471` |
-| Reserved-track DRC | no marker | partition passes; top 10 markers (M6.S.4) | `clean-7951471` |
-| Scan shift | every chain | passes, 8 chains (partition), 21 chains (top) | `clean-7951471` |
+| Manufacturability counts | 0, 0, 0 | reserved tracks 0, padding 0; trunk off its layers 198.7 um (partition, `clean-1175498`) and 1,490.4 um (top, `clean-7951471`) | as stated |
+| Reserved-track DRC | no marker | partition passes (`clean-1175498`); top 10 markers, M6.S.4 (`clean-7951471`) | as stated |
+| Scan shift | every chain | passes, 8 chains (partition, `clean-1175498`), 21 chains (top, `clean-7951471`) | as stated |
 | DRC, LVS | no error | pass at both levels (the top's DRC on 512 of its 2,560 windows) | `clean-7951471` |
-| IR drop | 1% partition, 2% top | partition 1.48% VDD, 1.51% VSS; top passes | `clean-7951471` |
-| Power | | 47.0 mW for one partition (workload, TT) | `clean-7951471` |
+| IR drop | 1% partition, 2% top | partition 0.88% VDD, 0.85% VSS (`clean-1175498`); top passes (`clean-7951471`) | as stated |
+| Power | | 46.6 mW for one partition (workload, TT) | `clean-1175498` |
 | Gate simulation | every run | passes at both levels (24 runs each) | `clean-7951471` |
-| Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `make test` at e2f755f, `clean-7951471` (partition) |
+| Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `make test-function` at c1d6d2a, `clean-1175498` (partition) |
 | Coverage | 90% lines and branches | partition 99.7% and 99.4%, top 99.9% and 99.7% | `make test` at 89c001a |
 
 ## Use
@@ -84,6 +87,11 @@ counts, the DRC with dummy wires on the reserved tracks, and the row latency
 test (`flow/signoff`, `tests`). The reserved-track DRC runs only the kit
 deck's V5, M6, V6, M7 and V7 rules, because the full deck had not finished
 one latch-up rule after 53 minutes on the partition.
+
+The partition's chain output registers are placed at its east edge before
+global placement (`flow/xae_slice/east_registers.tcl`), and clock trunk
+guides that the global router left below the clock layers are moved back
+onto them before detailed routing (`flow/common/clock_guides.tcl`).
 
 The partition's clock tree and the top's clock trunk are the project's own
 hooks (`flow/common/post_cts.tcl`, `flow/common/balance_leaves.tcl`,
