@@ -42,6 +42,7 @@ count. A dash marks a figure that the stage does not give.
    trial-east     xae_slice  Global rt.  -22.3    -22.3       -         0         -    east registers alone
    trial-corners  xae_slice  Global rt.  -135.9   -1,300.2    -         0         -    registers off the channel
    trial-channel  xae_slice  Global rt.  +0.1     0.0         -         0         -    commit 044eb55
+   trial-leaves   xae_slice  Global rt.  +0.0     0.0         -         0         -    commit 3194766
    clean-1175498  xae_top    Global rt.  -235.0   -207,871.9  -         0         -    setup repair's end
    =============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
