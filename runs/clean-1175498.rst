@@ -101,4 +101,19 @@ started at -363.0 ps of setup (2,027 endpoints, ``u_row_merge``) and
 ended its setup repair at -235.0 ps (1,959 endpoints), where run
 clean-7951471 had gone from -164.9 to -24.1 ps; its hold repair then took
 on 4,354 endpoints, the worst a scan hop in ``u_penc`` at -192.5 ps. The
-top had not reached sign-off when this record was written.
+stage took 1 h 36 min and ended at -222.2 ps of setup (TNS -165.8 ns).
+
+The worst path after the stage shows the cause. The token valid input is
+timed against the mean register arrival (877 ps at the capture register's
+leaf), and its hold repair put ten hold buffers (280 ps) between the port
+and ``u_ingress``, which the setup check then misses by 222 ps. The
+capture registers in ``u_penc`` are clocked late: their branch runs
+through ``max_length9829`` and ``wire9828`` with 123 ps of slew and 76 ps
+of wire, on the router's own layers. At the tree stage the top's leaves
+stood within 31 ps of each other (793.7 to 824.1 ps); global routing puts
+parts of the trunk on M4 and M5, as run clean-7951471's top showed
+(1,490 um off its layers), and the repairs of the stage act on those
+delays. Commit 9751424 moves the trunk guides back only before detailed
+routing, after these repairs.
+
+The top had not reached sign-off when this record was written.
