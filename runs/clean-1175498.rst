@@ -109,7 +109,8 @@ leaf), and its hold repair put ten hold buffers (280 ps) between the port
 and ``u_ingress``, which the setup check then misses by 222 ps. The
 capture registers in ``u_penc`` are clocked late: their branch runs
 through ``max_length9829`` and ``wire9828`` with 123 ps of slew and 76 ps
-of wire, on the router's own layers. At the tree stage the top's leaves
+of wire; the global route of ``max_length9829``'s net has 38 um of guide
+on M4 and 56 um on M5 besides 68 um on M6. At the tree stage the top's leaves
 stood within 31 ps of each other (793.7 to 824.1 ps); global routing puts
 parts of the trunk on M4 and M5, as run clean-7951471's top showed
 (1,490 um off its layers), and the repairs of the stage act on those
