@@ -47,13 +47,13 @@ lanes 105 ps short.
 | Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-1175498` and at c1d6d2a |
 | Partition size | 27,000 cells planned, 54,000 ceiling | 51,822 after synthesis, 69,839 placed | `clean-1175498`, sign-off `size` passes |
 | Top size (own logic) | 16,000 planned, 32,000 ceiling | 34,271 after synthesis | `place-0534a8b`, sign-off `size` passes |
-| Outline | about 2.4:1 | 794.88 x 319.36 um, 2.49:1, 253,853 um2 | `clean-7951471` |
-| Partition utilization | 54% | 55.6% | `clean-7951471` |
-| Channels | at most 12 um | 10.21 to 10.37 um | `clean-7951471` |
-| SLVT share | at most 32% of cells | 2.0% of 603,836 cells, every copy counted | `clean-7951471` |
+| Outline | about 2.4:1 | 794.88 x 319.36 um, 2.49:1, 253,853 um2 | `clean-1175498` |
+| Partition utilization | 54% | 56.0%, over the script's band of 52 to 56% after the hold repair's area | `clean-1175498` |
+| Channels | at most 12 um | 10.21 to 10.37 um | `clean-1175498` |
+| SLVT share | at most 32% of cells | 2.4% of 616,205 cells, every copy counted | `clean-1175498` |
 | Skew across levels | 100 ps | 164.8 ps at SS, 110.4 ps at FF (flat timing) | `clean-7951471` |
 | Flat timing | no violation | setup -105.0 ps at SS; hold -16.3 ps at SS, -33.3 ps at FF; hops between levels: hold -13.7 ps at FF (row, u_slice7 to top) | `clean-7951471` |
-| Manufacturability counts | 0, 0, 0 | reserved tracks 0, padding 0; trunk off its layers 198.7 um (partition, `clean-1175498`) and 1,490.4 um (top, `clean-7951471`) | as stated |
+| Manufacturability counts | 0, 0, 0 | reserved tracks 0, padding 0; trunk off its layers 198.7 um (partition) and 1,343.6 um (top) | `clean-1175498` |
 | Reserved-track DRC | no marker | partition passes (`clean-1175498`); top 10 markers, M6.S.4 (`clean-7951471`) | as stated |
 | Scan shift | every chain | passes, 8 chains (partition, `clean-1175498`), 21 chains (top, `clean-7951471`) | as stated |
 | DRC, LVS | no error | pass at both levels (the top's DRC on 512 of its 2,560 windows) | `clean-7951471` |
