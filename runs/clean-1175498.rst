@@ -117,4 +117,24 @@ parts of the trunk on M4 and M5, as run clean-7951471's top showed
 delays. Commit 9751424 moves the trunk guides back only before detailed
 routing, after these repairs.
 
-The top had not reached sign-off when this record was written.
+Detailed routing took 33 min with no violation. The ECO stage swapped 885
+cells, from -232.0 to -57.7 ps of setup on the flow's extraction; the
+flow read hold at -99.5 ps before and after.
+
+.. table:: Project checks with the top
+
+   ==============================  =======  ==========================================
+   Check                           Verdict  Figure
+   ==============================  =======  ==========================================
+   Utilization, channels, outline  fail     partition 0.560 (band 0.52 to 0.56);
+   and Vt mix                               channels 10.21 to 10.37 um, 2.49:1 and
+                                            SLVT 2.4% of 616,205 cells pass
+   Manufacturability, top          fail     trunk off its layers 1,343.6 um; reserved
+                                            tracks 0, padding 0
+   Scan shift, top                 fail     the simulator's build exited with status 2
+                                            while the top's sign-off and a partition
+                                            run shared the machine; run again alone,
+                                            it passed (21 chains, 10,432 cycles)
+   ==============================  =======  ==========================================
+
+The top's sign-off was still running when this record was last written.
