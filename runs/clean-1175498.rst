@@ -137,4 +137,28 @@ flow read hold at -99.5 ps before and after.
                                             it passed (21 chains, 10,432 cycles)
    ==============================  =======  ==========================================
 
+Flat timing across the levels (sta, sign-off's own netlists and SPEF of
+each level):
+
+.. table:: Flat timing, ``func``
+
+   ==============================  =======================  =======================
+   Figure                          clean-7951471            clean-1175498
+   ==============================  =======================  =======================
+   Setup at SS                     -105.0 ps, 2,469 ep.     -33.5 ps, 68 ep.
+   Hold at SS                      -16.3 ps                 -70.1 ps, 147 ep.
+   Hold at FF                      -33.3 ps, 990 ep.        -99.5 ps, 799 ep.
+   Worst hold between levels, FF   -13.7 ps (row)           -2.4 ps (row, u_slice7
+                                                            to top)
+   Clock skew, SS and FF           164.8 and 110.4 ps       295.1 and 216.3 ps
+   ==============================  =======================  =======================
+
+The skew runs from ``u_row_merge/frame_done`` (632.0 ps late latency at
+SS) to ``u_ingress/tile_beat`` (927.1 ps): the top's own registers spread
+over 295 ps after routing, where its tree stage had left its leaves within
+31 ps, and each partition's registers spread over 168.0 ps, against 73.7 ps
+in run clean-7951471. The reserved-track DRC of the top finds 36 new
+M6.S.4 markers, all at x = 573.6 um like the 10 of run clean-7951471;
+the partition's own run passes.
+
 The top's sign-off was still running when this record was last written.

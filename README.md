@@ -51,10 +51,10 @@ lanes 105 ps short.
 | Partition utilization | 54% | 56.0%, over the script's band of 52 to 56% after the hold repair's area | `clean-1175498` |
 | Channels | at most 12 um | 10.21 to 10.37 um | `clean-1175498` |
 | SLVT share | at most 32% of cells | 2.4% of 616,205 cells, every copy counted | `clean-1175498` |
-| Skew across levels | 100 ps | 164.8 ps at SS, 110.4 ps at FF (flat timing) | `clean-7951471` |
-| Flat timing | no violation | setup -105.0 ps at SS; hold -16.3 ps at SS, -33.3 ps at FF; hops between levels: hold -13.7 ps at FF (row, u_slice7 to top) | `clean-7951471` |
+| Skew across levels | 100 ps | 295.1 ps at SS, 216.3 ps at FF (flat timing) | `clean-1175498` |
+| Flat timing | no violation | setup -33.5 ps at SS; hold -70.1 ps at SS, -99.5 ps at FF; hops between levels: hold -2.4 ps at FF (row, u_slice7 to top) | `clean-1175498` |
 | Manufacturability counts | 0, 0, 0 | reserved tracks 0, padding 0; trunk off its layers 198.7 um (partition) and 1,343.6 um (top) | `clean-1175498` |
-| Reserved-track DRC | no marker | partition passes (`clean-1175498`); top 10 markers, M6.S.4 (`clean-7951471`) | as stated |
+| Reserved-track DRC | no marker | partition passes; top 36 markers, M6.S.4 | `clean-1175498` |
 | Scan shift | every chain | passes, 8 chains (partition, `clean-1175498`), 21 chains (top, `clean-7951471`) | as stated |
 | DRC, LVS | no error | pass at both levels (the top's DRC on 512 of its 2,560 windows) | `clean-7951471` |
 | IR drop | 1% partition, 2% top | partition 0.88% VDD, 0.85% VSS (`clean-1175498`); top passes (`clean-7951471`) | as stated |
