@@ -62,6 +62,18 @@ set nets_before [llength [$block getNets]]
 # unused, since no net changes.
 global_route
 global_route -start_incremental
+
+# The swap move may trade a hold buffer, a delay cell, for a faster buffer
+# of another footprint (HB4xp67_R to BUFx4_SL on the partition of commit
+# bb3d7a4), which the check below refuses. Delay cells stay as they are.
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    incr held
+  }
+}
+puts "ECO: $held delay cells kept out of the swaps"
 repair_timing -setup -sequence vt_swap -setup_margin $::env(XAE_ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_crit_vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
 
