@@ -161,4 +161,23 @@ in run clean-7951471. The reserved-track DRC of the top finds 36 new
 M6.S.4 markers, all at x = 573.6 um like the 10 of run clean-7951471;
 the partition's own run passes.
 
-The top's sign-off was still running when this record was last written.
+``signoff run signoff/xae_top.toml``: **SIGNOFF FAIL** on IR drop, which
+passed in run clean-7951471; 23 checks pass, DRC among them (4,590 s).
+
+.. table:: Top, sign-off figures
+
+   ==============================  ==============================  ==============================
+   Figure                          clean-7951471                   clean-1175498
+   ==============================  ==============================  ==============================
+   Setup at SS                     -55.9 ps, 21 endpoints          -31.4 ps, 64 endpoints
+   Hold at SS, FF                  -12.0 ps, -30.8 ps              -70.1 ps, -99.5 ps (445 ep.)
+   Port-register skew at SS        97.3 ps (limit 62.5)            180.7 ps, u_row_merge
+   Clock-pin slew at TT            88.5 ps on 24 pins              132.9 ps on 13 pins
+   Slew at SS                      6 pins, worst 345 ps            7 pins, worst 360 ps
+   IR drop (limit 2%)              passes                          4.25% VDD, 4.26% VSS at
+                                                                   u_slice2 (489.9, 240.7 um)
+   Power                                                           385.3 mW
+   ==============================  ==============================  ==============================
+
+The hold misses and the port-register skew follow from the top's clock
+spread after routing; the IR drop's cause has not been read.

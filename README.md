@@ -15,19 +15,20 @@ ports. The block is built on ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 ![Partition, final layout](runs/clean-1175498/xae_slice_final.png)
 
 The block is **not signed off**. The latest `make signoff` from a clean
-checkout is run `clean-1175498` (`runs/clean-1175498.rst`). Its partition
-went from synthesis to GDS and through every check: setup inside the
-partition is met, and its sign-off fails only on a pending row for IR drop,
-which now passes (0.88%) and whose row is removed. It stays open on four
-outputs 2.9 ps short, hold at FF on memory write data, slew and clock-pin
-slew. The top of that run had not reached sign-off when the run was
-recorded, so the top's sign-off figures below are still those of run
-`clean-7951471`, whose top was built with three later commits picked. The
-changes made after 1175498 (lane copies of the select registers, the chain
-output registers at the east edge, clock trunk guides on their layers,
-leaf buffers for registers on branch nets and a memory hold margin in the
-flow) have been judged at global routing only (`runs/slice-trials.rst`).
-Every open item stands in `signoff/pending` with its figure.
+checkout is run `clean-1175498` (`runs/clean-1175498.rst`), which took both
+levels to GDS and through every check. The partition's sign-off meets setup
+inside the partition and fails only on a pending row for IR drop, which now
+passes (0.88%); it stays open on four outputs 2.9 ps short, hold at FF on
+memory write data, slew and clock-pin slew. The top's sign-off fails on IR
+drop (4.25% against 2%) and stays open on setup (-31.4 ps), hold
+(-99.5 ps at FF), port-register skew and slew; its registers are clocked
+up to 295 ps apart after routing. The changes made after 1175498 (lane
+copies of the select registers, the chain output registers at the east
+edge, clock trunk guides on their layers, leaf buffers for registers on
+branch nets, a memory hold margin in the flow and delay cells kept out of
+the ECO swaps) have been judged at global routing and, for the last, on
+one routed partition (`runs/slice-trials.rst`). Every open item stands in
+`signoff/pending` with its figure.
 
 RTL freeze: commit `89c001a`. Later RTL changes need a reason from a
 report, a review or a failing test. Since then the partition's assertions
@@ -41,7 +42,7 @@ lanes 105 ps short.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz (1.25 ns) | Sign-off setup at SS: partition met inside, -2.9 ps on 4 of 546 outputs; top -55.9 ps. Hold at FF: partition -11.9 ps, top -30.8 ps | partition `clean-1175498`, top `clean-7951471` |
+| Core clock | 800 MHz (1.25 ns) | Sign-off setup at SS: partition met inside, -2.9 ps on 4 of 546 outputs; top -31.4 ps. Hold at FF: partition -11.9 ps, top -99.5 ps | `clean-1175498` |
 | Setup after the ECO stage | | partition -163.9 to -17.7 ps on the flow's extraction by 1,056 threshold-voltage swaps | `clean-1175498` |
 | Tile rate | 4,096 cycles a tile | 4,096 | testbench `workload`, `clean-1175498` |
 | Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-1175498` and at c1d6d2a |
@@ -55,11 +56,11 @@ lanes 105 ps short.
 | Flat timing | no violation | setup -33.5 ps at SS; hold -70.1 ps at SS, -99.5 ps at FF; hops between levels: hold -2.4 ps at FF (row, u_slice7 to top) | `clean-1175498` |
 | Manufacturability counts | 0, 0, 0 | reserved tracks 0, padding 0; trunk off its layers 198.7 um (partition) and 1,343.6 um (top) | `clean-1175498` |
 | Reserved-track DRC | no marker | partition passes; top 36 markers, M6.S.4 | `clean-1175498` |
-| Scan shift | every chain | passes, 8 chains (partition, `clean-1175498`), 21 chains (top, `clean-7951471`) | as stated |
-| DRC, LVS | no error | pass at both levels (the top's DRC on 512 of its 2,560 windows) | `clean-7951471` |
-| IR drop | 1% partition, 2% top | partition 0.88% VDD, 0.85% VSS (`clean-1175498`); top passes (`clean-7951471`) | as stated |
+| Scan shift | every chain | passes, 8 chains (partition), 21 chains (top, run again alone after a simulator build failure) | `clean-1175498` |
+| DRC, LVS | no error | pass at both levels | `clean-1175498` |
+| IR drop | 1% partition, 2% top | partition 0.88% VDD, 0.85% VSS; top 4.25% VDD, 4.26% VSS (it passed in `clean-7951471`) | `clean-1175498` |
 | Power | | 46.6 mW for one partition (workload, TT) | `clean-1175498` |
-| Gate simulation | every run | passes at both levels (24 runs each) | `clean-7951471` |
+| Gate simulation | every run | passes at both levels (24 runs each) | `clean-1175498` |
 | Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `make test-function` at c1d6d2a, `clean-1175498` (partition) |
 | Coverage | 90% lines and branches | partition 99.7% and 99.4%, top 99.9% and 99.7% | `make test` at 89c001a |
 
