@@ -9,6 +9,26 @@ Run clean-1175498: ``make signoff`` from a clean checkout
 1. Run
 ======
 
+``make signoff`` ran end to end at both levels and wrote these verdicts
+(``build/signoff/verdicts.txt``); the make target failed, as it must while
+any check fails.
+
+.. code-block:: text
+
+   signoff_xae_slice              FAIL
+   signoff_xae_top                FAIL
+   scan_shift_xae_slice           PASS
+   scan_shift_xae_top             FAIL   (simulator build, passed when run again)
+   reset_xprop                    PASS
+   flat_timing                    FAIL
+   check_final                    FAIL
+   manufacturability_xae_slice    FAIL
+   manufacturability_xae_top      FAIL
+   track_drc_xae_slice            PASS
+   track_drc_xae_top              FAIL
+   row_latency                    PASS
+
+
 ``make -j 6 signoff NUM_CORES=12 SIGNOFF_JOBS=6`` on a fresh clone of
 commit 1175498, with an empty ``build/``, on 15 cores shared with the
 partition trials of ``slice-trials.rst``. This is the first full run with
