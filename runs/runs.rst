@@ -43,6 +43,7 @@ count. A dash marks a figure that the stage does not give.
    trial-corners  xae_slice  Global rt.  -135.9   -1,300.2    -         0         -    registers off the channel
    trial-channel  xae_slice  Global rt.  +0.1     0.0         -         0         -    commit 044eb55
    trial-leaves   xae_slice  Global rt.  +0.0     0.0         -         0         -    commit 3194766
+   trial-bb3d7a4  xae_slice  Sign-off    -9.0     -42.9       -30.4     0         0    commit bb3d7a4 with 8de6ede
    clean-1175498  xae_top    Global rt.  -235.0   -207,871.9  -         0         -    setup repair's end
    =============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 

@@ -105,3 +105,33 @@ internal setup met and 2.9 ps short on 4 of its 546 outputs
 area, and setup from -19.6 ps after its repair to -99.5 ps after the hold
 buffers (``u_norm/norm_multiply`` into lane 11, the path that the lane
 copies remove).
+
+5. Partition of commit bb3d7a4 to sign-off
+==========================================
+
+Run ``trial-bb3d7a4`` took the partition of bb3d7a4 (all the changes above
+and the memory hold margin) from a fresh clone through make's partition
+targets and ``signoff run`` on 8 threads. Its detailed route was killed
+once for memory (signal 9) while the release's top signed off beside it,
+and ran again. Its ECO stage stopped on ``FLW-1010`` (a delay cell swapped
+to another footprint); with commit 8de6ede copied in, it swapped 252 cells
+and took the flow's setup from -188.7 to +15.3 ps. Sign-off figures, with
+mutants still running when they were read:
+
+.. table:: Partition sign-off, clean-1175498 and trial-bb3d7a4
+
+   ==========================  ===========================  ===============================
+   Figure                      clean-1175498                trial-bb3d7a4
+   ==========================  ===========================  ===============================
+   Setup inside, SS            met                          met
+   Output setup, SS            -2.9 ps, 4 of 546            -9.0 ps, 8 of 546
+   Hold at SS, FF              -1.4 ps, -11.9 ps (53 ep.)   -8.5 ps, -30.4 ps (23 ep., scan
+                                                            hops into norm_multiply copies)
+   Slew at SS                  35 pins, worst 446 ps        90 pins, worst 580 ps
+   Clock-pin slew, TT          246.1 ps on 7 pins           82.3 ps on 8 pins
+   IR drop                     passes                       passes
+   Trunk wire off its layers   198.7 um                     135.6 um
+   ==========================  ===========================  ===============================
+
+The memory inputs no longer lead the hold misses; the new worst are scan
+hops into the lane copies of the lend select, and the slew misses grew.
