@@ -81,7 +81,8 @@ output_ns = [0.0, 4.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
-# Sustained tile rate of the workload run
+# Sustained tile rate of the workload run: eight lanes in each partition,
+# one score every four cycles, as the sizing of the specification sets it
 [[goal]]
 figure = "bench_tile_cycles"
-max    = 4096
+max    = 8192
