@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// xae_accum.sv  Output accumulators, rescale and accumulate on 16 lanes
+// xae_accum.sv  Output accumulators, rescale and accumulate on 8 lanes
 // ----------------------------------------------------------------------------
 
 module xae_accum (
@@ -19,7 +19,6 @@ module xae_accum (
   // Weight of the pair
   input  logic         weight_valid,
   input  logic         weight_first,
-  input  logic         new_max,
   input  logic [8:0]   weight,
 
   // State
@@ -27,32 +26,38 @@ module xae_accum (
   output logic [767:0] output_state,
 
   // Multipliers lent to the normalizer
-  input  logic [15:0]  norm_multiply,
+  input  logic [7:0]   norm_multiply,
   input  logic [7:0]   norm_multiplier,
   input  logic [127:0] norm_multiplicand,
   output logic [255:0] norm_product
 );
 
-  // Element j is rescaled in the first cycle of a pair and element j+16 in
-  // the second. Each element is a loop of two register stages, the multiply
-  // and then the add with saturation.
+  // Lane l rescales element l + 8n in cycle n of a pair. Each element is a
+  // loop of two register stages, the multiply and then the add with
+  // saturation, and is updated once every four cycles.
 
-  logic         upper_valid;
-  logic         upper_write;
+  // --------------------------------------------------------------------------
+  // Quarter timing
+  // --------------------------------------------------------------------------
+
+  // stage_valid[n] is high in the cycle in which quarter n - 1 is written
+  // and quarter n, if any, is multiplied
+  logic [4:1]   stage_valid;
+  logic [3:0]   select_load;
+  logic [3:0]   result_clk;
   logic         value_clk;
-  logic         lower_clk;
-  logic         upper_clk;
   logic [255:0] value_vector;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      upper_valid <= 1'b0;
-      upper_write <= 1'b0;
+      stage_valid <= 4'd0;
     end else begin
-      upper_valid <= weight_valid;
-      upper_write <= upper_valid;
+      stage_valid <= {stage_valid[3:1], weight_valid};
     end
   end
+
+  // Selects are registered in the cycle before their quarter's multiply
+  assign select_load = {stage_valid[2:1], weight_valid, score_valid};
 
   // --------------------------------------------------------------------------
   // Register groups
@@ -66,21 +71,15 @@ module xae_accum (
     .gated_clk (value_clk)
   );
 
-  xae_clock_gate u_lower_gate (
-    .clk       (clk),
-    .enable    (upper_valid),
-    .reset     (reset),
-    .test_mode (test_mode),
-    .gated_clk (lower_clk)
-  );
-
-  xae_clock_gate u_upper_gate (
-    .clk       (clk),
-    .enable    (upper_write),
-    .reset     (reset),
-    .test_mode (test_mode),
-    .gated_clk (upper_clk)
-  );
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+    xae_clock_gate u_result_gate (
+      .clk       (clk),
+      .enable    (stage_valid[quarter+1]),
+      .reset     (reset),
+      .test_mode (test_mode),
+      .gated_clk (result_clk[quarter])
+    );
+  end
 
   always_ff @(posedge value_clk) begin
     value_vector <= value_rdata;
@@ -98,21 +97,18 @@ module xae_accum (
   end
 
   lend_idle : assert property (@(posedge clk) disable iff (reset || !checks_on)
-    !((|norm_multiply) && (weight_valid || upper_valid)));
+    !((|norm_multiply) && (weight_valid || (|stage_valid))));
 
   // --------------------------------------------------------------------------
   // Lanes
   // --------------------------------------------------------------------------
 
-  for (genvar lane = 0; lane < 16; lane++) begin : g_lane
-    logic signed [23:0] lower_result;
-    logic signed [23:0] upper_result;
-    logic signed [23:0] lower_prefetch;
-    logic signed [23:0] upper_prefetch;
-    logic signed [7:0]  lower_value;
-    logic signed [7:0]  upper_value;
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    logic [3:0][23:0]   result;
     logic signed [23:0] state_operand;
     logic signed [7:0]  value_element;
+    logic signed [23:0] pair_operand;
+    logic signed [23:0] lend_operand;
     logic signed [23:0] multiplicand;
     logic signed [31:0] product;
     logic signed [23:0] state_addend;
@@ -120,67 +116,54 @@ module xae_accum (
     logic signed [24:0] total;
     logic signed [23:0] saturated;
     logic         [7:0] lane_weight;
-    logic               keep_lower_running;
-    logic               keep_lower_prefetch;
-    logic               keep_upper_running;
-    logic               keep_upper_prefetch;
-    logic               scale_lower_running;
-    logic               scale_lower_prefetch;
-    logic               scale_upper_running;
-    logic               scale_upper_prefetch;
-    logic               weigh_lower;
-    logic               weigh_upper;
-
-    assign lower_prefetch = prefetch_output[24*lane+23 -: 24];
-    assign upper_prefetch = prefetch_output[24*lane+407 -: 24];
-    assign lower_value    = value_vector[8*lane+7 -: 8];
-    assign upper_value    = value_vector[8*lane+135 -: 8];
+    logic         [3:0] take_running;
+    logic         [3:0] take_prefetch;
+    logic         [3:0] take_value;
+    logic               rise;
 
     // Operand selects
-    // Each lane registers its own selects a cycle ahead, from the pair in the
-    // softmax stage for the lower elements and from the weighted pair for
-    // the upper ones. One set of registers for all sixteen lanes missed
-    // setup by 105 ps at SS in run clean-7951471, and the keep attribute
-    // stops synthesis from merging the copies. The keep selects give the
-    // state that a held maximum adds to, and the scale selects the state
-    // that a rising maximum multiplies. A fresh tile's first pair selects no
-    // state, which gives the initial state of zero.
+    // Each lane registers its own selects a cycle ahead. One set of
+    // registers for all lanes missed setup by 105 ps at SS in run
+    // clean-7951471, and the keep attribute stops synthesis from merging
+    // the copies. The first pair of a fresh tile selects no state, which
+    // gives the initial state of zero.
     (* keep *) always_ff @(posedge clk) begin
-      keep_lower_running   <= score_valid & ~score_first;
-      keep_lower_prefetch  <= score_valid & score_first & ~tile_fresh;
-      keep_upper_running   <= weight_valid & ~weight_first;
-      keep_upper_prefetch  <= weight_valid & weight_first & ~tile_fresh;
-      scale_lower_running  <= score_valid & ~score_first & score_rise;
-      scale_lower_prefetch <= score_valid & score_first & ~tile_fresh & score_rise;
-      scale_upper_running  <= weight_valid & ~weight_first & new_max;
-      scale_upper_prefetch <= weight_valid & weight_first & ~tile_fresh & new_max;
-      weigh_lower          <= score_valid & ~score_rise;
-      weigh_upper          <= weight_valid & ~new_max;
+      take_running[0]  <= score_valid & ~score_first;
+      take_prefetch[0] <= score_valid & score_first & ~tile_fresh;
+      for (int quarter = 1; quarter < 4; quarter++) begin
+        take_running[quarter]  <= select_load[quarter] & ~weight_first;
+        take_prefetch[quarter] <= select_load[quarter] & weight_first & ~tile_fresh;
+      end
+      take_value <= select_load;
+      if (score_valid) begin
+        rise <= score_rise;
+      end
+    end
+
+    // Operand selection
+    always_comb begin
+      state_operand = 24'sd0;
+      value_element = 8'sd0;
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        state_operand = state_operand
+                      | ({24{take_running[quarter]}} & result[quarter])
+                      | ({24{take_prefetch[quarter]}} & prefetch_output[192*quarter+24*lane+23 -: 24]);
+        value_element = value_element | ({8{take_value[quarter]}} & value_vector[64*quarter+8*lane+7 -: 8]);
+      end
     end
 
     // The normalizer only runs after the frame's last pair, so it borrows the
-    // lane multipliers instead of holding sixteen of its own
+    // lane multipliers instead of holding its own. It packs two mantissas
+    // 16 bits apart into one multiplicand.
     assign lane_weight = norm_multiply[lane] ? norm_multiplier : weight[7:0];
-
-    // Operand selection
-    assign state_operand = ({24{keep_lower_running}} & lower_result)
-                         | ({24{keep_lower_prefetch}} & lower_prefetch)
-                         | ({24{keep_upper_running}} & upper_result)
-                         | ({24{keep_upper_prefetch}} & upper_prefetch);
-
-    assign value_element = upper_valid ? upper_value : lower_value;
 
     // Stage one
     // A rising maximum scales the state by the weight and adds 256 v. A held
     // maximum keeps the state and adds the weight times v, on the same
     // multiplier.
-    assign multiplicand = ({24{scale_lower_running}} & lower_result)
-                        | ({24{scale_lower_prefetch}} & lower_prefetch)
-                        | ({24{scale_upper_running}} & upper_result)
-                        | ({24{scale_upper_prefetch}} & upper_prefetch)
-                        | ({24{weigh_lower}} & 24'(lower_value))
-                        | ({24{weigh_upper}} & 24'(upper_value))
-                        | {16'd0, {8{norm_multiply[lane]}} & norm_multiplicand[8*lane+7 -: 8]};
+    assign lend_operand = {24{norm_multiply[lane]}} & {norm_multiplicand[16*lane+15 -: 8], 8'd0, norm_multiplicand[16*lane+7 -: 8]};
+    assign pair_operand = rise ? state_operand : 24'(value_element);
+    assign multiplicand = pair_operand | lend_operand;
 
     xae_accum_multiply u_multiply (
       .multiplicand (multiplicand),
@@ -188,11 +171,11 @@ module xae_accum (
       .product      (product)
     );
 
-    assign norm_product[16*lane+15 -: 16] = product[15:0];
+    assign norm_product[32*lane+31 -: 32] = product;
 
     always_ff @(posedge clk) begin
-      state_addend <= new_max ? product[31:8] : state_operand;
-      if (new_max | weight[8]) begin
+      state_addend <= rise ? product[31:8] : state_operand;
+      if (rise | weight[8]) begin
         value_addend <= {value_element, 8'd0};
       end else begin
         value_addend <= product[15:0];
@@ -210,16 +193,16 @@ module xae_accum (
       end
     end
 
-    always_ff @(posedge lower_clk) begin
-      lower_result <= saturated;
-    end
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_element
+      logic [23:0] accumulator;
 
-    always_ff @(posedge upper_clk) begin
-      upper_result <= saturated;
-    end
+      always_ff @(posedge result_clk[quarter]) begin
+        accumulator <= saturated;
+      end
 
-    assign output_state[24*lane+23 -: 24]  = lower_result;
-    assign output_state[24*lane+407 -: 24] = upper_result;
+      assign result[quarter]                            = accumulator;
+      assign output_state[192*quarter+24*lane+23 -: 24] = accumulator;
+    end
   end
 
 endmodule

@@ -15,7 +15,7 @@ module xae_norm (
   input  logic [15:0]  sum_rdata,
 
   // Lane multipliers of the accumulators
-  output logic [15:0]  norm_multiply,
+  output logic [7:0]   norm_multiply,
   output logic [7:0]   norm_multiplier,
   output logic [127:0] norm_multiplicand,
   input  logic [255:0] norm_product,
@@ -139,10 +139,10 @@ module xae_norm (
   assign own_busy = draining | read_valid | first_valid | second_valid | own_valid;
 
   // The lend select has a copy of first_valid for each lane, placed beside
-  // its multiplier. One register for all sixteen lanes missed setup by 105 ps
-  // at SS in run clean-7951471. The keep attribute stops synthesis from
-  // merging the copies back into one.
-  for (genvar lane = 0; lane < 16; lane++) begin : g_lend
+  // its multiplier. One register for all lanes missed setup by 105 ps at SS
+  // in run clean-7951471. The keep attribute stops synthesis from merging
+  // the copies back into one.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lend
     (* keep *) always_ff @(posedge clk) begin
       if (reset) begin
         norm_multiply[lane] <= 1'b0;
@@ -204,11 +204,13 @@ module xae_norm (
   logic       second_half;
   logic [5:0] second_query;
   logic [2:0] second_shift;
+  logic [7:0] second_reciprocal;
 
   always_ff @(posedge second_clk) begin
-    second_half  <= first_half;
-    second_query <= first_query;
-    second_shift <= first_shift;
+    second_half       <= first_half;
+    second_query      <= first_query;
+    second_shift      <= first_shift;
+    second_reciprocal <= first_reciprocal[7:0];
   end
 
   // The reciprocal is 256 only for ms = 128, and then the product is a shift
@@ -224,9 +226,11 @@ module xae_norm (
   end
 
   // --------------------------------------------------------------------------
-  // Lanes
+  // Element lanes
   // --------------------------------------------------------------------------
 
+  // Element lane k of a half row takes the low product of multiplier lane k
+  // for k < 8, and the high product of lane k - 8 otherwise
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     logic [23:0] element;
     logic [23:0] magnitude;
@@ -237,11 +241,13 @@ module xae_norm (
     logic [7:0]  first_mantissa;
     logic [4:0]  first_lead;
     logic        first_negative;
+    logic [15:0] lent_product;
     logic [15:0] product;
     logic [15:6] second_product;
     logic        second_sticky;
     logic [4:0]  second_lead;
     logic        second_negative;
+    logic [15:6] full_product;
     logic        top;
     logic [6:0]  fraction;
     logic        round_bit;
@@ -262,9 +268,15 @@ module xae_norm (
     end
 
     // Stage two
-    assign product = first_reciprocal[8] ? {first_mantissa, 8'd0} : norm_product[16*lane+15 -: 16];
+    if (lane < 8) begin : g_low
+      assign lent_product = norm_product[32*lane+15 -: 16];
+      assign norm_multiplicand[16*lane+7 -: 8] = first_mantissa;
+    end else begin : g_high
+      assign lent_product = norm_product[32*lane-225 -: 16];
+      assign norm_multiplicand[16*lane-113 -: 8] = first_mantissa;
+    end
 
-    assign norm_multiplicand[8*lane+7 -: 8] = first_mantissa;
+    assign product = first_reciprocal[8] ? {first_mantissa, 8'd0} : lent_product;
 
     always_ff @(posedge second_clk) begin
       second_product  <= product[15:6];
@@ -274,11 +286,24 @@ module xae_norm (
     end
 
     // Stage three
+    // The high mantissa fills the multiplicand's sign bit, so the lane's
+    // signed product lacks r * 2^24 whenever it is nonzero. The high
+    // product takes r back in its upper byte here, where the cycle has room
+    // for the add. A zero element has lead 24 and needs no correction.
+    if (lane < 8) begin : g_exact
+      assign full_product = second_product;
+    end else begin : g_corrected
+      logic [7:0] correction;
+
+      assign correction   = (second_lead == 5'd24) ? 8'd0 : second_reciprocal;
+      assign full_product = {second_product[15:8] + correction, second_product[7:6]};
+    end
+
     // A nonzero product is at least 16384, and a zero one comes from o = 0
-    assign top       = second_product[15];
-    assign fraction  = top ? second_product[14:8] : second_product[13:7];
-    assign round_bit = top ? second_product[7] : second_product[6];
-    assign sticky    = second_sticky | (top & second_product[6]);
+    assign top       = full_product[15];
+    assign fraction  = top ? full_product[14:8] : full_product[13:7];
+    assign round_bit = top ? full_product[7] : full_product[6];
+    assign sticky    = second_sticky | (top & full_product[6]);
     assign rounded   = {1'b0, fraction} + {7'd0, round_bit & (sticky | fraction[0])};
 
     // e + 127 = (23 - lead) - (8 + shift) + 127, less one without the top
@@ -286,7 +311,7 @@ module xae_norm (
     assign exponent = 8'd142 - {3'd0, second_lead} - {5'd0, second_shift} - {7'd0, ~top} + {7'd0, rounded[7]};
 
     always_ff @(posedge third_clk) begin
-      if (second_product[15:14] != 2'd0) begin
+      if (full_product[15:14] != 2'd0) begin
         own_data[16*lane+15 -: 16] <= {second_negative, exponent, rounded[6:0]};
       end else begin
         own_data[16*lane+15 -: 16] <= 16'h0000;

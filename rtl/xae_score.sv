@@ -44,10 +44,10 @@ module xae_score (
   // --------------------------------------------------------------------------
 
   logic        running;
-  logic [11:0] step;
+  logic [12:0] step;
   logic [5:0]  query;
   logic [4:0]  token;
-  logic        phase;
+  logic [1:0]  phase;
   logic        current_buffer;
   logic        next_buffer;
   logic        tile_last;
@@ -58,15 +58,15 @@ module xae_score (
   logic        pair_last;
   logic        pair_tile_end;
 
-  assign query = step[11:6];
-  assign token = step[5:1];
-  assign phase = step[0];
+  assign query = step[12:7];
+  assign token = step[6:2];
+  assign phase = step[1:0];
 
-  assign issue         = running & ~phase;
+  assign issue         = running & (phase == 2'd0);
   assign pair_first    = (token == 5'd0);
   assign pair_last     = (token == 5'd31);
   assign pair_tile_end = pair_last & (query == 6'd63);
-  assign tile_end      = running & phase & pair_tile_end;
+  assign tile_end      = running & (phase == 2'd3) & pair_tile_end;
 
   // A tile starts in the cycle after the last pair of the one before it
   assign tile_start   = buffer_full[next_buffer] & (~running | tile_end);
@@ -76,7 +76,7 @@ module xae_score (
   always_ff @(posedge clk) begin
     if (reset) begin
       running        <= 1'b0;
-      step           <= 12'd0;
+      step           <= 13'd0;
       next_buffer    <= 1'b0;
       current_buffer <= 1'b0;
       fresh_pending  <= 1'b1;
@@ -84,7 +84,7 @@ module xae_score (
       tile_last      <= 1'b0;
     end else begin
       if (running) begin
-        step <= step + 12'd1;
+        step <= step + 13'd1;
       end
       if (tile_start) begin
         running        <= 1'b1;
@@ -120,50 +120,51 @@ module xae_score (
   // Pipeline control
   // --------------------------------------------------------------------------
 
-  logic [5:1] stage_valid;
-  logic [5:1] stage_first;
-  logic [5:1] stage_last;
-  logic [4:1] stage_tile_end;
-  logic [5:1] stage_frame_end;
+  logic [7:1] stage_valid;
+  logic [7:1] stage_first;
+  logic [7:1] stage_last;
+  logic [6:1] stage_tile_end;
+  logic [7:1] stage_frame_end;
   logic [5:0] issued_address;
   logic [5:0] value_address;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_valid <= 5'd0;
+      stage_valid <= 7'd0;
     end else begin
-      stage_valid <= {stage_valid[4:1], issue};
+      stage_valid <= {stage_valid[6:1], issue};
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_first     <= {stage_first[4:1], pair_first};
-    stage_last      <= {stage_last[4:1], pair_last};
-    stage_tile_end  <= {stage_tile_end[3:1], pair_tile_end};
-    stage_frame_end <= {stage_frame_end[4:1], pair_tile_end & tile_last};
+    stage_first     <= {stage_first[6:1], pair_first};
+    stage_last      <= {stage_last[6:1], pair_last};
+    stage_tile_end  <= {stage_tile_end[5:1], pair_tile_end};
+    stage_frame_end <= {stage_frame_end[6:1], pair_tile_end & tile_last};
   end
 
-  // Value address, two cycles per register
+  // The value is read in the third cycle of the pair after its key, when
+  // the key address register already holds the next pair's
   always_ff @(posedge clk) begin
     if (issue) begin
       issued_address <= key_read_address;
     end
-    if (stage_valid[2]) begin
+    if (stage_valid[3]) begin
       value_address <= issued_address;
     end
   end
 
-  assign value_read         = stage_valid[4];
+  assign value_read         = stage_valid[6];
   assign value_read_address = value_address;
 
   // The buffer is free once its last value has been read
-  assign tile_free   = stage_valid[4] & stage_tile_end[4];
+  assign tile_free   = stage_valid[6] & stage_tile_end[6];
   assign free_buffer = value_address[5];
 
-  assign score_valid     = stage_valid[5];
-  assign score_first     = stage_first[5];
-  assign score_last      = stage_last[5];
-  assign score_frame_end = stage_frame_end[5];
+  assign score_valid     = stage_valid[7];
+  assign score_first     = stage_first[7];
+  assign score_last      = stage_last[7];
+  assign score_frame_end = stage_frame_end[7];
 
   // --------------------------------------------------------------------------
   // Query and key registers
@@ -202,29 +203,28 @@ module xae_score (
   // Multiply lanes
   // --------------------------------------------------------------------------
 
-  // Elements 0 to 15 in the first cycle of a pair, 16 to 31 in the second
-  logic         upper_half;
-  logic [135:0] pair_sum_next;
-  logic [135:0] pair_sum;
+  // Elements 8n to 8n+7 in cycle n of a pair. The quarter number is
+  // registered a cycle ahead, so that the operand multiplexers see a
+  // flip-flop on their select.
+  logic [1:0]   quarter;
+  logic [63:0]  query_quarter;
+  logic [63:0]  key_quarter;
+  logic [67:0]  pair_sum_next;
+  logic [67:0]  pair_sum;
 
-  assign upper_half = stage_valid[3];
+  always_ff @(posedge clk) begin
+    quarter <= {stage_valid[3] | stage_valid[4], stage_valid[2] | stage_valid[4]};
+  end
 
-  for (genvar pair = 0; pair < 8; pair++) begin : g_pair
-    logic [7:0] query_even;
-    logic [7:0] query_odd;
-    logic [7:0] key_even;
-    logic [7:0] key_odd;
+  assign query_quarter = query_vector[64*quarter +: 64];
+  assign key_quarter   = key_vector[64*quarter +: 64];
 
-    assign query_even = upper_half ? query_vector[16*pair+135 -: 8] : query_vector[16*pair+7 -: 8];
-    assign query_odd  = upper_half ? query_vector[16*pair+143 -: 8] : query_vector[16*pair+15 -: 8];
-    assign key_even   = upper_half ? key_vector[16*pair+135 -: 8] : key_vector[16*pair+7 -: 8];
-    assign key_odd    = upper_half ? key_vector[16*pair+143 -: 8] : key_vector[16*pair+15 -: 8];
-
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
     xae_score_pair u_pair (
-      .query_even (query_even),
-      .key_even   (key_even),
-      .query_odd  (query_odd),
-      .key_odd    (key_odd),
+      .query_even (query_quarter[16*pair+7 -: 8]),
+      .key_even   (key_quarter[16*pair+7 -: 8]),
+      .query_odd  (query_quarter[16*pair+15 -: 8]),
+      .key_odd    (key_quarter[16*pair+15 -: 8]),
       .pair_sum   (pair_sum_next[17*pair+16 -: 17])
     );
   end
@@ -237,25 +237,30 @@ module xae_score (
   // Adder tree and score scaling
   // --------------------------------------------------------------------------
 
-  logic signed [19:0] half_sum;
-  logic signed [19:0] lower_sum;
+  // The first three quarters add up in partial_sum, and the fourth joins
+  // them on the way to the score register
+  logic signed [18:0] quarter_sum;
+  logic signed [19:0] partial_sum;
+  logic signed [19:0] partial_operand;
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [20:0] dot;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [12:0] scaled;
 
   always_comb begin
-    half_sum = 20'sd0;
-    for (int pair = 0; pair < 8; pair++) begin
-      half_sum = half_sum + 20'($signed(pair_sum[17*pair+16 -: 17]));
+    quarter_sum = 19'sd0;
+    for (int pair = 0; pair < 4; pair++) begin
+      quarter_sum = quarter_sum + 19'($signed(pair_sum[17*pair+16 -: 17]));
     end
   end
 
+  assign partial_operand = stage_valid[3] ? 20'sd0 : partial_sum;
+
   always_ff @(posedge clk) begin
-    lower_sum <= half_sum;
+    partial_sum <= partial_operand + 20'(quarter_sum);
   end
 
-  assign dot    = 21'(lower_sum) + 21'(half_sum);
+  assign dot    = 21'(partial_sum) + 21'(quarter_sum);
   assign scaled = dot[20:8];
 
   // Only an all -128 product sum reaches 2048

@@ -108,7 +108,6 @@ module xae_slice (
 
   logic         weight_valid;
   logic         weight_first;
-  logic         new_max;
   logic [8:0]   weight;
   logic [15:0]  sum;
   logic [11:0]  max_final;
@@ -128,7 +127,7 @@ module xae_slice (
 
   logic         final_read;
   logic [5:0]   final_read_query;
-  logic [15:0]  norm_multiply;
+  logic [7:0]   norm_multiply;
   logic [7:0]   norm_multiplier;
   logic [127:0] norm_multiplicand;
   logic [255:0] norm_product;
@@ -273,7 +272,6 @@ module xae_slice (
     .prefetch_sum (prefetch_sum),
     .weight_valid (weight_valid),
     .weight_first (weight_first),
-    .new_max      (new_max),
     .weight       (weight),
     .sum          (sum),
     .max_final    (max_final)
@@ -290,7 +288,6 @@ module xae_slice (
     .value_rdata       (value_rdata),
     .weight_valid      (weight_valid),
     .weight_first      (weight_first),
-    .new_max           (new_max),
     .weight            (weight),
     .prefetch_output   (prefetch_output),
     .output_state      (output_state),

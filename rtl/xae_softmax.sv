@@ -21,7 +21,6 @@ module xae_softmax (
   // Weight of the pair
   output logic        weight_valid,
   output logic        weight_first,
-  output logic        new_max,
   output logic [8:0]  weight,
 
   // Finished state
@@ -70,6 +69,7 @@ module xae_softmax (
   logic [11:0] fall;
   logic [11:0] distance;
   logic [8:0]  exponent;
+  logic        new_max;
   logic        weight_last;
 
   always_comb begin
@@ -125,7 +125,9 @@ module xae_softmax (
   // Sum loop
   // --------------------------------------------------------------------------
 
-  // Two register stages, a multiply and then the add with its clamp
+  // Two register stages, a multiply and then the add with its clamp. The
+  // sum is written in the second cycle of the pair and read again in the
+  // first cycle of the next pair.
   logic        sum_valid;
   logic [15:0] sum_operand;
   /* verilator lint_off UNUSEDSIGNAL */

@@ -42,32 +42,32 @@ module xae_state_io (
 );
 
   // The store takes place in the one cycle in which the accumulators hold
-  // every element of the finished query. The upper elements have had their
-  // last update, and the lower ones take the next query's first update at
-  // the end of that cycle, so the accumulators serve as the write-back
-  // register.
-  logic [4:1] store_stage;
-  logic [4:1] frame_end_stage;
+  // every element of the finished query. The last three quarters have had
+  // their last update, and the first quarter takes the next query's first
+  // update at the end of that cycle, so the accumulators serve as the
+  // write-back register.
+  logic [6:1] store_stage;
+  logic [6:1] frame_end_stage;
   logic       store;
   logic       prefetch_load;
   logic       prefetch_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      store_stage   <= 4'd0;
+      store_stage   <= 6'd0;
       prefetch_load <= 1'b0;
     end else begin
-      store_stage   <= {store_stage[3:1], score_valid & score_last};
+      store_stage   <= {store_stage[5:1], score_valid & score_last};
       prefetch_load <= prefetch_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    frame_end_stage <= {frame_end_stage[3:1], score_frame_end};
+    frame_end_stage <= {frame_end_stage[5:1], score_frame_end};
   end
 
-  assign store       = store_stage[4];
-  assign drain_start = store & frame_end_stage[4];
+  assign store       = store_stage[6];
+  assign drain_start = store & frame_end_stage[6];
 
   // Memory ports
   assign state_ce     = prefetch_read | store | norm_read;

@@ -114,7 +114,7 @@ module xae_tile_loader (
   end
 
   // Write slot
-  // Scoring reads each memory at most every second cycle and beats arrive
+  // Scoring reads each memory at most every fourth cycle and beats arrive
   // at least two cycles apart, so a held beat that meets a read is written
   // in the next cycle, before the next beat replaces it.
   always_comb begin
