@@ -227,32 +227,60 @@ take about 3,700 cycles.
 4.1 Scoring
 -----------
 
-A partition scores one query-key pair every two cycles on 16 INT8 lanes. It
+A partition scores one query-key pair every four cycles on 8 INT8 lanes. It
 works through a tile query by query, 32 keys for each query, so a tile
-against 64 queries takes 64 x 32 x 2 = 4,096 cycles. The key and value
-memories are read in alternate cycles, and the tile loader writes them in the
-cycles between.
+against 64 queries takes 64 x 32 x 4 = 8,192 cycles. The key and value
+memories are each read once a pair, the value two cycles after the key, and
+the tile loader writes them in the other cycles. A held beat that meets a
+read is written in the next cycle, before the next broadcast beat arrives.
+
+The four cycles of a pair take the elements in quarters, as the following
+table gives. The score lanes add the products of a quarter in each cycle, and
+the partial sums meet in a single register. Accumulator lane ``l`` (0 to 7)
+updates element ``l + 8n`` in cycle ``n``, so it holds elements ``l``,
+``l + 8``, ``l + 16`` and ``l + 24``.
+
+.. table:: Elements by cycle of the pair
+
+   =====  ===============  =====================
+   Cycle  Score products   Accumulator elements
+   =====  ===============  =====================
+   0      0 to 7           0 to 7
+   1      8 to 15          8 to 15
+   2      16 to 23         16 to 23
+   3      24 to 31         24 to 31
+   =====  ===============  =====================
 
 The running maximum, sum and accumulators of the current query are held in
 registers while its 32 keys are scored. The next query's state is read into a
 prefetch register at the 17th key of the current query. The accumulators
-hold the finished state of every element in exactly one cycle, and the state
-is written to the memories in that cycle, so no separate write-back register
-is needed and one query follows the next with no idle cycle. Only the
-maximum is held one cycle longer, in a 12-bit register.
+hold the finished state of every element in exactly one cycle, the one in
+which elements 0 to 7 take the next query's first update, and the state is
+written to the memories in that cycle. No separate write-back register is
+needed and one query follows the next with no idle cycle. Only the maximum
+is held in a 12-bit register until the store, because the next query's
+first score replaces it two cycles earlier.
 
 Exactly one of ``alpha`` and ``p`` equals 256 in every update, because either
 the maximum rises (``p = 256``) or it holds (``alpha = 256``). Each lane
-therefore uses one multiplier, for ``o * E`` or for ``E * v``. During the
-output drain the normalizer uses the accumulator lanes' multipliers, which
-are idle then. Each lane registers its own copy of the operand selects and
-of the normalizer's select, because a single register that drives all
-sixteen lanes cannot reach them within the cycle. The first tile of a frame
-starts from the initial state of section 3.3 and reads no state.
+therefore uses one multiplier, for ``o * E`` or for ``E * v``. Each lane
+registers its own copy of the operand selects and of the normalizer's
+select, because a single register that drives all lanes cannot reach them
+within the cycle. The first tile of a frame starts from the initial state of
+section 3.3 and reads no state.
 
-The rescale of the accumulators and of the sum feeds itself once per pair.
-Each is a loop of two register stages, and each element of a lane is updated
-in alternate cycles. No multicycle exception is needed.
+During the output drain the normalizer uses the eight lane multipliers,
+which are idle then. Each forms two of the 16 mantissa products of a half
+row in one cycle, with the two mantissas 16 bits apart in its 24-bit
+multiplicand, so a half row still takes one cycle. The upper mantissa fills
+the multiplicand's sign bit, so its product comes out short by ``r * 256``
+modulo 2^16, and the rounding stage adds ``r`` back to its upper byte when
+the element is nonzero.
+
+The rescale of the accumulators and of the sum feeds itself once per pair,
+every four cycles. Each is a loop of two register stages, the multiply and
+then the add with its clamp. The two stages of an accumulator lane serve its
+four elements in turn. No multicycle exception is needed.
 
 The next tile starts in the cycle after the last pair of the current tile if
 its buffer is full. A tile buffer becomes free once the last value of its
@@ -313,8 +341,8 @@ module of its type. A read gives its data in the cycle after the address.
    Memory        Macro               Per   Access
    ============  ==================  ====  ==========================================
    Query         fakeram7_64x256     1     Written in query load, read once a query
-   Key           fakeram7_64x256     1     Two tiles, read every second cycle
-   Value         fakeram7_64x256     1     Two tiles, read every second cycle
+   Key           fakeram7_64x256     1     Two tiles, read every fourth cycle
+   Value         fakeram7_64x256     1     Two tiles, read every fourth cycle
    Output state  fakeram7_64x256     3     One read and one write a query run
    Max and sum   fakeram7_64x28      1     One read and one write a query run
    Parameters    fakeram_256x64      top   Written over APB, read by the encoder
@@ -492,25 +520,31 @@ channels and the strips give, and is the top's outline goal.
 
 The planned sizes were 27,000 cells in each partition and 16,000 at the top,
 about 232,000 placed cells in all. The number of INT8 lanes in a partition
-is the sizing parameter, and it stays at 16. Eight lanes would give one
-score every four cycles and 8,192 cycles a tile, which breaks the tile rate
-of 4,096 cycles. The cell counts below are from the runs named.
+is the sizing parameter. Sixteen were planned, with eight accepted if trial
+synthesis ran over. The first synthesis of the sixteen-lane partition
+counted 52,526 cells, so the partition has eight lanes, one score every four
+cycles and 8,192 cycles a tile. The cell counts below are from the runs
+named.
 
 .. table:: Cell counts
 
-   ===============  ==================  ===============  ============  ===========
-   Level            Synthesis           Placement        Planned       Ceiling
-   ===============  ==================  ===============  ============  ===========
-   xae_slice        52,526              53,505           27,000        54,000
-   xae_top (own)    34,271              38,809           16,000        32,000
-   ===============  ==================  ===============  ============  ===========
+   ====================  ==================  ===============  ============  ===========
+   Level                 Synthesis           Placement        Planned       Ceiling
+   ====================  ==================  ===============  ============  ===========
+   xae_slice, 16 lanes   52,526              53,505           27,000        54,000
+   xae_slice, 8 lanes    39,689                               27,000        54,000
+   xae_top (own)         34,271              38,809           16,000        32,000
+   ====================  ==================  ===============  ============  ===========
 
-The counts are from run ``place-0534a8b``. The sixteen accumulator lanes,
-each a 24 x 9 multiply-add with its operand selects, are about half of the
-partition. The encoder's 32 multiply-accumulate lanes are about 60% of the
-top. Both levels are over their planned sizes. The partition is within its
-ceiling, and the top's own logic is 7% over its ceiling, which the size
-check allows up to 1.5 times. The block comes to about 467,000 placed cells.
+The sixteen-lane and top counts are from run ``place-0534a8b``, and the
+eight-lane count from run ``synth-2f7cdd8``, which has not been placed. Its
+cell area is 4,998 um2 besides the memories. In the eight-lane partition the
+accumulator lanes with their multipliers are about 14,400 cells and the
+normalizer about 12,000. The partition is 47% over its planned size and
+within its ceiling. The encoder's 32 multiply-accumulate lanes are about 60%
+of the top, whose own logic is 7% over its ceiling, which the size check
+allows up to 1.5 times. With sixteen lanes the block came to about 467,000
+placed cells.
 
 10. Power
 =========
