@@ -93,7 +93,7 @@
   },
   "goal": {
     "figure": "bench_tile_cycles",
-    "claimed": 4096
+    "claimed": 8192
   },
   "lineage": {
     "kind": "own",
