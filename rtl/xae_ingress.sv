@@ -110,7 +110,7 @@ module xae_ingress (
       case (tile_state)
         TILE_KEYS: begin
           if (key_accept) begin
-            tok_ready_next = tile_beat[1:0] != 2'd3;
+            tok_ready_next = ~tile_beat[0];
           end else begin
             tok_ready_next = (tile_beat != 6'd0) | credit_ok;
           end
@@ -192,7 +192,7 @@ module xae_ingress (
     end else begin
       case (tile_state)
         TILE_KEYS: begin
-          if (key_accept && tile_beat[1:0] == 2'd3) begin
+          if (key_accept && tile_beat[0]) begin
             tile_state <= TILE_ENCODE;
           end
         end
@@ -202,9 +202,9 @@ module xae_ingress (
           end
         end
         TILE_SEND: begin
-          if (key_pop && key_index[1:0] == 2'd3 && tile_beat[5]) begin
+          if (key_pop && key_index[0] && tile_beat[5]) begin
             tile_state <= TILE_VALUES;
-          end else if (key_pop && key_index[1:0] == 2'd3) begin
+          end else if (key_pop && key_index[0]) begin
             tile_state <= TILE_KEYS;
           end
         end
@@ -219,7 +219,7 @@ module xae_ingress (
 
   // Encoder control
   assign key_load      = key_accept;
-  assign encoder_start = key_accept & (tile_beat[1:0] == 2'd3);
+  assign encoder_start = key_accept & tile_beat[0];
   assign key_pop       = (tile_state == TILE_SEND) & ~beat_busy;
 
   // Broadcast beat

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// xae_penc.sv  Position encoder for batches of four keys
+// xae_penc.sv  Position encoder for batches of two keys
 // ----------------------------------------------------------------------------
 
 module xae_penc (
@@ -51,7 +51,7 @@ module xae_penc (
     logic       layer;
     logic       group_low;
     logic [3:0] word;
-    logic [1:0] key;
+    logic       key;
   } tag_t;
 
   function automatic logic [7:0] saturate8(input logic signed [20:0] value);
@@ -79,7 +79,7 @@ module xae_penc (
   // ==========================================================================
 
   sequence_state_t    seq_state;
-  logic [1:0]         seq_key;
+  logic               seq_key;
   logic [1:0]         seq_row;
   logic               seq_wait;
   logic [2:0]         seq_group;
@@ -97,16 +97,16 @@ module xae_penc (
   /* verilator lint_on UNUSEDSIGNAL */
   logic               inputs_step;
 
-  logic [1023:0]      key_chain;
+  logic [511:0]       key_chain;
   logic               chain_enable;
   logic               chain_clk;
-  logic [24:0]        slot_user [4];
-  logic [2:0]         slot_camera [4];
+  logic [24:0]        slot_user [2];
+  logic [2:0]         slot_camera [2];
   logic               user_clk;
   logic [7:0]         updated_byte;
   logic signed [8:0]  updated_sum;
-  logic [31:0]        embedding_queue;
-  logic [2:0]         embedding_count;
+  logic [15:0]        embedding_queue;
+  logic [1:0]         embedding_count;
   logic               updating;
 
   logic [63:0]        weights;
@@ -123,46 +123,46 @@ module xae_penc (
   logic signed [28:0] projection_sum;
   logic signed [15:0] projection_offset;
   logic [31:0]        inputs_new;
-  logic [31:0]        inputs [12];
+  logic [31:0]        inputs [6];
   logic               inputs_clk;
 
   logic               operand_even;
   logic               operand_odd;
   logic               operand_hidden;
-  logic [63:0]        operands [4];
+  logic [63:0]        operands [2];
   logic [31:0]        digit_one;
   logic [31:0]        digit_two;
   logic [31:0]        digit_negative;
   logic [3:0]         sign_count;
-  logic [17:0]        pair_sum_next [4][4];
-  logic [17:0]        pair_carry_next [4][4];
-  logic [17:0]        pair_sum [4][4];
-  logic [17:0]        pair_carry [4][4];
+  logic [17:0]        pair_sum_next [2][4];
+  logic [17:0]        pair_carry_next [2][4];
+  logic [17:0]        pair_sum [2][4];
+  logic [17:0]        pair_carry [2][4];
 
   logic               first3;
   logic [1:0]         unit3;
   logic [3:0]         sign_count3;
   logic [20:0]        offset_row;
   logic [20:0]        bias_row;
-  logic [20:0]        accumulator_sum [4];
-  logic [20:0]        accumulator_carry [4];
-  logic [20:0]        accumulator_sum_next [4];
-  logic [20:0]        accumulator_carry_next [4];
-  logic signed [20:0] accumulator [4];
+  logic [20:0]        accumulator_sum [2];
+  logic [20:0]        accumulator_carry [2];
+  logic [20:0]        accumulator_sum_next [2];
+  logic [20:0]        accumulator_carry_next [2];
+  logic signed [20:0] accumulator [2];
 
   logic               last4;
   logic               last5;
   logic [3:0]         shift5;
   logic [2:0]         lane5;
-  logic signed [20:0] shifted [4];
-  logic [6:0]         hidden_new [4];
-  logic [7:0]         embedding [4];
+  logic signed [20:0] shifted [2];
+  logic [6:0]         hidden_new [2];
+  logic [7:0]         embedding [2];
   logic               hidden_step;
   logic               key_step;
   logic               rotate;
   logic [7:0]         lane_enable;
   logic [7:0]         lane_clk;
-  logic [6:0]         lane_head [4][8];
+  logic [6:0]         lane_head [2][8];
 
   // ==========================================================================
   // Read sequence
@@ -175,7 +175,7 @@ module xae_penc (
   always_ff @(posedge clk) begin
     if (reset) begin
       seq_state <= SEQ_IDLE;
-      seq_key   <= 2'd0;
+      seq_key   <= 1'b0;
       seq_row   <= 2'd0;
       seq_wait  <= 1'b0;
       seq_group <= 3'd0;
@@ -193,8 +193,8 @@ module xae_penc (
           if (seq_wait) begin
             seq_row <= (seq_row == 2'd2) ? 2'd0 : seq_row + 2'd1;
             if (seq_row == 2'd2) begin
-              seq_key <= seq_key + 2'd1;
-              if (seq_key == 2'd3) begin
+              seq_key <= ~seq_key;
+              if (seq_key) begin
                 seq_state <= SEQ_SETTLE_INPUTS;
               end
             end
@@ -300,11 +300,11 @@ module xae_penc (
   // Key batch
   // ==========================================================================
 
-  // Byte j of key b sits at byte 4j + b of the chain, so key 0 is read out
+  // Byte j of key b sits at byte 2j + b of the chain, so key 0 is read out
   // without a multiplexer. A load or pop shifts the chain by one byte with
-  // the new key entering every fourth byte. An update rotates the chain by
-  // one byte through the adder, four times per output unit.
-  assign updating     = embedding_count != 3'd0;
+  // the new key entering every other byte. An update rotates the chain by
+  // one byte through the adder, twice per output unit.
+  assign updating     = embedding_count != 2'd0;
   assign chain_enable = key_load | key_pop | updating;
 
   xae_clock_gate u_chain_gate (
@@ -320,18 +320,18 @@ module xae_penc (
 
   always_ff @(posedge chain_clk) begin
     for (int j = 0; j < 32; j++) begin
-      key_chain[32 * j +: 24] <= key_chain[32 * j + 8 +: 24];
+      key_chain[16 * j +: 8] <= key_chain[16 * j + 8 +: 8];
       if (updating) begin
-        key_chain[32 * j + 24 +: 8] <= (j == 31) ? updated_byte : key_chain[32 * j + 32 +: 8];
+        key_chain[16 * j + 8 +: 8] <= (j == 31) ? updated_byte : key_chain[16 * j + 16 +: 8];
       end else begin
-        key_chain[32 * j + 24 +: 8] <= key_data[8 * j +: 8];
+        key_chain[16 * j + 8 +: 8] <= key_data[8 * j +: 8];
       end
     end
   end
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      key_out[8 * j +: 8] = key_chain[32 * j +: 8];
+      key_out[8 * j +: 8] = key_chain[16 * j +: 8];
     end
   end
 
@@ -345,13 +345,11 @@ module xae_penc (
 
   always_ff @(posedge user_clk) begin
     slot_user[0] <= slot_user[1];
-    slot_user[1] <= slot_user[2];
-    slot_user[2] <= slot_user[3];
-    slot_user[3] <= key_user;
+    slot_user[1] <= key_user;
   end
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < 2; b++) begin
       slot_camera[b] = slot_user[b][24:22];
     end
   end
@@ -359,19 +357,19 @@ module xae_penc (
   // Embedding bytes of the last output unit, key 0 first
   always_ff @(posedge clk) begin
     if (reset) begin
-      embedding_count <= 3'd0;
+      embedding_count <= 2'd0;
     end else if (key_step) begin
-      embedding_count <= 3'd4;
+      embedding_count <= 2'd2;
     end else if (updating) begin
-      embedding_count <= embedding_count - 3'd1;
+      embedding_count <= embedding_count - 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (key_step) begin
-      embedding_queue <= {embedding[3], embedding[2], embedding[1], embedding[0]};
+      embedding_queue <= {embedding[1], embedding[0]};
     end else if (updating) begin
-      embedding_queue <= {8'd0, embedding_queue[31:8]};
+      embedding_queue <= {8'd0, embedding_queue[15:8]};
     end
   end
 
@@ -467,10 +465,10 @@ module xae_penc (
   );
 
   always_ff @(posedge inputs_clk) begin
-    for (int s = 0; s < 11; s++) begin
+    for (int s = 0; s < 5; s++) begin
       inputs[s] <= inputs[s + 1];
     end
-    inputs[11] <= inputs_new;
+    inputs[5] <= inputs_new;
   end
 
   // ==========================================================================
@@ -478,8 +476,8 @@ module xae_penc (
   // ==========================================================================
 
   // Operands of key b: x[0..7], x[8..11], or the heads of the hidden lanes.
-  // The one-hot selects are decoded a cycle ahead, because each drives 256
-  // multiplexer inputs.
+  // The one-hot selects are decoded a cycle ahead, because each drives up to
+  // 128 multiplexer inputs.
   always_ff @(posedge clk) begin
     operand_even   <= ~tag1.layer & ~tag1.word[0];
     operand_odd    <= ~tag1.layer & tag1.word[0];
@@ -487,7 +485,7 @@ module xae_penc (
   end
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < 2; b++) begin
       for (int n = 0; n < 8; n++) begin
         operands[b][8 * n +: 8] = ({8{operand_even}} & inputs[3 * b + n % 3][8 * (n / 3) +: 8])
                                 | ({8{operand_hidden}} & {1'b0, lane_head[b][n]});
@@ -500,7 +498,7 @@ module xae_penc (
     end
   end
 
-  // Radix-4 Booth digits of the weights, shared by the four keys
+  // Radix-4 Booth digits of the weights, shared by both keys
   always_comb begin
     for (int n = 0; n < 8; n++) begin
       for (int k = 0; k < 4; k++) begin
@@ -525,7 +523,7 @@ module xae_penc (
     end
   end
 
-  for (genvar b = 0; b < 4; b++) begin : g_key
+  for (genvar b = 0; b < 2; b++) begin : g_key
     for (genvar p = 0; p < 4; p++) begin : g_pair
       xae_penc_pair u_pair (
         .digit_one      (digit_one[8 * p +: 8]),
@@ -539,7 +537,7 @@ module xae_penc (
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < 2; b++) begin
       for (int p = 0; p < 4; p++) begin
         pair_sum[b][p]   <= pair_sum_next[b][p];
         pair_carry[b][p] <= pair_carry_next[b][p];
@@ -568,7 +566,7 @@ module xae_penc (
   assign offset_row = 21'h1d5800 | {11'd0, sign_count3, 6'd0};
   assign bias_row   = first3 ? 21'($signed(bias_word[16 * unit3 +: 16])) : 21'd0;
 
-  for (genvar b = 0; b < 4; b++) begin : g_accumulate
+  for (genvar b = 0; b < 2; b++) begin : g_accumulate
     logic [11:0][20:0] rows;
 
     always_comb begin
@@ -594,7 +592,7 @@ module xae_penc (
 
   always_ff @(posedge clk) begin
     if (tag3.op == OP_WEIGHT) begin
-      for (int b = 0; b < 4; b++) begin
+      for (int b = 0; b < 2; b++) begin
         accumulator_sum[b]   <= accumulator_sum_next[b];
         accumulator_carry[b] <= accumulator_carry_next[b];
       end
@@ -609,7 +607,7 @@ module xae_penc (
 
   always_ff @(posedge clk) begin
     if (tag4.op == OP_WEIGHT && last4) begin
-      for (int b = 0; b < 4; b++) begin
+      for (int b = 0; b < 2; b++) begin
         accumulator[b] <= accumulator_sum[b] + accumulator_carry[b];
       end
     end
@@ -626,7 +624,7 @@ module xae_penc (
   assign key_step    = (tag5.op == OP_WEIGHT) & tag5.layer & last5;
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < 2; b++) begin
       shifted[b]    = accumulator[b] >>> shift5;
       hidden_new[b] = clamp_hidden(shifted[b]);
       embedding[b]  = saturate8(shifted[b]);
@@ -649,7 +647,7 @@ module xae_penc (
       .gated_clk (lane_clk[n])
     );
 
-    for (genvar b = 0; b < 4; b++) begin : g_key
+    for (genvar b = 0; b < 2; b++) begin : g_key
       logic [6:0] entry [4];
 
       always_ff @(posedge lane_clk[n]) begin
@@ -673,7 +671,7 @@ module xae_penc (
         else $error("encoder started while busy");
       assert (!(busy && (key_load || key_pop)))
         else $error("key batch moved while encoding");
-      assert (!(key_step && embedding_count > 3'd1))
+      assert (!(key_step && embedding_count > 2'd1))
         else $error("output units too close");
     end
   end
