@@ -99,8 +99,8 @@ ignored, and so is bit 25 of every beat but the tile's first.
 
 ``s_axis_tok_tready`` is high only in the tile phase, which begins once the
 512th query of the frame has been broadcast and ends when beat 63 of the
-tile marked ``last_tile`` has been accepted. Within it, the block takes four
-keys, encodes them, and then takes the next four. Values are taken at most
+tile marked ``last_tile`` has been accepted. Within it, the block takes two
+keys, encodes them, and then takes the next two. Values are taken at most
 one every two cycles. A tile is started only when every partition has a
 free tile buffer.
 

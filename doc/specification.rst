@@ -213,13 +213,57 @@ and the RTL hold without overflow.
 --------------------
 
 The encoder reads one 64-bit word, eight weights, per cycle from the
-parameter memory. One key needs 176 weight words, 16 bias words and three
-matrix rows, so a key at a time would take about 6,300 cycles a tile. The
-encoder therefore applies each weight word to a batch of four keys, with 32
-multipliers. A batch takes about 230 cycles, and a tile of eight batches with
-its values about 2,000 cycles, within the 3,000-cycle budget that keeps the
-encoder off the critical rate of 4,096 cycles a tile. A batch of two would
-take about 3,700 cycles.
+parameter memory, and applies each weight word to a batch of two keys with
+16 multipliers. A batch reads 64 W1 words, 128 W2 words and 16 bias words,
+and the three camera rows of each key. The camera rows are read every other
+cycle, because one multiplier tree takes two passes for each row. Each bias
+word is read ahead of the four units that it serves.
+
+The ingress takes the two keys of a batch, waits until the encoder is idle,
+and then broadcasts the encoded keys. A batch at the ingress takes the
+following cycles.
+
+.. table:: Cycles of one batch
+
+   ===========================================  ======
+   Step                                         Cycles
+   ===========================================  ======
+   Token ready turnaround                       1
+   Two keys taken                               2
+   Camera rows, 3 per key, every other cycle    12
+   Inputs settle                                1
+   W1 and B1, 8 groups of 1 + 8 words           72
+   Hidden units settle                          2
+   W2 and B2, 8 groups of 1 + 16 words          136
+   Pipeline drain and key update                7
+   Busy seen by the ingress                     1
+   Two keys broadcast, two cycles apart         3
+   Total                                        237
+   ===========================================  ======
+
+The encoder is busy for 230 of these cycles. A tile of 16 batches and its 32
+values, taken every other cycle, takes 16 x 237 + 64 = 3,856 cycles from its
+first key to the first key of the next tile.
+
+The partitions score a tile in 8,192 cycles, and the next tile must be in
+their free buffers by then. The budget of the ingress is three quarters of
+that, 6,144 cycles. The last quarter is kept for gaps in the token stream,
+the credit round trip of section 4.2 and the latency of the broadcast chain
+and the tile loaders, which the ingress cannot overlap with a batch. The
+batch of two is the smallest that fits, as the following table shows.
+
+.. table:: Tile cycles at the ingress by batch size
+
+   =====  ===========  ===========  =============
+   Batch  Multipliers  Tile cycles  Share of tile
+   =====  ===========  ===========  =============
+   1      8            7,328        89%
+   2      16           3,856        47%
+   4      32           2,120        26%
+   =====  ===========  ===========  =============
+
+The batch of two leaves 2,288 cycles of margin below the budget. It also
+keeps up with a tile of 4,096 cycles, with 240 cycles to spare.
 
 4. Partition schedule
 =====================
