@@ -556,6 +556,24 @@ top. Both levels are over their planned sizes. The partition is within its
 ceiling, and the top's own logic is 7% over its ceiling, which the size
 check allows up to 1.5 times. The block comes to about 467,000 placed cells.
 
+The encoder in batches of two keys (section 3.6) has 16 multipliers in place
+of 32. The following table gives the synthesized cells of the top's own
+logic with each encoder. Both counts are from ``make top-synth`` with the
+partition's views from global placement, run ``synth-cadba4a`` for two keys
+and the same flow at commit a6e602c for four.
+
+.. table:: Top cells by encoder batch
+
+   =====  ===========  =============  =======  =====
+   Batch  Multipliers  xae_top (own)  Encoder  Share
+   =====  ===========  =============  =======  =====
+   4      32           41,837         25,247   60%
+   2      16           31,524         14,932   47%
+   =====  ===========  =============  =======  =====
+
+The four-key count of this flow is above the 34,271 of run
+``place-0534a8b``, and the table compares the two encoders within one flow.
+
 10. Power
 =========
 
