@@ -46,13 +46,15 @@ export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(TOP_MEMORY_LIB) $(XAE_SL
 # minimum given here. The east strip's minimum comes from routing: each bit
 # of the output row can come from either chain, so about 512 nets cross the
 # height of the central channel inside the strip, and at 12 um its vertical
-# tracks overflowed by about 20,000 at global routing.
+# tracks overflowed by about 20,000 at global routing. The growth from
+# synthesis to the final layout is that of the top's own cells in run
+# clean-1175498 (5,965 um2 at synthesis, 7,289 um2 final, 1.22).
 export XAE_WEST_UNITS          = u_penc u_ingress u_apb u_param_mem u_bcast_* u_reset_ctrl
 export XAE_EAST_UNITS          = u_row_merge
 export XAE_WEST_STRIP          = 30.0
 export XAE_EAST_STRIP          = 36.0
 export XAE_UTILIZATION         = 0.54
-export XAE_AREA_GROWTH         = 1.12
+export XAE_AREA_GROWTH         = 1.22
 export XAE_CHANNEL             = 10.0
 export XAE_EDGE_BAND           = 2.16
 export XAE_CORE_MARGIN         = 1.08
