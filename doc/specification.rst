@@ -509,24 +509,31 @@ bands trade data across the centre column. With a gap of one row pair the
 centre column's gap overflowed at global routing.
 
 The width follows from the synthesized cell area, counted with scan
-flip-flops, grown by 20% for taps, repair, the clock tree and hold buffers,
-divided by the 54% utilization, plus the 9,424 um2 of memories, all over the
-core height. The height is chosen so that the top comes out at 2.4:1 (8.2),
-and is a whole number of reserved-track periods plus one tenth of a period,
-so the partition keeps the reserved M6 tracks in both the R0 and the MX
-copy.
+flip-flops, grown by the allowance for taps, repair, the clock tree and hold
+buffers, divided by the 54% utilization, plus the 9,424 um2 of memories, all
+over the core height. The allowance is the growth from synthesis to the
+final layout of the last routed partition, run ``trial-bb3d7a4`` (6,931.7
+um2 at synthesis, 8,200.8 um2 on the final layout, 1.18). The allowance of
+1.20 before it gave 56.0% in run ``clean-1175498``. The height is chosen so
+that the top comes out at 2.4:1 (8.2), and is a whole number of
+reserved-track periods plus one tenth of a period, so the partition keeps
+the reserved M6 tracks in both the R0 and the MX copy. The outline below is
+derived from the eight-lane synthesis, run ``synth-2f7cdd8``.
 
 .. table:: Partition outline
 
    =========================  ====================
    Item                       Value
    =========================  ====================
-   Cell area at synthesis     6,938 um2
+   Cell area at synthesis     5,358 um2
    Memory area                9,424 um2
-   Area allowance             1.20
-   Outline                    168.912 x 151.392 um
-   Utilization after tree     54.4%
+   Area allowance             1.18
+   Outline                    152.496 x 142.752 um
+   Die area                   21,769 um2
    =========================  ====================
+
+The sixteen-lane partition was 167.616 x 151.392 um, from 6,845 um2 of
+cells with an allowance of 1.20.
 
 8.2 Top
 -------
@@ -538,7 +545,9 @@ row merge. Tokens and queries enter on the west edge, rows leave on the east
 edge, and APB, clocks and scan are on the north edge.
 
 The west strip is as wide as the cell area of its units needs at the
-planned utilization over the core height. The east strip is set by routing
+planned utilization over the core height, with the growth of the top's own
+cells from synthesis to the final layout in run ``clean-1175498`` (1.22).
+The east strip is set by routing
 instead. Each bit of the output row can come from either chain, so about 512
 nets cross the height of the central channel inside the strip, besides the
 row merge's own wiring. At 12 um its vertical tracks overflowed by about
@@ -553,11 +562,16 @@ channels and the strips give, and is the top's outline goal.
    =========================  ====================
    Item                       Value
    =========================  ====================
-   Outline                    794.880 x 319.360 um
-   Die area                   253,853 um2
-   Aspect                     2.49
+   Partition                  152.496 x 142.752 um
+   West strip                 39.744 um
+   East strip                 36.288 um
+   Outline                    725.760 x 302.080 um
+   Die area                   219,238 um2
+   Aspect                     2.40
    Channels                   10 um
    =========================  ====================
+
+The sixteen-lane block was 794.880 x 319.360 um (2.49:1).
 
 9. Sizing
 =========
