@@ -319,6 +319,92 @@ top-eco:     $(BUILD)/xae_top/eco.done
 top-final:   $(BUILD)/xae_top/final.done
 
 # ============================================================================
+# Hand-off
+# ============================================================================
+
+HANDOFF        = $(BUILD)/handoff
+HANDOFF_LEVELS = xae_slice xae_top
+HANDOFF_FILES  = .gds .lef .v _func.sdc _shift.sdc _common.sdc _manufacturability.txt \
+                 $(foreach corner,slow fast typical,_$(corner).lib _$(corner).latency _$(corner).spef)
+
+# HANDOFF_FROM names the build folder of another checkout, such as a release
+# run. Its final databases and sign-off extraction are taken as they stand,
+# because this checkout's stamps can't vouch for them, so no stage runs and
+# only the content of the inputs stamps the views.
+HANDOFF_FROM   ?=
+HANDOFF_SOURCE  = $(or $(HANDOFF_FROM),$(BUILD))
+handoff_final   = $(HANDOFF_SOURCE)/$(1)/results/asap7/$(1)/base/6_final
+handoff_ready   = $(if $(HANDOFF_FROM),$(HANDOFF_FROM)/$(1)/final.done,$(BUILD)/$(1)/final.done)
+handoff_inputs  = $(addprefix $(call handoff_final,$(1)),.odb .gds .v) $(XAE_SDC_$(1)) \
+                  $(foreach mode,func shift common,constraints/$(1)_$(mode).sdc) \
+                  flow/common/write_views.tcl flow/common/handoff_parasitics.py flow/signoff/manufacturability.py
+
+# Libraries by level and corner. The top reads the partition's hand-off views.
+HANDOFF_LIBS_xae_slice_slow    = $$($(call orfs_var,xae_slice,SLOW_LIB_FILES))
+HANDOFF_LIBS_xae_slice_fast    = $$($(call orfs_var,xae_slice,FAST_LIB_FILES))
+HANDOFF_LIBS_xae_slice_typical = $$($(call orfs_var,xae_slice,TC_NLDM_LIB_FILES)) $$($(call orfs_var,xae_slice,SLICE_MACRO_LIBS))
+HANDOFF_LIBS_xae_top_slow      = $$(XAE_SLICE_VIEWS=$(HANDOFF)/xae_slice $(call orfs_var,xae_top,SLOW_LIB_FILES))
+HANDOFF_LIBS_xae_top_fast      = $$(XAE_SLICE_VIEWS=$(HANDOFF)/xae_slice $(call orfs_var,xae_top,FAST_LIB_FILES))
+HANDOFF_LIBS_xae_top_typical   = $$($(call orfs_var,xae_top,TC_NLDM_LIB_FILES)) $$($(call orfs_var,xae_top,TOP_MEMORY_LIB)) \
+                                 $(HANDOFF)/xae_slice/xae_slice_typical.lib
+
+# $(call handoff_view,LEVEL,CORNER) writes the Liberty view, and the abstract
+# at slow, from the final database and that corner's SPEF
+handoff_view = XAE_LEVEL=$(1) XAE_CORNER=$(2) XAE_ODB=$(call handoff_final,$(1)).odb \
+	XAE_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef XAE_TREE_BUILT=1 XAE_SDC=$(XAE_SDC_$(1)) \
+	XAE_VIEWS=$(HANDOFF)/$(1) PLATFORM_DIR=$(PLATFORM_COPY) XAE_LIBS="$(HANDOFF_LIBS_$(1)_$(2))" \
+	$(call openroad_run,handoff,flow/common/write_views.tcl,$(1)_$(2))
+
+$(HANDOFF_LEVELS:%=$(HANDOFF)/stamps/%.sha): $(HANDOFF)/stamps/%.sha: FORCE
+	$(call stamp,$(call handoff_inputs,$*),$(HANDOFF_SOURCE))
+
+$(HANDOFF)/xae_slice.done: $(call handoff_ready,xae_slice)
+$(HANDOFF)/xae_top.done:   $(call handoff_ready,xae_top) $(HANDOFF)/xae_slice.done
+
+$(HANDOFF_LEVELS:%=$(HANDOFF)/%.done): $(HANDOFF)/%.done: $(HANDOFF)/stamps/%.sha $(BUILD)/platform/platform.done
+	rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$* $(HANDOFF)/run
+	@for file in $(call handoff_inputs,$*); do \
+	  [ -s $$file ] || { echo "Hand-off: $$file missing or empty"; exit 1; }; done
+
+# Sign-off's SPEF, layout and constraints
+	flow/common/handoff_parasitics.py --odb $(call handoff_final,$*).odb --key build/$*/$(call ODB_FINAL,$*) \
+	  --prefix $(HANDOFF)/$*/$* $(HANDOFF_SOURCE)/signoff/$* $(HANDOFF_SOURCE)/signoff/flat_parasitics/$*
+	cp $(call handoff_final,$*).gds $(HANDOFF)/$*/$*.gds
+	cp $(call handoff_final,$*).v $(HANDOFF)/$*/$*.v
+	cp $(foreach mode,func shift common,constraints/$*_$(mode).sdc) $(HANDOFF)/$*/
+
+# Liberty views and abstract
+	$(call handoff_view,$*,slow)
+	$(call handoff_view,$*,fast)
+	$(call handoff_view,$*,typical)
+
+# Manufacturability counts. A failing count still writes the report, which
+# is handed over as it stands, so only a missing report stops the target.
+	openroad -python -no_splash -exit flow/signoff/manufacturability.py --level $* \
+	  --odb $(call handoff_final,$*).odb --report $(HANDOFF)/$*/$*_manufacturability.txt \
+	  > $(HANDOFF)/run/$*_manufacturability.log 2>&1 || true
+
+# Every view present and readable
+	@for suffix in $(HANDOFF_FILES); do \
+	  [ -s $(HANDOFF)/$*/$*$$suffix ] || { echo "Hand-off: $*$$suffix missing or empty"; exit 1; }; done
+	sta -no_init -no_splash -exit <(for corner in slow fast typical; do \
+	  echo "read_liberty $(HANDOFF)/$*/$*_$$corner.lib"; echo "puts [get_full_name [get_lib_cells $*_$$corner/$*]]"; done) \
+	  2>&1 | tee $(HANDOFF)/run/$*_read_liberty.log
+	openroad -no_init -no_splash -exit <(echo "read_lef $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef"; \
+	  echo "read_lef $(HANDOFF)/$*/$*.lef"; echo "puts [[[ord::get_db] findMaster $*] getName]") \
+	  2>&1 | tee $(HANDOFF)/run/$*_read_lef.log
+	$${PYTHON_EXE:-python3} -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  top = layout.top_cell(); print("GDS:", top.name, top.dbbox()); sys.exit(top.name != sys.argv[2] or top.bbox().empty())' \
+	  $(HANDOFF)/$*/$*.gds $*
+
+	cd $(HANDOFF)/$* && sha256sum $(addprefix $*,$(HANDOFF_FILES)) > SHA256SUMS
+	touch $@
+
+.PHONY: handoff
+handoff: $(HANDOFF_LEVELS:%=$(HANDOFF)/%.done)
+	@cd $(HANDOFF) && ls -l $(HANDOFF_LEVELS)
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
@@ -350,6 +436,7 @@ help:
 	@echo "Targets by level and stage:"
 	@echo "  slice-synth slice-floorplan slice-place slice-views slice-picture"
 	@echo "  top-synth top-floorplan top-place top-picture"
+	@echo "  handoff (views of both final databases into build/handoff; HANDOFF_FROM=FOLDER takes another build's)"
 	@echo "  ci-flow (partition through placement, with the floorplan check)"
 
 include flow/checks.mk
