@@ -13,35 +13,91 @@ the reserved M6 and M7 tracks. Its function, ports and registers are given
 in the Arnprior-XAE specification and the Arnprior-XAE interface
 specification.
 
-1. Hand-off files
+1. Hand-off views
 =================
 
-Every file is built by the Makefile from the repository. ``make signoff``
-builds both levels to GDS, the partition first, and runs the sign-off.
+``make handoff`` writes the views of both levels into
+``build/handoff/xae_slice/`` and ``build/handoff/xae_top/``. They come from
+the final database of each level (``make slice-final``, ``make top-final``)
+and from sign-off's extraction of that database, so ``make signoff``, or
+``signoff run`` with ``--only parasitics`` for each level, must have run on
+it. The target fails when an input or a view is missing or empty, or when
+a Liberty view does not load in OpenSTA, an abstract in OpenROAD or a GDS in
+KLayout.
 
-.. table:: Hand-off files
+Each level's folder contains the following files, named here for the
+partition.
 
-   ==================  =================================================  ============================
-   View                File                                               Made by
-   ==================  =================================================  ============================
-   GDS                 ``results/asap7/<level>/base/6_final.gds``         ``make slice-final``,
-                                                                          ``make top-final``
-   Netlist             ``results/asap7/<level>/base/6_final.v``           same
-   SPEF                ``results/asap7/<level>/base/6_final.spef``        same
-   Constraints         ``constraints/<level>_func.sdc``, ``_shift.sdc``   committed
-   Partition LEF       ``views/xae_slice.lef``                            ``make slice-views``
-   Partition Liberty   ``views/xae_slice_<corner>.lib``                   same, one session a corner
-   Partition latency   ``views/xae_slice_<corner>.latency``               same
-   Manufacturability   ``build/signoff/manufacturability_<level>.txt``    ``make signoff``
-   ==================  =================================================  ============================
+.. table:: Hand-off views
 
-The results and views paths are under ``build/<level>/``.
+   =================  ===================================  ==============  =============================  ========================
+   View               File                                 Corner or mode  Source                         Made by
+   =================  ===================================  ==============  =============================  ========================
+   GDS                ``xae_slice.gds``                                    finishing, ``6_final.gds``     ORFS GDS merge
+   LEF abstract       ``xae_slice.lef``                                    finishing, ``6_final.odb``     ``write_abstract_lef``
+   Liberty            ``xae_slice_slow.lib``               slow (SS)       ``6_final.odb``, slow SPEF     ``write_timing_model``
+   Liberty            ``xae_slice_fast.lib``               fast (FF)       ``6_final.odb``, fast SPEF     ``write_timing_model``
+   Liberty            ``xae_slice_typical.lib``            typical (TT)    ``6_final.odb``, typical SPEF  ``write_timing_model``
+   Clock insertion    ``xae_slice_<corner>.latency``       each corner     as the Liberty view            ``write_views.tcl``
+   Netlist            ``xae_slice.v``                                      finishing, ``6_final.v``       ORFS finishing
+   SPEF               ``xae_slice_<corner>.spef``          SS, FF, TT      ``6_final.odb``                sign-off's extraction
+   SDC                ``xae_slice_func.sdc``               func            ``constraints/``               committed
+   SDC                ``xae_slice_shift.sdc``              shift           ``constraints/``               committed
+   SDC                ``xae_slice_common.sdc``             func, shift     ``constraints/``               committed
+   Manufacturability  ``xae_slice_manufacturability.txt``                  ``6_final.odb``                ``manufacturability.py``
+   Checksums          ``SHA256SUMS``                                       the files above                ``sha256sum``
+   =================  ===================================  ==============  =============================  ========================
 
-The partition's Liberty views are written from an SDC without a driving
-cell on its inputs, each corner in a session of its own, so no view carries
-another corner's delays. The latency file holds the partition's mean
-register clock insertion at that corner, which the top's clock tree is
-balanced against.
+The Liberty views and the abstract are written by
+``flow/common/write_views.tcl`` in one OpenROAD session a corner, with only
+that corner's libraries loaded, because with several corners loaded the fast
+view takes the slow corner's clock-to-output and hides hold misses at the
+level above. The abstract comes from the slow session. Each view is timed
+through the built clock tree on the level's flow constraints
+(``xae_slice_flow.sdc``, ``xae_top_flow.sdc``), which time the functional and
+the scan paths together at the functional clock periods. The views are
+written without ``set_driving_cell`` on the inputs, because
+``write_timing_model`` counts the clock port's driving cell into every arc.
+On the partition of run ``clean-1175498`` at fast, that cell added 11.0 ps to
+every clock-to-output arc. The top's views read the partition's hand-off view
+of the same corner.
+
+The ``clk`` pin of the top's views carries the block's clock insertion as
+minimum and maximum clock tree paths. The latency file holds the mean
+register clock insertion in seconds. The partition's file is the one the
+top's clock tree is balanced against.
+
+The SPEF files are sign-off's extraction, taken from the sign-off run whose
+report names the final database's own hash (``build/signoff/<level>``, else
+``build/signoff/flat_parasitics/<level>``). They are the parasitics that
+sign-off and the flat timing run time the design with. The kit has one set
+of extraction rules, so the three corners hold the same extraction. It
+matches the flow's ``6_final.spef`` apart from the hierarchy divider (``|``
+in place of ``/``).
+
+The mode files source the common file beside them and the sign-off tool's
+``sdc.tcl``, which places each port budget at the layout's mean clock
+arrival.
+
+The memories (``fakeram7_64x256`` and ``fakeram7_64x28`` in the partition,
+``fakeram_256x64`` in the top) have a typical Liberty view only. The slow and
+fast views therefore time them from typical data, with the constraints'
+memory derate (1.10 late, 0.90 early) in place of a corner. In the views this
+concerns only the partition's setup and hold arcs of ``row_in_valid`` and
+``row_out_ready``, whose paths reach the memories' inputs. No other port of
+either level reaches a memory without a register between them (run
+``clean-1175498``). Inside the partition, every memory path that sign-off
+times at SS and FF rests on the same typical view.
+
+The abstracts obstruct every layer they use over the whole outline. The
+reserved M6 and M7 tracks of section 2 are therefore not open in
+``xae_top.lef``, and must be given to the SoC's router from the rule in that
+section.
+
+The views of a build folder other than ``build/``, such as a release run,
+are made with ``make handoff HANDOFF_FROM=<folder>``. Its final databases
+and sign-off extraction are read as they stand, no stage of this checkout
+runs, and the views are still written into ``build/handoff/``.
 
 2. Placement and pins
 =====================

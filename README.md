@@ -76,6 +76,7 @@ make test            # the checks that CI runs
 make slice-final     # partition to GDS
 make top-final       # top level to GDS, after the partition's views
 make signoff         # both levels to GDS, signoff at both levels, own checks
+make handoff         # hand-off views of both levels into build/handoff
 ```
 
 `build/` holds every result and is not committed.
