@@ -221,49 +221,57 @@ word is read ahead of the four units that it serves.
 
 The ingress takes the two keys of a batch, waits until the encoder is idle,
 and then broadcasts the encoded keys. A batch at the ingress takes the
-following cycles.
+following cycles. The last column gives the same steps for a batch of ``n``
+keys. Four steps grow with the batch, and the key update at the end of the
+drain takes one cycle for each key.
 
 .. table:: Cycles of one batch
 
-   ===========================================  ======
-   Step                                         Cycles
-   ===========================================  ======
-   Token ready turnaround                       1
-   Two keys taken                               2
-   Camera rows, 3 per key, every other cycle    12
-   Inputs settle                                1
-   W1 and B1, 8 groups of 1 + 8 words           72
-   Hidden units settle                          2
-   W2 and B2, 8 groups of 1 + 16 words          136
-   Pipeline drain and key update                7
-   Busy seen by the ingress                     1
-   Two keys broadcast, two cycles apart         3
-   Total                                        237
-   ===========================================  ======
+   ===========================================  ======  ==========
+   Step                                         Cycles  Batch of n
+   ===========================================  ======  ==========
+   Token ready turnaround                       1       1
+   Keys taken, one a cycle                      2       n
+   Camera rows, 3 per key, every other cycle    12      6n
+   Inputs settle                                1       1
+   W1 and B1, 8 groups of 1 + 8 words           72      72
+   Hidden units settle                          2       2
+   W2 and B2, 8 groups of 1 + 16 words          136     136
+   Pipeline drain and key update                7       5 + n
+   Busy seen by the ingress                     1       1
+   Keys broadcast, two cycles apart             3       2n - 1
+   Total                                        237     217 + 10n
+   ===========================================  ======  ==========
 
-The encoder is busy for 230 of these cycles. A tile of 16 batches and its 32
-values, taken every other cycle, takes 16 x 237 + 64 = 3,856 cycles from its
-first key to the first key of the next tile.
+The encoder is busy for 230 of these cycles. The first encoded key leaves
+the ingress 233 cycles after the batch's first key is accepted. A tile of 16
+batches and its 32 values, taken every other cycle, takes 16 x 237 + 64 =
+3,856 cycles from its first key to the first key of the next tile.
 
 The partitions score a tile in 8,192 cycles, and the next tile must be in
 their free buffers by then. The budget of the ingress is three quarters of
 that, 6,144 cycles. The last quarter is kept for gaps in the token stream,
 the credit round trip of section 4.2 and the latency of the broadcast chain
-and the tile loaders, which the ingress cannot overlap with a batch. The
-batch of two is the smallest that fits, as the following table shows.
+and the tile loaders, which the ingress cannot overlap with a batch.
+
+The following table applies the last column above to each batch size. A
+tile takes ``32/n`` batches of ``217 + 10n`` cycles and 64 cycles of values.
+The rows for two and four keys were also measured in the testbench's
+workload run, the four-key row with the encoder and ingress of commit
+a6e602c. The row for one key is counted only. The batch of two is the
+smallest within the budget.
 
 .. table:: Tile cycles at the ingress by batch size
 
-   =====  ===========  ===========  =============
-   Batch  Multipliers  Tile cycles  Share of tile
-   =====  ===========  ===========  =============
-   1      8            7,328        89%
-   2      16           3,856        47%
-   4      32           2,120        26%
-   =====  ===========  ===========  =============
+   =====  ===========  ============  ===========  =============
+   Batch  Multipliers  Batch cycles  Tile cycles  Share of tile
+   =====  ===========  ============  ===========  =============
+   1      8            227           7,328        89%
+   2      16           237           3,856        47%
+   4      32           257           2,120        26%
+   =====  ===========  ============  ===========  =============
 
-The batch of two leaves 2,288 cycles of margin below the budget. It also
-keeps up with a tile of 4,096 cycles, with 240 cycles to spare.
+The batch of two leaves 2,288 cycles of margin below the budget.
 
 4. Partition schedule
 =====================
@@ -273,16 +281,21 @@ keeps up with a tile of 4,096 cycles, with 240 cycles to spare.
 
 A partition scores one query-key pair every four cycles on 8 INT8 lanes. It
 works through a tile query by query, 32 keys for each query, so a tile
-against 64 queries takes 64 x 32 x 4 = 8,192 cycles. The key and value
-memories are each read once a pair, the value two cycles after the key, and
-the tile loader writes them in the other cycles. A held beat that meets a
-read is written in the next cycle, before the next broadcast beat arrives.
+against 64 queries takes 64 x 32 x 4 = 8,192 cycles. Cycle numbers in this
+section and in section 4.3 count from the tile's first key read, so the key
+of pair ``(q, k)`` is read in cycle ``128q + 4k``. The key and value memories
+are each read once a pair, the value six cycles after the key, and the tile
+loader writes them in the other cycles. A held beat that meets a read is
+written in the next cycle, before the next broadcast beat arrives.
 
 The four cycles of a pair take the elements in quarters, as the following
 table gives. The score lanes add the products of a quarter in each cycle, and
 the partial sums meet in a single register. Accumulator lane ``l`` (0 to 7)
 updates element ``l + 8n`` in cycle ``n``, so it holds elements ``l``,
-``l + 8``, ``l + 16`` and ``l + 24``.
+``l + 8``, ``l + 16`` and ``l + 24``. For a pair whose key is read in cycle
+``K``, the score lanes run in cycles ``K + 2`` to ``K + 5`` and the score is
+ready in cycle ``K + 7``. The accumulator lanes multiply in cycles ``K + 8``
+to ``K + 11``, and each element is written in the cycle after its multiply.
 
 .. table:: Elements by cycle of the pair
 
@@ -297,26 +310,41 @@ updates element ``l + 8n`` in cycle ``n``, so it holds elements ``l``,
 
 The running maximum, sum and accumulators of the current query are held in
 registers while its 32 keys are scored. The next query's state is read into a
-prefetch register at the 17th key of the current query. The accumulators
-hold the finished state of every element in exactly one cycle, the one in
-which elements 0 to 7 take the next query's first update, and the state is
-written to the memories in that cycle. No separate write-back register is
-needed and one query follows the next with no idle cycle. Only the maximum
-is held in a 12-bit register until the store, because the next query's
-first score replaces it two cycles earlier.
+prefetch register together with the key of the current query's 17th pair, in
+cycle ``128q + 64``. The state of query ``q`` is written to the memories 13
+cycles after the key read of its last pair, in cycle ``128q + 137``. In that
+cycle the accumulators hold the finished state of every element, because
+elements 8 to 31 have had their last update and elements 0 to 7 take the
+next query's first update only at the end of the cycle. No separate
+write-back register is needed and one query follows the next with no idle
+cycle. The store is timed from the query's own last pair and does not wait
+for a next query, so query 63 is stored in cycle 8,201 in every tile,
+including the last tile of a frame. Only the maximum is held in a 12-bit
+register until the store, because the next query's first score replaces it
+two cycles earlier.
 
-Exactly one of ``alpha`` and ``p`` equals 256 in every update, because either
-the maximum rises (``p = 256``) or it holds (``alpha = 256``). Each lane
+At least one of ``alpha`` and ``p`` equals 256 in every update, because
+either the maximum rises (``p = 256``) or it holds (``alpha = 256``). A score
+equal to the maximum makes both 256 and is taken as a hold. Each lane
 therefore uses one multiplier, for ``o * E`` or for ``E * v``. Each lane
 registers its own copy of the operand selects and of the normalizer's
 select, because a single register that drives all lanes cannot reach them
-within the cycle. The first tile of a frame starts from the initial state of
-section 3.3 and reads no state.
+within the cycle.
+
+In the first tile of a frame, the first pair of every query takes the
+initial state of section 3.3 in place of the prefetch register, and no state
+is prefetched for queries 1 to 63. In cycle 8,128 query 63 of that tile
+still prefetches query 0 for the next tile, reading the state that query 0
+stored in cycle 137. In the last tile of a frame query 63 makes no prefetch,
+so a frame of one tile reads no state before its rows.
 
 During the output drain the normalizer uses the eight lane multipliers,
-which are idle then. Each forms two of the 16 mantissa products of a half
-row in one cycle, with the two mantissas 16 bits apart in its 24-bit
-multiplicand, so a half row still takes one cycle. The upper mantissa fills
+which are idle then. The last pair of a frame multiplies in cycles 8,196 to
+8,199 and writes its last elements in cycle 8,200. The normalizer takes the
+multipliers from cycle 8,204, two cycles after its first state read
+(section 4.3). Each forms two of the 16 mantissa products of a half row in
+one cycle, with the two mantissas 16 bits apart in its 24-bit multiplicand,
+so a half row still takes one cycle. The upper mantissa fills
 the multiplicand's sign bit, so its product comes out short by ``r * 256``
 modulo 2^16, and the rounding stage adds ``r`` back to its upper byte when
 the element is nonzero.
@@ -326,9 +354,9 @@ every four cycles. Each is a loop of two register stages, the multiply and
 then the add with its clamp. The two stages of an accumulator lane serve its
 four elements in turn. No multicycle exception is needed.
 
-The next tile starts in the cycle after the last pair of the current tile if
-its buffer is full. A tile buffer becomes free once the last value of its
-tile has been read.
+If the next tile's buffer is full, its first key is read in cycle 8,192,
+the cycle after the last pair of the current tile. A tile buffer becomes
+free once the last value of its tile has been read, in cycle 8,194.
 
 4.2 Tile credit
 ---------------
@@ -340,21 +368,30 @@ first key beat of a tile. After it receives a tile marked last, a partition
 holds its free buffers unclaimed and its credit low until all 64 rows of the
 frame have left it.
 
-The top starts a tile only when both rows give credit. It checks the credit
-at least 128 cycles after the previous tile's first beat, which is longer
-than the round trip through the chain (about 10 cycles), so the credit that
-it reads includes every claim.
+The top starts a tile only when both rows give credit. The broadcast heads
+register the credit once more, so the claim of the east-most partition is
+seen at the ingress 10 cycles after the top sends the key beat that makes
+it. The ingress samples the credit in every cycle from the one after the
+previous tile's beat 63 is accepted, and raises the token ready in the next
+cycle only if both rows give credit. The previous tile claimed its buffers
+with its first broadcast key, not with its first accepted token, and the 64
+broadcast beats of a tile are at least two cycles apart. That key therefore
+left the top at least 127 cycles before the first sample, and the credit
+that the ingress reads includes every claim. With the encoder of section 3.6
+and tokens offered in every cycle, the gap is 3,622 cycles.
 
 4.3 Rows
 --------
 
 After the last tile, a partition reads the final state of each query in
 index order, normalizes it (section 3.4) and sends it east as two 256-bit
-halves, elements 0 to 15 first. Each partition registers the row chain once,
-at its east edge, in a stage with a two-entry skid buffer and a registered
-ready. The stage takes a whole row, both halves, from one source before it
-switches. When both its own rows and rows from the west wait, it alternates
-between them row by row.
+halves, elements 0 to 15 first. The store of query 63 in cycle 8,201 of the
+last tile starts the drain, and the first final-state read follows in cycle
+8,202, so the single-port state memories never take a read and a write in
+one cycle. Each partition registers the row chain once, at its east edge, in
+a stage with a two-entry skid buffer and a registered ready. The stage takes
+a whole row, both halves, from one source before it switches. When both its
+own rows and rows from the west wait, it alternates between them row by row.
 
 The path of a row from the final-state read to the east handshake, with no
 contention, is budgeted as follows.
@@ -599,10 +636,12 @@ eight-lane count from run ``synth-2f7cdd8``, which has not been placed. Its
 cell area is 4,998 um2 besides the memories. In the eight-lane partition the
 accumulator lanes with their multipliers are about 14,400 cells and the
 normalizer about 12,000. The partition is 47% over its planned size and
-within its ceiling. The encoder's 32 multiply-accumulate lanes are about 60%
-of the top, whose own logic is 7% over its ceiling, which the size check
-allows up to 1.5 times. With sixteen lanes the block came to about 467,000
-placed cells.
+within its ceiling. The ``xae_top`` row is the top with the four-key
+encoder, whose 32 multipliers were about 60% of its own logic. With the
+two-key encoder the top's own logic is 31,524 cells at synthesis, 1.5% below
+its ceiling, and the encoder is 47% of it, as the second table below gives.
+That top has not been placed.
+With sixteen lanes the block came to about 467,000 placed cells.
 
 The encoder in batches of two keys (section 3.6) has 16 multipliers in place
 of 32. The following table gives the synthesized cells of the top's own
