@@ -27,7 +27,7 @@ run yet is marked as planned.
          query load at the end of a frame overwrites             the east port.
          queries still in use.
    R2    Tokens at one beat a cycle outrun the single  High      The top spaces broadcast beats at least two   Bench runs ``tokrate`` and ``workload``
-         port of the tile memories, which scoring                cycles apart, and each loader holds one       (``tile_cycles`` is 4,096)
+         port of the tile memories, which scoring                cycles apart, and each loader holds one       (``tile_cycles`` is 8,192)
          reads every second cycle.                               beat.
    R3    Two or three registers in each pass-through   High      One register per partition, at its east       Row latency test: 11 cycles against 14
          partition bring a west row to 15 or 16                  edge. Budget 5 + 4 + 2 + 1 = 12 cycles.
@@ -72,4 +72,55 @@ run yet is marked as planned.
    R16   A core reset of 7 cycles (8.75 ns) can fall   Medium    The minimum core reset is 32 clk cycles and   Bench runs ``core_reset`` and
          between two pclk edges, so the APB side                 40 ns, four pclk periods. A pending access    ``both_resets``
          never sees it and the handshake hangs.                  then ends with pslverr.
+   ====  ============================================  ========  ============================================  ==========================================
+
+2. Eight-lane change
+====================
+
+The partition was changed from 16 to 8 lanes, and the encoder from batches
+of four keys to batches of two, after the first synthesis counted 52,526
+cells a partition against 27,000 planned. The changed specification was read
+against the requirements by one reader who had no part in it, working the
+tile schedule, the memory slots, the loops, the drain, the credit, the
+encoder budget and the sizing cycle by cycle. E1 and E2 were found when the
+change was planned, and F1 to F7 by that reading. Every F finding was a
+statement that could be read two ways, and in each case the RTL was found to
+do what the corrected text now says.
+
+.. table:: Findings of the eight-lane change
+
+   ====  ============================================  ========  ============================================  ==========================================
+   ID    Failing case                                  Severity  Fix                                           Covered by
+   ====  ============================================  ========  ============================================  ==========================================
+   E1    Eight lanes still leave the partition about   High      The overrun is recorded. Section 9 gives      Cell counts of the eight-lane synthesis
+         38,000 cells, because the state registers,              the measured eight-lane counts beside the     and placement in the specification,
+         skid buffers, loader, softmax and                       planned sizes, and the README's targets       section 9, and the run table
+         normalizer do not scale with lanes.                     table shows both. Nothing is padded or cut.
+   E2    An outline derived from the sixteen-lane      Medium    The partition outline is derived from the     Utilization, channel and outline checks on
+         netlist leaves the eight-lane partition                 eight-lane synthesis with the growth of the   the final layout (planned, baseline run)
+         near 39% utilization.                                   last routed run (1.18), and the top from it
+                                                                 at 2.40:1.
+   F1    "The first tile reads no state" can be read   Medium    Section 4.1 states that the first tile's      Bench runs ``workload``, ``stalls``,
+         as no prefetch at all during the first                  queries start from the initial state and      ``tokrate``, ``basic`` (several tiles) and
+         tile, so query 0 would start the second                 that query 63 prefetches query 0 in cycle     ``onetile``
+         tile from a stale register.                             8,128 of every tile but the last.
+   F2    The store of query 63 in the last tile was    Medium    Query q is stored in cycle 128q + 137 of      Every bench run that ends a frame
+         tied to the next query's first update,                  every tile, the last one included.
+         which does not exist.
+   F3    A drain started right after the last pair     Medium    Section 4.1 gives the drain cycles: the       Bench runs ``workload`` and ``stalls``
+         would meet the last pair on the lane                    store of query 63 in cycle 8,201, the first
+         multipliers and the last store on the                   drain read in 8,202 and the lane hand-over
+         state memories.                                         in 8,204.
+   F4    The credit check, read as counting from the   Low       Section 4.2 states that credit is sampled     Bench runs ``workload``, ``tokrate`` and
+         first accepted token, could see a buffer                from the cycle after the previous tile's      ``stalls``
+         free that the encoder's first key will                  last beat, by which time that tile's first
+         claim 233 cycles later.                                 key has claimed its buffer.
+   F5    The block is about 1.5 times the planned      Medium    Section 9 states the block total and the      Cell counts in section 9 and the run table
+         232,000 placed cells and no total is                    overrun, as E1.
+         stated.
+   F6    Section 9 still described the top with the    Low       The sentences now give the two-key top's      Cell counts in section 9
+         four-key encoder.                                       count and share.
+   F7    The encoder's batch table cannot be derived   Low       One rule, 217 + 10n cycles a batch of n       Bench run ``workload`` (two keys: 237
+         from its per-step table.                                keys, with the measured and counted rows      cycles a batch, 3,856 a tile)
+                                                                 marked.
    ====  ============================================  ========  ============================================  ==========================================
