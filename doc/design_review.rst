@@ -51,7 +51,7 @@ run yet is marked as planned.
          off the M4 tracks.                                      M5. Memories R0 or MY only, origins on the    access errors (planned)
                                                                  M4 track phase.
    R10   The output state memory has no free slot for  Medium    A prefetch register for the next query's      Bench run ``workload``: ``tile_cycles`` is
-         the next query's read, which costs a bubble             state. The finished state is stored in the    4,096
+         the next query's read, which costs a bubble             state. The finished state is stored in the    8,192
          of at least two cycles a query.                         one cycle in which the accumulators hold it.
    R11   Hold buffers on about 1,620 memory inputs     Medium    Memory clock pins on the register tree, and   Cell counts of the first placed run in the
          are missing from the size plan.                         the lane count checked at first placement.    run table
