@@ -52,9 +52,11 @@ proc take_slot {target} {
 proc place_pair {west east y} {
   if {$west != ""} {
     edge_pin $west M6 west $y
+    pin_keepout M6 west $y 0.040
   }
   if {$east != ""} {
     edge_pin $east M6 east $y
+    pin_keepout M6 east $y 0.040
   }
 }
 
