@@ -87,10 +87,32 @@ proc via_fits {via x y lower_name lower upper_name upper} {
   return 1
 }
 
-# One via wherever a net's shapes on two adjacent layers cross, extra lower
+# Via centres in a crossing: its middle, and with a cut pitch a row along
+# its longer side
+proc via_sites {x1 y1 x2 y2 cut_pitch} {
+  set x [expr {($x1 + $x2) / 2}]
+  set y [expr {($y1 + $y2) / 2}]
+  set sites [list $x $y]
+  if {$cut_pitch <= 0} {
+    return $sites
+  }
+  set along_x [expr {$x2 - $x1 > $y2 - $y1}]
+  set reach [expr {($along_x ? $x2 - $x1 : $y2 - $y1) / 2}]
+  for {set step $cut_pitch} {$step < $reach} {incr step $cut_pitch} {
+    if {$along_x} {
+      lappend sites [expr {$x - $step}] $y [expr {$x + $step}] $y
+    } else {
+      lappend sites $x [expr {$y - $step}] $x [expr {$y + $step}]
+    }
+  }
+  return $sites
+}
+
+# Vias wherever a net's shapes on two adjacent layers cross, extra lower
 # shapes (a hardened block's pins) included, and where the via's metal
-# stays inside both
-proc narrow_vias {net_name lower_name upper_name via_name {extra_lower {}}} {
+# stays inside both. A cut pitch in microns gives a crossing a row of cuts
+# along its length instead of one.
+proc narrow_vias {net_name lower_name upper_name via_name {extra_lower {}} {cut_pitch 0}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set via [$tech findVia $via_name]
@@ -110,6 +132,7 @@ proc narrow_vias {net_name lower_name upper_name via_name {extra_lower {}}} {
       lappend upper $box
     }
   }
+  set pitch [ord::microns_to_dbu $cut_pitch]
   set count 0
   foreach a $lower {
     lassign $a ax1 ay1 ax2 ay2
@@ -119,11 +142,14 @@ proc narrow_vias {net_name lower_name upper_name via_name {extra_lower {}}} {
       set x2 [expr {min($ax2, $bx2)}]
       set y1 [expr {max($ay1, $by1)}]
       set y2 [expr {min($ay2, $by2)}]
-      set x [expr {($x1 + $x2) / 2}]
-      set y [expr {($y1 + $y2) / 2}]
-      if {$x1 < $x2 && $y1 < $y2 && [via_fits $via $x $y $lower_name $a $upper_name $b]} {
-        odb::dbSBox_create $swire $via $x $y STRIPE
-        incr count
+      if {$x1 >= $x2 || $y1 >= $y2} {
+        continue
+      }
+      foreach {x y} [via_sites $x1 $y1 $x2 $y2 $pitch] {
+        if {[via_fits $via $x $y $lower_name $a $upper_name $b]} {
+          odb::dbSBox_create $swire $via $x $y STRIPE
+          incr count
+        }
       }
     }
   }

@@ -13,7 +13,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.12 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.96 -pitch 10.24 -offset 2.0
+# Sign-off hands a partition's current to the middle of each of its M6 pin
+# shapes. M8 at half the M9 pitch keeps the M7 run from there short.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.96 -pitch 5.12 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.96 -pitch 12.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
