@@ -95,8 +95,11 @@ $(VERDICT_DIR)/$(1): $(2)
 	  printf '%-30s %s  %s\n' '$(1)' $$$$result build/signoff/logs/$(1).log | tee $$@
 endef
 
+# The top's power, IR drop and levels checks read the partition's own
+# sign-off run, which empties its folder as it starts, so the top's run
+# waits for it
 $(eval $(call verdict_rule,signoff_xae_slice,$(SLICE_FINAL)))
-$(eval $(call verdict_rule,signoff_xae_top,$(TOP_FINAL)))
+$(eval $(call verdict_rule,signoff_xae_top,$(TOP_FINAL) | $(VERDICT_DIR)/signoff_xae_slice))
 $(eval $(call verdict_rule,scan_shift_xae_slice,$(SLICE_FINAL)))
 $(eval $(call verdict_rule,scan_shift_xae_top,$(TOP_FINAL)))
 $(eval $(call verdict_rule,reset_xprop,))
