@@ -35,6 +35,7 @@ slice_chains=${XAE_SLICE_CHAINS:-$root/build/xae_slice/reports/asap7/xae_slice/b
 top_chains=${XAE_TOP_CHAINS:-$root/build/xae_top/reports/asap7/xae_top/base/scan_chains.txt}
 simulator=${SCAN_SHIFT_SIMULATOR:-$default_simulator}
 time_limit=${SCAN_SHIFT_TIMEOUT:-3600}
+build_jobs=${SCAN_SHIFT_JOBS:-4}
 
 liberty_dir=${XAE_LIBERTY_DIR:-$root/build/platform/asap7/lib/NLDM}
 if [ ! -d "$liberty_dir" ]; then
@@ -213,18 +214,44 @@ else
   # take over a quarter of an hour to convert. Unknowns start random, because
   # Verilator has no X, so a cell that never loads shows as wrong bits.
   hierarchy=()
+  makefile=Vxae_scan_shift_tb.mk
+  target=default
   if [ "$level" = xae_top ]; then
     printf '`verilator_config\nhier_block -module "xae_slice"\n' > "$work/hierarchy.vlt"
     hierarchy=(--hierarchical "$work/hierarchy.vlt")
+    makefile=Vxae_scan_shift_tb_hier.mk
+    target=hier_build
   fi
+
+  # Verilation runs with one make job and the C++ build after it with
+  # several. Verilator's hierarchical makefile has one rule for two targets
+  # of the block, so a parallel make verilates the partition twice into the
+  # same folder, rewrites it while it is being compiled, and holds up to
+  # three Verilator processes of over 1 GB each. The caller's make flags are
+  # cleared so that the build is the same inside make signoff as alone.
   rm -rf "$work/verilator"
-  timeout "$time_limit" verilator --binary --timing --threads 1 -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  deadline=$(( $(date +%s) + time_limit ))
+  env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL timeout "$time_limit" \
+    verilator --cc --exe --main --timing --threads 1 --build-jobs 1 -Wno-fatal -Wno-lint -Wno-style \
     --x-assign unique --x-initial unique --top-module xae_scan_shift_tb -Mdir "$work/verilator" -o sim \
     -I"$work" "${defines[@]}" "${hierarchy[@]}" "${sources[@]}" > "$work/build.log" 2>&1
   build_status=$?
+  if [ "$build_status" -eq 0 ]; then
+    remaining=$(( deadline - $(date +%s) ))
+    [ "$remaining" -gt 0 ] || remaining=1
+    env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL timeout "$remaining" \
+      make -C "$work/verilator" -j "$build_jobs" -f "$makefile" "$target" >> "$work/build.log" 2>&1
+    build_status=$?
+  fi
+  [ "$build_status" -eq 0 ] && [ ! -x "$work/verilator/sim" ] && build_status=1
 fi
 [ "$build_status" -eq 124 ] && cannot_run "build timed out after $time_limit s"
-[ "$build_status" -ne 0 ] && { tail -20 "$work/build.log"; cannot_run "simulation build failed"; }
+if [ "$build_status" -ne 0 ]; then
+  # The failing step's own lines, which a parallel build can print long
+  # before its last ones
+  grep -E -m 20 '%Error|[Ee]rror:|\*\*\*|No rule to make' "$work/build.log" || tail -20 "$work/build.log"
+  cannot_run "simulation build failed (status $build_status), log $work/build.log"
+fi
 printf "%-18s %s s\n" "build" "$(seconds "$start")" >> "$work/inputs.txt"
 
 start=$(date +%s)
