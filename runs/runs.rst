@@ -55,8 +55,8 @@ The records of the runs that decided something are ``slice-place.rst``,
 ``top-place.rst``, ``slice-cts.rst``, ``slice-grt.rst``, ``top-cts.rst``,
 ``top-trunk.rst``, ``mutants.rst``, ``first-pass.rst``, ``supply-trials.rst``,
 ``eco-trials.rst``, ``margin-trial.rst``, ``clean-7951471.rst``,
-``slice-trials.rst`` and ``clean-1175498.rst``. Figures of the
-``first-pass``, ``eco-trials`` and ``clean-*`` sign-off rows are sign-off's
+``slice-trials.rst``, ``clean-1175498.rst`` and ``top-reads.rst``. Figures
+of the ``first-pass``, ``eco-trials`` and ``clean-*`` sign-off rows are sign-off's
 (SS setup, FF hold, extracted); the ``trial-*`` rows give the flow's own
 setup after the global route's repair, and the
 ``top-trunk`` overflow is after 15 iterations.
