@@ -71,9 +71,9 @@
       "+test=both_resets +case=basic",
       "+test=apb +case=basic",
       "+test=onetile +case=onetile",
-      "+test=saturate +case=saturate",
+      "+test=tokphase +case=saturate",
       "+test=extremes +case=extremes",
-      "+test=basic +case=workload +seed=3"
+      "+test=poweron +case=workload +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

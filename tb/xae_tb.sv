@@ -16,6 +16,8 @@ module xae_tb;
   localparam int ParamWords     = 256;
   localparam int MaxFrames      = 4;
   localparam int MaxTiles       = 32;
+  localparam int Lanes          = 8;
+  localparam int TileCycles     = 8192;
   localparam int ApbTimeout     = 200;
   localparam int StallLimit     = 30000;
   localparam int PhaseSettle    = 32;
@@ -212,8 +214,9 @@ module xae_tb;
   task automatic finish_run();
     int total;
     total = errors + stream_errors;
-    $display("offered outside their phase: %0d query and %0d token cycles; rows waiting on tready: %0d cycles",
-             queries_held, tokens_held, rows_held);
+    $display("queries offered in tiles %0d and drain %0d cycles, tokens in query load %0d and drain %0d cycles",
+             queries_held[PhaseTile], queries_held[PhaseDrain], tokens_held[PhaseQuery], tokens_held[PhaseDrain]);
+    $display("rows waiting on tready: %0d cycles", rows_held);
     $display("run %s on case %s: %0d clk cycles, %0d errors", test_name, case_name, cycle, total);
     if (total == 0) begin
       $display("BENCH PASS");
@@ -437,11 +440,10 @@ module xae_tb;
   // scores, and a value column is either zero or holds one unit value that
   // the later keys scale down to a few units.
 
-  // one zero column in every lane, the low one for even lanes
+  // Zero and nonzero columns in every lane, whether a lane holds every
+  // eighth element or four neighbouring ones
   function automatic bit zero_column(int column);
-    int lane;
-    lane = column % 16;
-    return (lane % 2 == 0) == (column < 16);
+    return (column % Lanes) % 2 == (column / Lanes) % 2;
   endfunction
 
   task automatic add_generated_frame();
@@ -523,6 +525,8 @@ module xae_tb;
   int     token_stop             = 0;
   int     token_gap_percent      = 0;
   int     token_withdraw_percent = 0;
+  bit     token_lead_phases      = 1'b0;
+  int     token_lead_withheld    = 0;
   int     token_misplaced_tile   = -1;
   int     token_misplaced_beat   = -1;
   int     token_drop_last_tile   = -1;
@@ -554,8 +558,8 @@ module xae_tb;
   longint last_value_cycle       = -10;
 
   // traffic seen, for the end-of-run summary
-  longint queries_held           = 0;
-  longint tokens_held            = 0;
+  longint queries_held [4]       = '{default: 0};
+  longint tokens_held [4]        = '{default: 0};
   longint rows_held              = 0;
 
   // tile rate
@@ -564,6 +568,7 @@ module xae_tb;
   longint interval_count         = 0;
   longint interval_min           = 0;
   longint interval_max           = 0;
+  int     load_phases [4]        = '{default: 0};
 
   function automatic void set_phase(phase_t next);
     phase              = next;
@@ -718,6 +723,7 @@ module xae_tb;
         set_phase(PhaseTile);
       end
       tile_start[tiles_taken] = cycle;
+      if (tiles_taken >= 1) load_phases[cycle % 4]++;
       if (tiles_taken >= 3) begin
         interval = cycle - tile_start[tiles_taken - 1];
         if (interval_count == 0 || interval < interval_min) interval_min = interval;
@@ -838,7 +844,11 @@ module xae_tb;
     end
   endfunction
 
-  function automatic void drive_tokens(bit taken);
+  // With lead phases on, tile n's first beat is offered only where its
+  // transfer falls on a cycle equal to n modulo 4. Every later beat of the
+  // load then moves with it against the partitions' four-cycle schedule of
+  // memory reads. A beat that tready waits for too long is offered anyway.
+  function automatic void drive_tokens(bit taken, bit ready);
     bit           offer;
     logic [31:0]  tuser;
     logic [255:0] tdata;
@@ -850,6 +860,12 @@ module xae_tb;
       end else begin
         offer = random_below(100) >= token_gap_percent;
       end
+    end
+    if (token_lead_phases && token_next % TileBeats == 0) begin
+      if (ready && !s_axis_tok_tvalid) token_lead_withheld++;
+      if ((cycle + 1) % 4 != (token_next / TileBeats) % 4 && token_lead_withheld < 16) offer = 1'b0;
+    end else begin
+      token_lead_withheld = 0;
     end
     s_axis_tok_tvalid <= offer;
     if (offer) begin
@@ -917,8 +933,8 @@ module xae_tb;
         fail($sformatf("m_axis_out_tvalid high in %s", phase.name()));
       end
     end
-    if (s_axis_qry_tvalid && phase != PhaseQuery) queries_held++;
-    if (s_axis_tok_tvalid && phase != PhaseTile)  tokens_held++;
+    if (s_axis_qry_tvalid) queries_held[phase]++;
+    if (s_axis_tok_tvalid) tokens_held[phase]++;
     if (m_axis_out_tvalid && !m_axis_out_tready)  rows_held++;
 
     if (query_handshake) query_taken();
@@ -944,7 +960,7 @@ module xae_tb;
     end
 
     drive_queries(query_handshake);
-    drive_tokens(token_handshake);
+    drive_tokens(token_handshake, s_axis_tok_tready);
     drive_ready();
   end
 
@@ -1358,18 +1374,35 @@ module xae_tb;
   // Tests
   // ==========================================================================
 
+  // Intervals from tile k to k+1, k >= 2, within each frame. With tokens
+  // waiting, the next tile starts as soon as the last pair of the current
+  // one has freed its buffer, so every interval is one tile's scoring.
+  function automatic longint check_tile_rate(string label);
+    longint mean;
+    if (interval_count == 0) begin
+      fail({label, ": no steady-state tile interval measured"});
+      return 0;
+    end
+    mean = (interval_sum + interval_count / 2) / interval_count;
+    $display("tile intervals: %0d measured, %0d to %0d clk cycles, mean %0d", interval_count, interval_min,
+             interval_max, mean);
+    if (interval_min != TileCycles || interval_max != TileCycles) begin
+      fail($sformatf("%s: tile intervals %0d to %0d clk cycles, exactly %0d expected", label, interval_min,
+                     interval_max, TileCycles));
+    end
+    return mean;
+  endfunction
+
   // Sustained workload, both inputs always valid and the output always ready
   task automatic test_workload();
+    longint mean;
     bring_up();
     set_traffic(0, 0, 0, 100);
     offer_frames(0, frame_count - 1);
     wait_frames(frame_count);
-    if (interval_count == 0) begin
-      fail("workload: no steady-state tile interval measured");
-    end else begin
-      $display("tile intervals: %0d measured, %0d to %0d clk cycles", interval_count, interval_min, interval_max);
-      // mean of the intervals from tile k to k+1, k >= 2, within each frame
-      $display("FIGURE tile_cycles %0d", (interval_sum + interval_count / 2) / interval_count);
+    mean = check_tile_rate("workload");
+    if (interval_count != 0) begin
+      $display("FIGURE tile_cycles %0d", mean);
     end
     check_idle(case_ctrl[0], "after workload");
   endtask
@@ -1409,20 +1442,24 @@ module xae_tb;
     set_traffic(0, 0, 0, 100);
     offer_frames(0, frame_count - 1);
 
-    // first frame: at the drain start, mid-drain and before the last row
+    // First frame: at the drain start, mid-drain and before the last row.
+    // The first stall outlasts a query load and a whole tile, so a next
+    // frame started early would overwrite the state of waiting rows.
     wait (phase == PhaseTile && frame_index == 0 && tiles_taken == frame_tiles[0] - 1);
-    stall_rows(0, 300);
+    stall_rows(0, 2 * TileCycles);
     wait (phase == PhaseDrain && frame_index == 0);
     repeat (40) @(posedge clk);
+    check_status();
+    repeat (TileCycles + 1500) @(posedge clk);
     check_status();
     wait (rows_out >= 1 || frame_index != 0);
     stall_rows(200, 250);
     wait (rows_out >= 200 || frame_index != 0);
-    stall_rows(Queries - 1, 400);
+    stall_rows(Queries - 1, TileCycles);
     wait (rows_out >= Queries - 1 || frame_index != 0);
     repeat (40) @(posedge clk);
     check_status();
-    repeat (100) @(posedge clk);
+    repeat (TileCycles / 2) @(posedge clk);
     check_status();
 
     // second frame: random stalls of hundreds of cycles
@@ -1434,25 +1471,109 @@ module xae_tb;
     end
     wait_frames(frame_count);
     check_idle(case_ctrl[0], "after stalls");
+    if (queries_held[PhaseTile] == 0 || queries_held[PhaseDrain] == 0 || tokens_held[PhaseDrain] == 0) begin
+      fail("bench: queries not offered in both tiles and drain, or tokens not in the drain");
+    end
   endtask
 
   // Tokens offered in every cycle while the partitions score
   task automatic test_tokrate();
-    longint mean;
     bring_up();
     set_traffic(0, 0, 0, 80);
     offer_frames(0, frame_count - 1);
     wait_frames(frame_count);
-    if (interval_count == 0) begin
-      fail("tokrate: the case has no steady-state tile interval");
-    end else begin
-      mean = (interval_sum + interval_count / 2) / interval_count;
-      $display("tile_cycles %0d, intervals %0d to %0d clk cycles", mean, interval_min, interval_max);
-      if (mean > 4096) begin
-        fail($sformatf("tile_cycles %0d above 4096", mean));
-      end
-    end
+    void'(check_tile_rate("tokrate"));
     check_idle(case_ctrl[0], "after tokrate");
+  endtask
+
+  // Tokens offered in every cycle, with the loads of successive tiles
+  // starting in each of the four cycles of the partitions' read schedule
+  task automatic test_tokphase();
+    int phases;
+    bring_up();
+    set_traffic(0, 0, 0, 100);
+    @(negedge clk);
+    token_lead_phases = 1'b1;
+    offer_frames(0, frame_count - 1);
+    wait_frames(frame_count);
+    phases = 0;
+    foreach (load_phases[i]) if (load_phases[i] != 0) phases++;
+    $display("tiles loaded during scoring, by start cycle modulo 4: %0d %0d %0d %0d",
+             load_phases[0], load_phases[1], load_phases[2], load_phases[3]);
+    if (phases != 4) begin
+      fail($sformatf("bench: tile loads started in %0d of the four phases", phases));
+    end
+    check_idle(case_ctrl[0], "after tokphase");
+  endtask
+
+  // Every port used from the first cycle after the power-on resets. Queries
+  // and tokens are offered once reset has acted, and held valid through
+  // its release. Tokens are held back from the end of query load until the
+  // parameters are written, then both frames run with random traffic.
+  task automatic test_poweron();
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          abandoned;
+
+    // offers from the eighth edge of reset
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    frame_index  = 0;
+    query_next   = 0;
+    query_stop   = frame_count * Queries;
+    token_next   = 0;
+    token_stop   = tile_count * TileBeats;
+    query_enable = 1'b1;
+    token_enable = 1'b1;
+    repeat (core_reset_cycles) @(posedge clk);
+
+    // APB from the first pclk edge after presetn, the core still in reset.
+    // The release passes the two-stage synchronizer, so this first access
+    // may wait two cycles.
+    pclk_cycles(1);
+    apb_busy = 1'b1;
+    presetn  = 1'b1;
+    apb_transfer(1'b0, AddrId, '0, data, error, waits, abandoned);
+    $display("ID read in the first pclk cycle after presetn: %0d wait states", waits);
+    if (data != IdValue || error || waits > 2 || abandoned) begin
+      fail($sformatf("ID in the first cycle after presetn reads %h, pslverr %0d, %0d wait states", data, error,
+                     waits));
+    end
+    apb_transfer(1'b0, AddrCtrl, '0, data, error, waits, abandoned);
+    if (!error || waits != 0) begin
+      fail($sformatf("CTRL read in core reset: pslverr %0d after %0d wait states", error, waits));
+    end
+
+    // CTRL read from the first pclk edge after rst_n
+    @(posedge clk);
+    #(DriveSkew);
+    rst_n        = 1'b1;
+    ready_enable = 1'b1;
+    apb_transfer(1'b0, AddrCtrl, '0, data, error, waits, abandoned);
+    $display("CTRL read in the first pclk cycle after rst_n: pslverr %0d, %0d wait states", error, waits);
+    if (error ? waits != 0 : data != CtrlReset) begin
+      fail($sformatf("CTRL read in the first pclk cycle after rst_n: %h, pslverr %0d, %0d wait states", data,
+                     error, waits));
+    end
+    apb_busy = 1'b0;
+
+    // parameters, with tokens held
+    wait (queries_taken >= Queries - 16);
+    @(negedge clk);
+    token_enable = 1'b0;
+    if (queries_taken >= Queries) begin
+      fail("bench: query load ended before tokens were held");
+    end
+    wait_core_ready();
+    write_params();
+    apb_write(AddrCtrl, case_ctrl[0]);
+    apb_expect(AddrCtrl, case_ctrl[0] & CtrlBits, "CTRL after write");
+    set_traffic(30, 20, 20, 50);
+    @(negedge clk);
+    token_enable = 1'b1;
+    wait_frames(frame_count);
+    check_idle(case_ctrl[0], "after power-on");
   endtask
 
   // rst_n alone in query load, tiles and the drain
@@ -1809,7 +1930,8 @@ module xae_tb;
       "apb":         test_apb();
       "onetile":     test_random(40, 10, 40);
       "longest":     test_random(5, 0, 95);
-      "saturate":    test_random(0, 0, 100);
+      "tokphase":    test_tokphase();
+      "poweron":     test_poweron();
       "extremes":    test_extremes();
       default: begin
         fail({"unknown test ", test_name});
