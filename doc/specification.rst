@@ -213,13 +213,57 @@ and the RTL hold without overflow.
 --------------------
 
 The encoder reads one 64-bit word, eight weights, per cycle from the
-parameter memory. One key needs 176 weight words, 16 bias words and three
-matrix rows, so a key at a time would take about 6,300 cycles a tile. The
-encoder therefore applies each weight word to a batch of four keys, with 32
-multipliers. A batch takes about 230 cycles, and a tile of eight batches with
-its values about 2,000 cycles, within the 3,000-cycle budget that keeps the
-encoder off the critical rate of 4,096 cycles a tile. A batch of two would
-take about 3,700 cycles.
+parameter memory, and applies each weight word to a batch of two keys with
+16 multipliers. A batch reads 64 W1 words, 128 W2 words and 16 bias words,
+and the three camera rows of each key. The camera rows are read every other
+cycle, because one multiplier tree takes two passes for each row. Each bias
+word is read ahead of the four units that it serves.
+
+The ingress takes the two keys of a batch, waits until the encoder is idle,
+and then broadcasts the encoded keys. A batch at the ingress takes the
+following cycles.
+
+.. table:: Cycles of one batch
+
+   ===========================================  ======
+   Step                                         Cycles
+   ===========================================  ======
+   Token ready turnaround                       1
+   Two keys taken                               2
+   Camera rows, 3 per key, every other cycle    12
+   Inputs settle                                1
+   W1 and B1, 8 groups of 1 + 8 words           72
+   Hidden units settle                          2
+   W2 and B2, 8 groups of 1 + 16 words          136
+   Pipeline drain and key update                7
+   Busy seen by the ingress                     1
+   Two keys broadcast, two cycles apart         3
+   Total                                        237
+   ===========================================  ======
+
+The encoder is busy for 230 of these cycles. A tile of 16 batches and its 32
+values, taken every other cycle, takes 16 x 237 + 64 = 3,856 cycles from its
+first key to the first key of the next tile.
+
+The partitions score a tile in 8,192 cycles, and the next tile must be in
+their free buffers by then. The budget of the ingress is three quarters of
+that, 6,144 cycles. The last quarter is kept for gaps in the token stream,
+the credit round trip of section 4.2 and the latency of the broadcast chain
+and the tile loaders, which the ingress cannot overlap with a batch. The
+batch of two is the smallest that fits, as the following table shows.
+
+.. table:: Tile cycles at the ingress by batch size
+
+   =====  ===========  ===========  =============
+   Batch  Multipliers  Tile cycles  Share of tile
+   =====  ===========  ===========  =============
+   1      8            7,328        89%
+   2      16           3,856        47%
+   4      32           2,120        26%
+   =====  ===========  ===========  =============
+
+The batch of two leaves 2,288 cycles of margin below the budget. It also
+keeps up with a tile of 4,096 cycles, with 240 cycles to spare.
 
 4. Partition schedule
 =====================
@@ -227,32 +271,60 @@ take about 3,700 cycles.
 4.1 Scoring
 -----------
 
-A partition scores one query-key pair every two cycles on 16 INT8 lanes. It
+A partition scores one query-key pair every four cycles on 8 INT8 lanes. It
 works through a tile query by query, 32 keys for each query, so a tile
-against 64 queries takes 64 x 32 x 2 = 4,096 cycles. The key and value
-memories are read in alternate cycles, and the tile loader writes them in the
-cycles between.
+against 64 queries takes 64 x 32 x 4 = 8,192 cycles. The key and value
+memories are each read once a pair, the value two cycles after the key, and
+the tile loader writes them in the other cycles. A held beat that meets a
+read is written in the next cycle, before the next broadcast beat arrives.
+
+The four cycles of a pair take the elements in quarters, as the following
+table gives. The score lanes add the products of a quarter in each cycle, and
+the partial sums meet in a single register. Accumulator lane ``l`` (0 to 7)
+updates element ``l + 8n`` in cycle ``n``, so it holds elements ``l``,
+``l + 8``, ``l + 16`` and ``l + 24``.
+
+.. table:: Elements by cycle of the pair
+
+   =====  ===============  =====================
+   Cycle  Score products   Accumulator elements
+   =====  ===============  =====================
+   0      0 to 7           0 to 7
+   1      8 to 15          8 to 15
+   2      16 to 23         16 to 23
+   3      24 to 31         24 to 31
+   =====  ===============  =====================
 
 The running maximum, sum and accumulators of the current query are held in
 registers while its 32 keys are scored. The next query's state is read into a
 prefetch register at the 17th key of the current query. The accumulators
-hold the finished state of every element in exactly one cycle, and the state
-is written to the memories in that cycle, so no separate write-back register
-is needed and one query follows the next with no idle cycle. Only the
-maximum is held one cycle longer, in a 12-bit register.
+hold the finished state of every element in exactly one cycle, the one in
+which elements 0 to 7 take the next query's first update, and the state is
+written to the memories in that cycle. No separate write-back register is
+needed and one query follows the next with no idle cycle. Only the maximum
+is held in a 12-bit register until the store, because the next query's
+first score replaces it two cycles earlier.
 
 Exactly one of ``alpha`` and ``p`` equals 256 in every update, because either
 the maximum rises (``p = 256``) or it holds (``alpha = 256``). Each lane
-therefore uses one multiplier, for ``o * E`` or for ``E * v``. During the
-output drain the normalizer uses the accumulator lanes' multipliers, which
-are idle then. Each lane registers its own copy of the operand selects and
-of the normalizer's select, because a single register that drives all
-sixteen lanes cannot reach them within the cycle. The first tile of a frame
-starts from the initial state of section 3.3 and reads no state.
+therefore uses one multiplier, for ``o * E`` or for ``E * v``. Each lane
+registers its own copy of the operand selects and of the normalizer's
+select, because a single register that drives all lanes cannot reach them
+within the cycle. The first tile of a frame starts from the initial state of
+section 3.3 and reads no state.
 
-The rescale of the accumulators and of the sum feeds itself once per pair.
-Each is a loop of two register stages, and each element of a lane is updated
-in alternate cycles. No multicycle exception is needed.
+During the output drain the normalizer uses the eight lane multipliers,
+which are idle then. Each forms two of the 16 mantissa products of a half
+row in one cycle, with the two mantissas 16 bits apart in its 24-bit
+multiplicand, so a half row still takes one cycle. The upper mantissa fills
+the multiplicand's sign bit, so its product comes out short by ``r * 256``
+modulo 2^16, and the rounding stage adds ``r`` back to its upper byte when
+the element is nonzero.
+
+The rescale of the accumulators and of the sum feeds itself once per pair,
+every four cycles. Each is a loop of two register stages, the multiply and
+then the add with its clamp. The two stages of an accumulator lane serve its
+four elements in turn. No multicycle exception is needed.
 
 The next tile starts in the cycle after the last pair of the current tile if
 its buffer is full. A tile buffer becomes free once the last value of its
@@ -313,8 +385,8 @@ module of its type. A read gives its data in the cycle after the address.
    Memory        Macro               Per   Access
    ============  ==================  ====  ==========================================
    Query         fakeram7_64x256     1     Written in query load, read once a query
-   Key           fakeram7_64x256     1     Two tiles, read every second cycle
-   Value         fakeram7_64x256     1     Two tiles, read every second cycle
+   Key           fakeram7_64x256     1     Two tiles, read every fourth cycle
+   Value         fakeram7_64x256     1     Two tiles, read every fourth cycle
    Output state  fakeram7_64x256     3     One read and one write a query run
    Max and sum   fakeram7_64x28      1     One read and one write a query run
    Parameters    fakeram_256x64      top   Written over APB, read by the encoder
@@ -492,25 +564,49 @@ channels and the strips give, and is the top's outline goal.
 
 The planned sizes were 27,000 cells in each partition and 16,000 at the top,
 about 232,000 placed cells in all. The number of INT8 lanes in a partition
-is the sizing parameter, and it stays at 16. Eight lanes would give one
-score every four cycles and 8,192 cycles a tile, which breaks the tile rate
-of 4,096 cycles. The cell counts below are from the runs named.
+is the sizing parameter. Sixteen were planned, with eight accepted if trial
+synthesis ran over. The first synthesis of the sixteen-lane partition
+counted 52,526 cells, so the partition has eight lanes, one score every four
+cycles and 8,192 cycles a tile. The cell counts below are from the runs
+named.
 
 .. table:: Cell counts
 
-   ===============  ==================  ===============  ============  ===========
-   Level            Synthesis           Placement        Planned       Ceiling
-   ===============  ==================  ===============  ============  ===========
-   xae_slice        52,526              53,505           27,000        54,000
-   xae_top (own)    34,271              38,809           16,000        32,000
-   ===============  ==================  ===============  ============  ===========
+   ====================  ==================  ===============  ============  ===========
+   Level                 Synthesis           Placement        Planned       Ceiling
+   ====================  ==================  ===============  ============  ===========
+   xae_slice, 16 lanes   52,526              53,505           27,000        54,000
+   xae_slice, 8 lanes    39,689                               27,000        54,000
+   xae_top (own)         34,271              38,809           16,000        32,000
+   ====================  ==================  ===============  ============  ===========
 
-The counts are from run ``place-0534a8b``. The sixteen accumulator lanes,
-each a 24 x 9 multiply-add with its operand selects, are about half of the
-partition. The encoder's 32 multiply-accumulate lanes are about 60% of the
-top. Both levels are over their planned sizes. The partition is within its
-ceiling, and the top's own logic is 7% over its ceiling, which the size
-check allows up to 1.5 times. The block comes to about 467,000 placed cells.
+The sixteen-lane and top counts are from run ``place-0534a8b``, and the
+eight-lane count from run ``synth-2f7cdd8``, which has not been placed. Its
+cell area is 4,998 um2 besides the memories. In the eight-lane partition the
+accumulator lanes with their multipliers are about 14,400 cells and the
+normalizer about 12,000. The partition is 47% over its planned size and
+within its ceiling. The encoder's 32 multiply-accumulate lanes are about 60%
+of the top, whose own logic is 7% over its ceiling, which the size check
+allows up to 1.5 times. With sixteen lanes the block came to about 467,000
+placed cells.
+
+The encoder in batches of two keys (section 3.6) has 16 multipliers in place
+of 32. The following table gives the synthesized cells of the top's own
+logic with each encoder. Both counts are from ``make top-synth`` with the
+partition's views from global placement, run ``synth-cadba4a`` for two keys
+and the same flow at commit a6e602c for four.
+
+.. table:: Top cells by encoder batch
+
+   =====  ===========  =============  =======  =====
+   Batch  Multipliers  xae_top (own)  Encoder  Share
+   =====  ===========  =============  =======  =====
+   4      32           41,837         25,247   60%
+   2      16           31,524         14,932   47%
+   =====  ===========  =============  =======  =====
+
+The four-key count of this flow is above the 34,271 of run
+``place-0534a8b``, and the table compares the two encoders within one flow.
 
 10. Power
 =========
