@@ -222,16 +222,19 @@ module xae_reset_xprop_tb;
     `CONTROL    (slice.u_score.tile_last) \
     `CONTROL    (slice.u_score.stage_valid)
 
-  // Accumulator value vector and lane results, lane 0 for all 16
+  // Accumulator value vector and the four elements of lane 0, for all eight
   `define SLICE_ACCUM(slice) \
     `GATE       (slice.u_accum.u_value_gate) \
-    `GATE       (slice.u_accum.u_lower_gate) \
-    `GATE       (slice.u_accum.u_upper_gate) \
+    `GATE       (slice.u_accum.g_quarter[0].u_result_gate) \
+    `GATE       (slice.u_accum.g_quarter[1].u_result_gate) \
+    `GATE       (slice.u_accum.g_quarter[2].u_result_gate) \
+    `GATE       (slice.u_accum.g_quarter[3].u_result_gate) \
     `GATED_DATA (slice.u_accum.value_vector) \
-    `GATED_DATA (slice.u_accum.g_lane[0].lower_result) \
-    `GATED_DATA (slice.u_accum.g_lane[0].upper_result) \
-    `CONTROL    (slice.u_accum.upper_valid) \
-    `CONTROL    (slice.u_accum.upper_write) \
+    `GATED_DATA (slice.u_accum.g_lane[0].g_element[0].accumulator) \
+    `GATED_DATA (slice.u_accum.g_lane[0].g_element[1].accumulator) \
+    `GATED_DATA (slice.u_accum.g_lane[0].g_element[2].accumulator) \
+    `GATED_DATA (slice.u_accum.g_lane[0].g_element[3].accumulator) \
+    `CONTROL    (slice.u_accum.stage_valid) \
     `CONTROL    (slice.u_softmax.weight_valid) \
     `CONTROL    (slice.u_softmax.sum_valid)
 
@@ -244,7 +247,7 @@ module xae_reset_xprop_tb;
     `CONTROL    (slice.u_state_io.prefetch_load) \
     `CONTROL    (slice.u_state_io.store_stage)
 
-  // Normalizer stages, lane 0 for all 16
+  // Normalizer stages, element lane 0 for all 16
   `define SLICE_NORM(slice) \
     `GATE       (slice.u_norm.u_first_gate) \
     `GATE       (slice.u_norm.u_second_gate) \
@@ -260,6 +263,7 @@ module xae_reset_xprop_tb;
     `GATED_DATA (slice.u_norm.g_lane[0].first_negative) \
     `GATED_DATA (slice.u_norm.second_query) \
     `GATED_DATA (slice.u_norm.second_shift) \
+    `GATED_DATA (slice.u_norm.second_reciprocal) \
     `GATED_DATA (slice.u_norm.g_lane[0].second_product) \
     `GATED_DATA (slice.u_norm.g_lane[0].second_lead) \
     `GATED_DATA (slice.u_norm.g_lane[0].second_negative) \
@@ -322,8 +326,6 @@ module xae_reset_xprop_tb;
     `GATE       (u_penc.u_user_gate)
     `GATED_DATA (u_penc.slot_user[0])
     `GATED_DATA (u_penc.slot_user[1])
-    `GATED_DATA (u_penc.slot_user[2])
-    `GATED_DATA (u_penc.slot_user[3])
 
     // Encoder MLP inputs
     `GATE       (u_penc.u_inputs_gate)
@@ -341,7 +343,7 @@ module xae_reset_xprop_tb;
     `GATE       (u_penc.g_lane[6].u_lane_gate)
     `GATE       (u_penc.g_lane[7].u_lane_gate)
     `GATED_DATA (u_penc.g_lane[0].g_key[0].entry[0])
-    `GATED_DATA (u_penc.g_lane[7].g_key[3].entry[3])
+    `GATED_DATA (u_penc.g_lane[7].g_key[1].entry[3])
     `CONTROL    (u_penc.seq_state)
     `CONTROL    (u_penc.seq_key)
     `CONTROL    (u_penc.seq_row)

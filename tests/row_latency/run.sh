@@ -30,7 +30,7 @@ module ICGx1_ASAP7_75t_R (
 endmodule
 MODEL
 
-verilator --binary --timing -Wno-fatal -j 8 \
+verilator --binary --timing -Wno-fatal -j 4 \
   --top-module xae_row_latency_tb -Mdir "$work/obj" -o sim \
   "$root/tests/row_latency/xae_row_latency_tb.sv" \
   "$root"/rtl/*.sv "$root"/sim/*.sv "$work/icg_model.sv" > "$work/build.log" 2>&1 \

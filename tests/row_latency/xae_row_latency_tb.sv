@@ -126,14 +126,14 @@ module xae_row_latency_tb;
   assign final_query[7] = dut.u_slice7.u_norm.final_read_query;
 
   // the state unit's drain pulse, seen before the forced normalizer input
-  assign drain_pulse[0] = dut.u_slice0.u_state_io.store & dut.u_slice0.u_state_io.frame_end_stage[4];
-  assign drain_pulse[1] = dut.u_slice1.u_state_io.store & dut.u_slice1.u_state_io.frame_end_stage[4];
-  assign drain_pulse[2] = dut.u_slice2.u_state_io.store & dut.u_slice2.u_state_io.frame_end_stage[4];
-  assign drain_pulse[3] = dut.u_slice3.u_state_io.store & dut.u_slice3.u_state_io.frame_end_stage[4];
-  assign drain_pulse[4] = dut.u_slice4.u_state_io.store & dut.u_slice4.u_state_io.frame_end_stage[4];
-  assign drain_pulse[5] = dut.u_slice5.u_state_io.store & dut.u_slice5.u_state_io.frame_end_stage[4];
-  assign drain_pulse[6] = dut.u_slice6.u_state_io.store & dut.u_slice6.u_state_io.frame_end_stage[4];
-  assign drain_pulse[7] = dut.u_slice7.u_state_io.store & dut.u_slice7.u_state_io.frame_end_stage[4];
+  assign drain_pulse[0] = dut.u_slice0.u_state_io.store & dut.u_slice0.u_state_io.frame_end_stage[6];
+  assign drain_pulse[1] = dut.u_slice1.u_state_io.store & dut.u_slice1.u_state_io.frame_end_stage[6];
+  assign drain_pulse[2] = dut.u_slice2.u_state_io.store & dut.u_slice2.u_state_io.frame_end_stage[6];
+  assign drain_pulse[3] = dut.u_slice3.u_state_io.store & dut.u_slice3.u_state_io.frame_end_stage[6];
+  assign drain_pulse[4] = dut.u_slice4.u_state_io.store & dut.u_slice4.u_state_io.frame_end_stage[6];
+  assign drain_pulse[5] = dut.u_slice5.u_state_io.store & dut.u_slice5.u_state_io.frame_end_stage[6];
+  assign drain_pulse[6] = dut.u_slice6.u_state_io.store & dut.u_slice6.u_state_io.frame_end_stage[6];
+  assign drain_pulse[7] = dut.u_slice7.u_state_io.store & dut.u_slice7.u_state_io.frame_end_stage[6];
 
   // Each normalizer starts on its drain_start pulse. Holding it low keeps
   // the partition's rows back, and a forced one-cycle pulse lets them go.
