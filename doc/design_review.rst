@@ -26,14 +26,14 @@ run yet is marked as planned.
          output stall lets them be overwritten. A                after the previous frame's last row has left  ``workload``
          query load at the end of a frame overwrites             the east port.
          queries still in use.
-   R2    Tokens at one beat a cycle outrun the single  High      The top spaces broadcast beats at least two   Bench runs ``tokrate`` and ``workload``
-         port of the tile memories, which scoring                cycles apart, and each loader holds one       (``tile_cycles`` is 4,096)
+   R2    Tokens at one beat a cycle outrun the single  High      The top spaces broadcast beats at least two   Bench runs ``tokrate``, ``tokphase`` and
+         port of the tile memories, which scoring                cycles apart, and each loader holds one       ``workload`` (``tile_cycles`` is 8,192)
          reads every second cycle.                               beat.
    R3    Two or three registers in each pass-through   High      One register per partition, at its east       Row latency test: 11 cycles against 14
          partition bring a west row to 15 or 16                  edge. Budget 5 + 4 + 2 + 1 = 12 cycles.
          cycles, over the bound of 14.
-   R4    A query accepted in the first cycle after     High      Ready outputs fall at a clock edge and rise   Bench runs ``core_reset`` and
-         reset reaches a partition still in reset.               only after the last reset pipeline stage has  ``both_resets``
+   R4    A query accepted in the first cycle after     High      Ready outputs fall at a clock edge and rise   Bench runs ``core_reset``, ``both_resets``
+         reset reaches a partition still in reset.               only after the last reset pipeline stage has  and ``poweron``
                                                                  released the partitions. The minimum reset
                                                                  length covers the pipeline.
    R5    An APB access to a clk resource hangs while   Medium    The core's reset state is synchronized into   Bench run ``apb``
@@ -51,7 +51,7 @@ run yet is marked as planned.
          off the M4 tracks.                                      M5. Memories R0 or MY only, origins on the    access errors (planned)
                                                                  M4 track phase.
    R10   The output state memory has no free slot for  Medium    A prefetch register for the next query's      Bench run ``workload``: ``tile_cycles`` is
-         the next query's read, which costs a bubble             state. The finished state is stored in the    4,096
+         the next query's read, which costs a bubble             state. The finished state is stored in the    8,192
          of at least two cycles a query.                         one cycle in which the accumulators hold it.
    R11   Hold buffers on about 1,620 memory inputs     Medium    Memory clock pins on the register tree, and   Cell counts of the first placed run in the
          are missing from the size plan.                         the lane count checked at first placement.    run table
