@@ -93,7 +93,7 @@ platform: $(BUILD)/platform/platform.done
 # ============================================================================
 
 FLOORPLAN_COMMON = $(addprefix flow/common/,post_floorplan.tcl scan_insert.tcl check_constraints.tcl \
-                     check_taps.tcl narrow_straps.tcl reserve_tracks.tcl check_supply.tcl edge_pin.tcl)
+                     check_taps.tcl narrow_straps.tcl unit_area.tcl reserve_tracks.tcl check_supply.tcl edge_pin.tcl)
 
 SLICE_CONFIG    = flow/xae_slice/config.mk
 SLICE_SYNTH     = flow/xae_slice/files.mk $(SLICE_RTL) $(wildcard $(dir $(XAE_SLICE_SDC))xae_slice_*.sdc)

@@ -56,7 +56,13 @@ export FOOTPRINT_TCL           = $(XAE_FLOW)/xae_slice/pins.tcl
 export POST_FLOORPLAN_TCL      = $(XAE_FLOW)/common/post_floorplan.tcl
 export XAE_RESERVED_LAYERS     = M6
 
+# The free width between the memory columns is shared by the two bands in
+# proportion to their units' cell area. A fixed split of 0.45 for the score
+# band, right for sixteen lanes, left the eight-lane accumulator band 23.5 um
+# wide and overflowed global routing beside the centre column.
 export MACRO_PLACEMENT_TCL     = $(XAE_FLOW)/xae_slice/macros.tcl
+export XAE_SCORE_UNITS         = u_score u_softmax u_tile_loader u_bcast_stage
+export XAE_ACCUM_UNITS         = u_accum u_norm u_state_io
 export MACRO_ROWS_HALO_X       = 1.08
 export MACRO_ROWS_HALO_Y       = 1.08
 export POST_TAPCELL_TCL        = $(XAE_FLOW)/common/check_taps.tcl

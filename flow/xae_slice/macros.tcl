@@ -49,9 +49,18 @@ set column_height [expr {2 * $height + $gap}]
 set lower_y [snap [expr {$core_ly + ($core_uy - $core_ly - $column_height) / 2}] $row_grid]
 set upper_y [expr {$lower_y + $height + $gap}]
 
-# Score band between west and centre columns, accumulator band between centre and east
+# Score band between west and centre columns, accumulator band between
+# centre and east, each as wide as its units' share of the cell area
+source $::env(XAE_FLOW)/common/unit_area.tcl
+set score_area [unit_area $::env(XAE_SCORE_UNITS)]
+set accum_area [unit_area $::env(XAE_ACCUM_UNITS)]
+if {$score_area <= 0 || $accum_area <= 0} {
+  utl::error FLW 911 "No cells under the band units: score $score_area, accumulator $accum_area um2"
+}
 set free_width [expr {$core_ux - $core_lx - 3 * $width}]
-set score_band [expr {0.45 * $free_width}]
+set score_band [expr {$free_width * $score_area / ($score_area + $accum_area)}]
+utl::info FLW 912 [format "Score band %.2f um (%.0f um2), accumulator band %.2f um (%.0f um2)" \
+  $score_band $score_area [expr {$free_width - $score_band}] $accum_area]
 set west_x   $core_lx
 set centre_x [snap [expr {$core_lx + $width + $score_band}] $site_grid]
 set east_x   [snap [expr {$core_ux - $width}] $site_grid]
