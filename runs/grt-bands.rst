@@ -53,7 +53,7 @@ extra iterations with no overflow.
    Overflow                         175           0
    Usage M2 / M4                    55.8 / 55.6%  48.2 / 51.6%
    Wirelength                       618,560 um    559,344 um
-   Setup at placement, ps           -47.3         -2.0
+   Setup after placement repair     +0.1          -2.0
    Setup before global-route repair -             -67.6
    Setup after it                   -             +0.13
    Hold endpoints repaired          -             4,841
