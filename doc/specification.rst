@@ -540,6 +540,13 @@ registers that drive the broadcast and row outputs are placed in the free
 rows along the east edge, above and below the east column, each in
 the band nearest its pin.
 
+The free width between the columns is shared by the two bands in proportion
+to the cell area of their units: score, softmax, tile loader and broadcast
+stage in the west band, and accumulators, normalizer and state access in the
+east band. With eight lanes this gives 12.58 um and 38.00 um. A fixed share
+of 0.45 for the score band, sized for sixteen lanes, overflowed global
+routing beside the centre column (run ``grt-bands``).
+
 The two memories of a column are 12.96 um apart. Over a memory only M6 runs
 east-west, so the gap is the channel by which the score and accumulator
 bands trade data across the centre column. With a gap of one row pair the
