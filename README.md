@@ -30,13 +30,14 @@ the ECO swaps) have been judged at global routing and, for the last, on
 one routed partition (`runs/slice-trials.rst`). Every open item stands in
 `signoff/pending` with its figure.
 
-RTL freeze: commit `89c001a`. Later RTL changes need a reason from a
-report, a review or a failing test. Since then the partition's assertions
-changed (they start at the first reset, after a gate-simulation failure),
-which synthesis removes, and each accumulator lane got its own copy of the
-operand-select and lend-select registers, after sign-off's setup report of
-run `clean-7951471` showed single select registers driving all sixteen
-lanes 105 ps short.
+RTL freeze: commit `379e5af`, the eight-lane design. Each partition has
+eight INT8 lanes, one score every four cycles and 8,192 cycles a tile, and
+the encoder works on batches of two keys with 16 multipliers. This is an RTL
+change after the first freeze (`89c001a`), and its reason is the cell-count
+report of the first synthesis: 52,526 cells a partition and 34,271 in the
+top's own logic, against 27,000 and 16,000 planned (specification, section
+9). The requirements accept eight lanes when trial synthesis runs over.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -44,10 +45,10 @@ lanes 105 ps short.
 |---|---|---|---|
 | Core clock | 800 MHz (1.25 ns) | Sign-off setup at SS: partition met inside, -2.9 ps on 4 of 546 outputs; top -31.4 ps. Hold at FF: partition -11.9 ps, top -99.5 ps | `clean-1175498` |
 | Setup after the ECO stage | | partition -163.9 to -17.7 ps on the flow's extraction by 1,056 threshold-voltage swaps | `clean-1175498` |
-| Tile rate | 4,096 cycles a tile | 4,096 | testbench `workload`, `clean-1175498` |
+| Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | testbench `workload` and `tokrate`, commit 79c4e32 |
 | Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-1175498` and at c1d6d2a |
-| Partition size | 27,000 cells planned, 54,000 ceiling | 51,822 after synthesis, 69,839 placed | `clean-1175498`, sign-off `size` passes |
-| Top size (own logic) | 16,000 planned, 32,000 ceiling | 34,271 after synthesis | `place-0534a8b`, sign-off `size` passes |
+| Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 42,512 placed (sixteen lanes: 51,822 and 69,839 final) | `synth-2f7cdd8`, `grt-bands` |
+| Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis (batch of four: 41,837 in the same flow) | `synth-cadba4a` |
 | Outline | about 2.4:1 | 794.88 x 319.36 um, 2.49:1, 253,853 um2 | `clean-1175498` |
 | Partition utilization | 54% | 56.0%, over the script's band of 52 to 56% after the hold repair's area | `clean-1175498` |
 | Channels | at most 12 um | 10.21 to 10.37 um | `clean-1175498` |
