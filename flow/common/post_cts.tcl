@@ -150,6 +150,11 @@ foreach net [$block getNets] {
 }
 puts "Clock: $lone registers on branch nets moved onto leaf buffers of their own"
 
+# Memories ahead of their writers
+if {[info exists ::env(XAE_MEMORY_SKEW)] && $::env(XAE_MEMORY_SKEW)} {
+  source $::env(XAE_FLOW)/common/memory_skew.tcl
+}
+
 # Setup only: hold is repaired at global routing. On placement parasitics
 # hold repair here took 10,457 buffers for 4,938 endpoints, mostly scan
 # hops between leaves, where the first pass's global routing met the same

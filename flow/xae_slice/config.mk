@@ -130,6 +130,11 @@ export CTS_CLUSTER_SIZE        = 20
 export CTS_CLUSTER_DIAMETER    = 30
 export PRE_GLOBAL_ROUTE_TCL    = $(XAE_FLOW)/common/pre_global_route.tcl
 
+# On the tree of commit a594483 (run slice-hold), the memories hung 4.8 to
+# 54.2 um down their leaves, and 1,538 memory inputs stood under the hold
+# margin. Each memory is clocked from a tap higher in the tree.
+export XAE_MEMORY_SKEW         = 1
+
 # ============================================================================
 # Routing
 # ============================================================================
