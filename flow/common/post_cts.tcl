@@ -150,9 +150,12 @@ foreach net [$block getNets] {
 }
 puts "Clock: $lone registers on branch nets moved onto leaf buffers of their own"
 
-# Memories ahead of their writers
+# Memories ahead of their writers, scan chains along the tree
 if {[info exists ::env(XAE_MEMORY_SKEW)] && $::env(XAE_MEMORY_SKEW)} {
   source $::env(XAE_FLOW)/common/memory_skew.tcl
+}
+if {[info exists ::env(XAE_SCAN_TREE_ORDER)] && $::env(XAE_SCAN_TREE_ORDER)} {
+  source $::env(XAE_FLOW)/common/scan_leaves.tcl
 }
 
 # Setup only: hold is repaired at global routing. On placement parasitics

@@ -131,9 +131,12 @@ export CTS_CLUSTER_DIAMETER    = 30
 export PRE_GLOBAL_ROUTE_TCL    = $(XAE_FLOW)/common/pre_global_route.tcl
 
 # On the tree of commit a594483 (run slice-hold), the memories hung 4.8 to
-# 54.2 um down their leaves, and 1,538 memory inputs stood under the hold
-# margin. Each memory is clocked from a tap higher in the tree.
+# 54.2 um down their leaves, two scan hops in three joined two leaves, and
+# 1,538 memory inputs and 2,700 scan inputs stood under the hold margin.
+# Each memory is clocked from a tap higher in the tree, and the chains are
+# stitched again along it.
 export XAE_MEMORY_SKEW         = 1
+export XAE_SCAN_TREE_ORDER     = 1
 
 # ============================================================================
 # Routing

@@ -1,0 +1,227 @@
+# ----------------------------------------------------------------------------
+# scan_leaves.tcl  Scan chains stitched again in clock tree order
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree was built, so most
+# hops join flops of two leaves whose clocks part high in the tree, and the
+# hold check of such a hop carries the derate of both branches. Each
+# domain's chains are stitched again depth first along the tree, so that a
+# hop stays on one leaf or passes to the nearest leaf in the tree. Ports,
+# domains and chain lengths stay as they were.
+set block [ord::get_db_block]
+
+proc tree_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach input [[$iterm getInst] getITerms] {
+      if {[$input isInputSignal] && [$input getNet] != "NULL" && [[$input getNet] getSigType] == "CLOCK"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return ""
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc is_buffer_inst {inst} {
+  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+  return [expr {$cell != "NULL" && [$cell is_buffer]}]
+}
+
+# The instance nearest the end of the chain so far
+proc nearest {insts} {
+  lassign $::scan_end x y
+  set best ""
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$best == "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Flops depth first along the tree. Each leaf's flops and each net's
+# branches are taken nearest first, since a long hop loads the launching
+# flop's functional net (173 ps on the lend select in a trial that took
+# them west to east).
+proc tree_order {net} {
+  set order {}
+  if {[dict exists $::scan_flops $net]} {
+    set left [dict get $::scan_flops $net]
+    while {[llength $left] > 0} {
+      set flop [nearest $left]
+      lappend order $flop
+      set ::scan_end [$flop getLocation]
+      set left [lsearch -all -inline -exact -not $left $flop]
+    }
+  }
+  if {[dict exists $::scan_children $net]} {
+    set drivers {}
+    foreach child [dict get $::scan_children $net] {
+      dict set drivers [driver_of $child] $child
+    }
+    while {[dict size $drivers] > 0} {
+      set driver [nearest [dict keys $drivers]]
+      lappend order {*}[tree_order [dict get $drivers $driver]]
+      dict unset drivers $driver
+    }
+  }
+  return $order
+}
+
+# Scan flops by leaf, and the tree above them
+set ::scan_flops {}
+set ::scan_children {}
+set roots {}
+set seen {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [$inst findITerm SI] == "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  dict lappend ::scan_flops $net $inst
+  while {![dict exists $seen $net]} {
+    dict set seen $net 1
+    set parent [tree_parent $net]
+    if {$parent == ""} {
+      lappend roots $net
+      break
+    }
+    dict lappend ::scan_children $parent $net
+    set net $parent
+  }
+}
+
+# Old chain ends: the net into the first scan input behind the port's
+# buffers, and the buffer nearest the last flop on the way to scan_out
+proc chain_input {bterm} {
+  set net [$bterm getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![is_buffer_inst [[lindex $loads 0] getInst]]} {
+      return $net
+    }
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+}
+proc chain_output {bterm} {
+  set buffer [driver_of [$bterm getNet]]
+  while {1} {
+    set input [$buffer findITerm A]
+    set upper [driver_of [$input getNet]]
+    if {![is_buffer_inst $upper] || [llength [[$input getNet] getITerms]] != 2} {
+      return $input
+    }
+    set buffer $upper
+  }
+}
+
+proc root_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver == ""} {
+      return ""
+    }
+    set net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+# Each scan input comes off its net; buffers left driving nothing go
+set ends {}
+foreach {domain chains} $::env(XAE_SCAN_CHAINS) {
+  foreach chain $chains {
+    dict set ends $chain [list [chain_input [$block findBTerm "scan_in\[$chain\]"]] \
+      [chain_output [$block findBTerm "scan_out\[$chain\]"]]]
+  }
+}
+set old_nets {}
+dict for {net flops} $::scan_flops {
+  foreach flop $flops {
+    set si [$flop findITerm SI]
+    lappend old_nets [$si getNet]
+    $si disconnect
+  }
+}
+set inputs [lmap end [dict values $ends] {lindex $end 0}]
+set removed 0
+foreach net [lsort -unique $old_nets] {
+  while {$net ni $inputs && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver == "" || ![is_buffer_inst $driver]} {
+      break
+    }
+    set upper [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $upper
+  }
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+set within 0
+set hops 0
+foreach {domain chains} $::env(XAE_SCAN_CHAINS) {
+  set flops {}
+  foreach root $roots {
+    if {[root_port $root] eq $domain} {
+      set ::scan_end [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin]]
+      set flops [tree_order $root]
+    }
+  }
+  if {[llength $flops] == 0} {
+    utl::error FLW 1020 "No scan flops under the $domain port's clock tree"
+  }
+  set total [llength $flops]
+  set count [llength $chains]
+
+  for {set band 0} {$band < $count} {incr band} {
+    set chain [lindex $chains $band]
+    set members [lrange $flops [expr {$band * $total / $count}] [expr {($band + 1) * $total / $count - 1}]]
+
+    # A chain never ends on a synchronizer's first stage
+    for {set i [expr {[llength $members] - 1}]} {$i >= 0} {incr i -1} {
+      if {![string match *sync_stage1* [[lindex $members $i] getName]]} {
+        break
+      }
+    }
+    set members [linsert [lreplace $members $i $i] end [lindex $members $i]]
+
+    lassign [dict get $ends $chain] previous drive
+    set leaf ""
+    foreach flop $members {
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+      set clock [[$flop findITerm CLK] getNet]
+      incr hops
+      if {$clock == $leaf} {
+        incr within
+      }
+      set leaf $clock
+    }
+    $drive disconnect
+    $drive connect $previous
+    [$drive getInst] setLocation {*}[[lindex $members end] getLocation]
+    puts $report "chain $chain $domain [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
+  }
+}
+close $report
+puts "Scan: chains stitched again in tree order, $within of $hops hops within one leaf, $removed buffers removed"
+
+# The estimator does not follow connections made in the database, and
+# repair stops on its stale parasitics (EST-0104) without this
+estimate_parasitics -placement
