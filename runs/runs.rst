@@ -47,6 +47,7 @@ count. A dash marks a figure that the stage does not give.
    clean-1175498  xae_top    Global rt.  -235.0   -207,871.9  -         0         -    setup repair's end
    grt-band045    xae_slice  Global rt.  -        -           -         175       -    eight lanes, score band 0.45
    grt-bands      xae_slice  Global rt.  +0.13    0.0         -         0         -    42,512 cells placed, bands by area
+   slice-hold     xae_slice  Global rt.  -15.3    -223.2      -         0         -    memory taps, chains in tree order
    =============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
@@ -57,8 +58,8 @@ The records of the runs that decided something are ``slice-place.rst``,
 ``top-place.rst``, ``slice-cts.rst``, ``slice-grt.rst``, ``top-cts.rst``,
 ``top-trunk.rst``, ``mutants.rst``, ``first-pass.rst``, ``supply-trials.rst``,
 ``eco-trials.rst``, ``margin-trial.rst``, ``clean-7951471.rst``,
-``slice-trials.rst``, ``clean-1175498.rst``, ``top-reads.rst`` and
-``grt-bands.rst``. Figures
+``slice-trials.rst``, ``clean-1175498.rst``, ``top-reads.rst``,
+``grt-bands.rst`` and ``slice-hold.rst``. Figures
 of the ``first-pass``, ``eco-trials`` and ``clean-*`` sign-off rows are sign-off's
 (SS setup, FF hold, extracted); the ``trial-*`` rows give the flow's own
 setup after the global route's repair, and the
@@ -67,4 +68,5 @@ For global routing runs the overflow column gives congested cells in the
 router's report after 20 iterations, except ``grt-block`` and
 ``grt-band045``, which give the final total in tracks. Setup and hold of the
 ``grt`` runs are those after the tree's repair, with placement parasitics,
-except ``grt-bands``, whose setup is after the global route's own repair.
+except ``grt-bands`` and ``slice-hold``, whose setup is after the global
+route's own repair.
