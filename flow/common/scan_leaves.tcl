@@ -55,8 +55,7 @@ proc nearest {insts} {
 
 # Flops depth first along the tree. Each leaf's flops and each net's
 # branches are taken nearest first, since a long hop loads the launching
-# flop's functional net (173 ps on the lend select in a trial that took
-# them west to east).
+# flop's functional net.
 proc tree_order {net} {
   set order {}
   if {[dict exists $::scan_flops $net]} {
@@ -220,6 +219,9 @@ foreach {domain chains} $::env(XAE_SCAN_CHAINS) {
   }
 }
 close $report
+if {$hops != [llength $old_nets]} {
+  utl::error FLW 1021 "[expr {[llength $old_nets] - $hops}] scan flops under no chain's clock tree"
+}
 puts "Scan: chains stitched again in tree order, $within of $hops hops within one leaf, $removed buffers removed"
 
 # The estimator does not follow connections made in the database, and
