@@ -82,7 +82,8 @@ export MIN_CLK_ROUTING_LAYER   = M5
 # Scan
 # ============================================================================
 
-# Eight chains on clk, stitched west to east after global placement
+# Eight chains on clk, stitched west to east after global placement and
+# again along the clock tree once it is built (Clock tree, below)
 export XAE_SCAN_CHAINS         = clk {0 1 2 3 4 5 6 7}
 
 # ============================================================================
