@@ -117,8 +117,12 @@ margin: 73 memory inputs, 454 scan inputs and 771 others.
 
 ``make slice-grt NUM_CORES=4`` ran the tree stage again on the placed
 database of a594483 with both changes, then global routing with its
-repair. The release run is the same commit on 12 threads, so its stage time
-is not comparable.
+repair. It ran twice, the second time at commit 2a2eec4, whose scan script
+adds a stop for flops left off every chain. Both runs gave the same figures
+and took 9 min 41 s and 18 min 43 s for the two stages the first time, and
+15 min 19 s and 28 min 11 s the second, beside the release run's detailed
+routing. The release run is the same commit on 12 threads, so its stage
+times are not comparable.
 
 .. table:: Partition at the tree and global route
 
@@ -127,7 +131,7 @@ is not comparable.
    ===================================  ===================  ===================
    Tree stage, setup repair             23 buffers,          43 buffers,
                                         362 cells resized    423 cells resized
-   Tree stage time                      5 min 38 s           9 min 41 s
+   Tree stage time                      5 min 38 s           9 min 41 s (first)
    Global route, setup at repair start  -67.6 ps, 176 ep.    -71.1 ps, 188 ep.
    Hold endpoints under the margin      4,841                1,164
    Worst hold at repair start           -86.4 ps             -40.3 ps
@@ -138,7 +142,7 @@ is not comparable.
                                         (cells 6,691.0)      (cells 6,115.2)
    Hold after the stage, WNS / TNS      -60.9 / -2,768.5 ps  +1.6 / 0.0 ps
    Setup after the stage, WNS / TNS     -43.7 / -1,583.9 ps  -15.3 / -223.2 ps
-   Stage time                           1 h 37 min 47 s      18 min 43 s
+   Stage time                           1 h 37 min 47 s      18 min 43 s (first)
    ===================================  ===================  ===================
 
 The repair's own count of hold buffers (``RSZ-0032``: 11 in the release
