@@ -82,7 +82,8 @@ export MIN_CLK_ROUTING_LAYER   = M5
 # Scan
 # ============================================================================
 
-# Eight chains on clk, stitched west to east after global placement
+# Eight chains on clk, stitched west to east after global placement and
+# again along the clock tree once it is built (Clock tree, below)
 export XAE_SCAN_CHAINS         = clk {0 1 2 3 4 5 6 7}
 
 # ============================================================================
@@ -129,6 +130,14 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 export CTS_CLUSTER_SIZE        = 20
 export CTS_CLUSTER_DIAMETER    = 30
 export PRE_GLOBAL_ROUTE_TCL    = $(XAE_FLOW)/common/pre_global_route.tcl
+
+# On the tree of commit a594483 (run slice-hold), the memories hung 4.8 to
+# 54.2 um down their leaves, two scan hops in three joined two leaves, and
+# 1,538 memory inputs and 2,700 scan inputs stood under the hold margin.
+# Each memory is clocked from a tap higher in the tree, and the chains are
+# stitched again along it.
+export XAE_MEMORY_SKEW         = 1
+export XAE_SCAN_TREE_ORDER     = 1
 
 # ============================================================================
 # Routing
