@@ -1,6 +1,5 @@
 # ----------------------------------------------------------------------------
-# pre_global_route.tcl  Padding ahead of repair and legalization; layer
-#                       adjustments of the level
+# pre_global_route.tcl  Padding, layer adjustments and the trunk route
 # ----------------------------------------------------------------------------
 
 # Clock trunk layers come from MIN_CLK_ROUTING_LAYER and MAX_ROUTING_LAYER,
@@ -15,4 +14,9 @@ if { [info exists ::env(XAE_GRT_LAYER_ADJUSTMENTS)] } {
     puts "pre_global_route: $layer adjustment $adjustment"
     set_global_routing_layer_adjustment $layer $adjustment
   }
+}
+
+# Trunk routed ahead of the other nets, where the level asks for it
+if {[info exists ::env(XAE_TRUNK_ROUTE)] && $::env(XAE_TRUNK_ROUTE)} {
+  source $::env(XAE_FLOW)/common/trunk_route.tcl
 }

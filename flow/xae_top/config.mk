@@ -164,6 +164,14 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_it
 # routing.
 export PRE_DETAIL_ROUTE_TCL    = $(XAE_FLOW)/common/clock_guides.tcl
 
+# The trunk can instead be routed alone and detailed-routed ahead of the
+# stage's global route (trunk_route.tcl), which keeps it on the clock
+# layers from the start. The router then skips its wired nets, and the
+# estimate after global routing follows the router's own routes, so the
+# stage's repairs see the trunk without parasitics. It stays off until the
+# trunk is timed there (run trunk-layers).
+export XAE_TRUNK_ROUTE         = 0
+
 # ============================================================================
 # Finishing
 # ============================================================================
