@@ -47,6 +47,8 @@ count. A dash marks a figure that the stage does not give.
    clean-1175498  xae_top    Global rt.  -235.0   -207,871.9  -         0         -    setup repair's end
    grt-band045    xae_slice  Global rt.  -        -           -         175       -    eight lanes, score band 0.45
    grt-bands      xae_slice  Global rt.  +0.13    0.0         -         0         -    42,512 cells placed, bands by area
+   trunk-base     xae_slice  Global rt.  -        -           -         0         -    trunk guides off layers 130.5 um
+   trunk-windows  xae_slice  Global rt.  -        -           -         0         -    trunk first, 67.7 um off layers
    =============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
