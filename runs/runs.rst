@@ -48,6 +48,8 @@ count. A dash marks a figure that the stage does not give.
    grt-band045    xae_slice  Global rt.  -        -           -         175       -    eight lanes, score band 0.45
    grt-bands      xae_slice  Global rt.  +0.13    0.0         -         0         -    42,512 cells placed, bands by area
    slice-hold     xae_slice  Global rt.  -15.3    -223.2      -         0         -    memory taps, chains in tree order
+   trunk-base     xae_slice  Global rt.  -        -           -         0         -    trunk guides off layers 130.5 um
+   trunk-windows  xae_slice  Global rt.  -        -           -         0         -    trunk first, 67.7 um off layers
    =============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
@@ -59,7 +61,7 @@ The records of the runs that decided something are ``slice-place.rst``,
 ``top-trunk.rst``, ``mutants.rst``, ``first-pass.rst``, ``supply-trials.rst``,
 ``eco-trials.rst``, ``margin-trial.rst``, ``clean-7951471.rst``,
 ``slice-trials.rst``, ``clean-1175498.rst``, ``top-reads.rst``,
-``grt-bands.rst`` and ``slice-hold.rst``. Figures
+``grt-bands.rst``, ``slice-hold.rst`` and ``trunk-layers.rst``. Figures
 of the ``first-pass``, ``eco-trials`` and ``clean-*`` sign-off rows are sign-off's
 (SS setup, FF hold, extracted); the ``trial-*`` rows give the flow's own
 setup after the global route's repair, and the
