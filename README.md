@@ -65,6 +65,22 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `make test-function` at c1d6d2a, `clean-1175498` (partition) |
 | Coverage | 90% lines and branches | partition 99.7% and 99.4%, top 99.9% and 99.7% | `make test` at 89c001a |
 
+## Known weaknesses
+
+These are open and listed so that nobody takes them as covered.
+
+- The RTL's assertions may run in no simulation. The four-state reset test
+  drops the concurrent ones under Icarus, and whether the sign-off
+  command's bench compiles them in was not confirmed.
+- After `presetn` is released, the first APB access takes two wait states,
+  which the interface specification does not state.
+- The top's LEF abstract blocks M6 and M7 whole, so the reserved tracks are
+  not open to the SoC in that view, although the layout keeps them free.
+- Mutants 98 and 105 change only what is seen at the partition's own ports,
+  and no bench drives a partition alone (`runs/mutants.rst`).
+- The tip-to-tip rule on M5 at the partition's south pins has not been
+  judged by a run of its own.
+
 ## Use
 
 The tools are those of the machine image: OpenROAD-flow-scripts with
