@@ -244,7 +244,8 @@ top-picture: $(BUILD)/xae_top/place.done
 # ============================================================================
 
 BACK_END_CTS   = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/balance_leaves.tcl flow/common/padding.tcl \
-                 flow/common/memory_skew.tcl flow/common/scan_leaves.tcl flow/xae_top/clock_trunk.tcl
+                 flow/common/memory_skew.tcl flow/common/scan_leaves.tcl flow/xae_top/clock_trunk.tcl \
+                 flow/xae_top/trunk_delay.tcl
 BACK_END_ROUTE = flow/common/pre_global_route.tcl flow/common/padding.tcl flow/common/trunk_route.tcl \
                  flow/common/clock_guides.tcl
 BACK_END_FINAL = flow/common/pre_final_report.tcl

@@ -8,7 +8,6 @@
 # in the tree as its latest leaf allows, then the leaves are trimmed. Leaf
 # latency is the mean over its registers of the midpoint of early and late
 # arrival, as at_mean_arrival counts it.
-set ::xae_balance_cell BUFx4_ASAP7_75t_L
 set balance_corner slow
 set balance_passes 6
 

@@ -102,19 +102,18 @@ if {[info exists ::env(XAE_HARDENED)]} {
   }
 }
 
-# The top's own trunk to the partitions, and the delay of its register tree
+# Partitions onto the top's trunk, and the delay of its strips
 if {[info exists ::env(XAE_TRUNK_CLOCK)] && $::env(XAE_TRUNK_CLOCK) != ""} {
-  source $::env(XAE_FLOW)/xae_top/clock_trunk.tcl
-}
-
-estimate_parasitics -placement
-if {![info exists ::env(XAE_BALANCE_CLOCKS)] || $::env(XAE_BALANCE_CLOCKS)} {
-  source $::env(XAE_FLOW)/common/balance_leaves.tcl
+  source $::env(XAE_FLOW)/xae_top/trunk_delay.tcl
 }
 
 # A register that the tree builder left on a branch net, beside the next
-# level's buffers, sees that net's slew (246 ps at TT on a branch of 100 um
-# in run clean-1175498). Each gets a leaf buffer of its own beside it.
+# level's buffers or a clock gate, sees that net's slew (246 ps at TT on a
+# branch of 100 um in run clean-1175498) and is no leaf to the balancing
+# pass, so it kept the branch's early arrival (u_row_merge/frame_done at 652.6
+# ps against a mean of 778.4 ps at SS, run release-a594483). Each gets
+# a leaf buffer of its own beside it, ahead of the balancing.
+set ::xae_balance_cell BUFx4_ASAP7_75t_L
 set lone 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -123,13 +122,14 @@ foreach net [$block getNets] {
   set registers {}
   set buffers 0
   foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
-    if {[get_property $pin direction] ne "input"} {
+    if {[get_property $pin direction] ne "input" || [string match clkload* [get_full_name [$pin instance]]]} {
       continue
     }
-    if {[get_property $pin is_register_clock]} {
-      lappend registers $pin
-    } elseif {[get_property [get_property [$pin instance] liberty_cell] is_buffer]} {
+    set cell [get_property [$pin instance] liberty_cell]
+    if {[string match ICG* [get_property $cell name]] || [get_property $cell is_buffer]} {
       incr buffers
+    } elseif {[get_property $pin is_register_clock]} {
+      lappend registers $pin
     }
   }
   if {$buffers == 0} {
@@ -149,6 +149,11 @@ foreach net [$block getNets] {
   }
 }
 puts "Clock: $lone registers on branch nets moved onto leaf buffers of their own"
+
+estimate_parasitics -placement
+if {![info exists ::env(XAE_BALANCE_CLOCKS)] || $::env(XAE_BALANCE_CLOCKS)} {
+  source $::env(XAE_FLOW)/common/balance_leaves.tcl
+}
 
 # Memories ahead of their writers, scan chains along the tree
 if {[info exists ::env(XAE_MEMORY_SKEW)] && $::env(XAE_MEMORY_SKEW)} {

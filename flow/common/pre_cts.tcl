@@ -44,3 +44,8 @@ if {[info exists ::env(XAE_TRUNK_CLOCK)] && $::env(XAE_TRUNK_CLOCK) != ""} {
   }
   puts "Clock: [llength $::xae_block_clocks] partition clock pins held off the tree builder"
 }
+
+# The top's own trunk to the partitions and strips, ahead of the tree
+if {[info exists ::env(XAE_TRUNK_CLOCK)] && $::env(XAE_TRUNK_CLOCK) != ""} {
+  source $::env(XAE_FLOW)/xae_top/clock_trunk.tcl
+}

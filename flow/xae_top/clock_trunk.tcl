@@ -1,24 +1,18 @@
 # ----------------------------------------------------------------------------
-# clock_trunk.tcl  The top's clock trunk to the partitions, and the delay
-#                  that puts the top's registers level with theirs
+# clock_trunk.tcl  The top's clock trunk to partitions and strips
 # ----------------------------------------------------------------------------
 
-# Sourced after the tree builder has given the top's registers their tree
-# and before the constraints are read again. The partitions' clock pins were
-# taken off the clock before the tree (pre_cts.tcl, ::xae_block_clocks).
-#
-# The trunk runs from the clk port at the north edge down the channel below
-# it to the central channel, and along the central channel as a balanced
-# binary tree to one tap for each column of partitions; each tap drives the
-# north partition's pin and the south one's. Buffers stand at most
-# XAE_TRUNK_SEGMENT um apart. The register tree hangs from the port too, and
-# a chain of delay buffers ahead of its root brings the mean arrival at the
-# top's registers to the mean arrival at the partitions' registers: the
-# arrival at each partition's pin plus the partition's own mean insertion
-# (XAE_BLOCK_LATENCY), at the slow corner.
+# Sourced ahead of the tree builder, once the partitions' clock pins are off
+# the clock (pre_cts.tcl, ::xae_block_clocks). The trunk runs from the clk
+# port at the north edge down the channel below it to the central channel,
+# and along the central channel as a balanced binary tree to one tap for
+# each column of partitions. Two more runs along the central channel end in
+# a tap for each strip, which takes the strip's registers and clock gates,
+# so the tree builder only builds each strip's own tree below its tap.
+# Buffers stand at most XAE_TRUNK_SEGMENT um apart. The partitions' pins go
+# onto their column taps after the tree (trunk_delay.tcl).
 
 set ::xae_trunk_cell  BUFx12f_ASAP7_75t_L
-set ::xae_delay_cell  BUFx4_ASAP7_75t_L
 set ::xae_trunk_step  [expr {[info exists ::env(XAE_TRUNK_SEGMENT)] ? $::env(XAE_TRUNK_SEGMENT) : 90.0}]
 
 set block [ord::get_db_block]
@@ -33,10 +27,10 @@ if {$port == "NULL" || [$port getNet] == "NULL"} {
 }
 set port_net [$port getNet]
 
-# Loads of the port before the trunk: the register tree's root inputs
-set register_roots [$port_net getITerms]
-if {[llength $register_roots] == 0} {
-  utl::error FLW 1012 "Clock trunk: the port $::env(XAE_TRUNK_CLOCK) drives no tree"
+# Loads of the port: the strips' registers and clock gates
+set strip_sinks [$port_net getITerms]
+if {[llength $strip_sinks] == 0} {
+  utl::error FLW 1012 "Clock trunk: the port $::env(XAE_TRUNK_CLOCK) drives no register"
 }
 
 proc um {value} {
@@ -91,23 +85,20 @@ foreach iterm $::xae_block_clocks {
 set channel_y [expr {$channel_sum / [llength $::xae_block_clocks]}]
 set column_x [lsort -real [dict keys $columns]]
 
-# Balanced binary tree over the columns from node (x, y) with input net
-proc trunk_tree {name x y from xs columns} {
+# Balanced binary tree over the columns from node (x, y) with input net.
+# Each column's tap net waits in ::xae_column_taps for its partitions.
+set ::xae_column_taps {}
+proc trunk_tree {name x y from xs} {
   if {[llength $xs] == 1} {
-    set tap [trunk_run ${name}_tap $x $y [lindex $xs 0] $y $from]
-    foreach iterm [dict get $columns [lindex $xs 0]] {
-      $iterm connect $tap
-    }
-    return 1
+    dict set ::xae_column_taps [lindex $xs 0] [trunk_run ${name}_tap $x $y [lindex $xs 0] $y $from]
+    return
   }
   set half [expr {[llength $xs] / 2}]
-  set count 0
   foreach part [list [lrange $xs 0 [expr {$half - 1}]] [lrange $xs $half end]] side {w e} {
     set mid [expr {([lindex $part 0] + [lindex $part end]) / 2.0}]
     set net [trunk_run ${name}$side $x $y $mid $y $from]
-    incr count [trunk_tree ${name}$side $mid $y $net $part $columns]
+    trunk_tree ${name}$side $mid $y $net $part
   }
-  return $count
 }
 
 set box [[lindex [$port getBPins] 0] getBBox]
@@ -119,135 +110,75 @@ set centre_x [expr {([lindex $column_x 0] + [lindex $column_x end]) / 2.0}]
 
 set root [trunk_buffer clktrunk_root $port_x $root_y $port_net]
 set centre [trunk_run clktrunk_drop $port_x $root_y $centre_x $channel_y $root]
-set taps [trunk_tree clktrunk_c $centre_x $channel_y $centre $column_x $columns]
-global_connect
-puts [format "Clock trunk: port at %.1f um, centre at (%.1f, %.1f) um, %d taps to %d partition pins" \
-  $port_x $centre_x $channel_y $taps [llength $::xae_block_clocks]]
+set ::xae_trunk_centre [$centre getName]
+trunk_tree clktrunk_c $centre_x $channel_y $centre $column_x
+dict for {x net} $::xae_column_taps {
+  dict set ::xae_column_taps $x [$net getName]
+}
 
 # ----------------------------------------------------------------------------
-# Delay ahead of the register tree
+# Strip taps
 # ----------------------------------------------------------------------------
 
-# Insertion at every corner whose view is written beside the slow one
-set insertion {}
-foreach path [glob [file dirname $::env(XAE_BLOCK_LATENCY)]/*.latency] {
-  set insertion [dict merge $insertion [string trim [read [set file [open $path]]]]]
-  close $file
+# Sinks west of the centre go to the west strip's tap, the others east. Each
+# tap stands in the central channel at the mean x of its sinks.
+set strips {}
+foreach iterm $strip_sinks {
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {double($x) / $::xae_dbu}]
+  dict lappend strips [expr {$x < $centre_x ? "west" : "east"}] [list $iterm $x]
 }
-if {![dict exists $insertion slow]} {
-  utl::error FLW 1016 "Clock trunk: no slow-corner insertion in $::env(XAE_BLOCK_LATENCY)"
-}
-
-# Mean arrival of the partitions' registers and of the top's, by corner
-proc level_arrivals {clock_name insertion} {
-  # Arrivals are searched only once timing is updated
-  sta::worst_slack_cmd max
-  set block_sum {}
-  set block_count 0
-  foreach iterm $::xae_block_clocks {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {![dict exists $arrival $clock_name]} {
-      utl::error FLW 1013 "Clock trunk: no arrival of $clock_name at [get_full_name $pin]"
-    }
-    dict for {corner value} [dict get $arrival $clock_name] {
-      if {[dict exists $insertion $corner]} {
-        dict set block_sum $corner [expr {([dict exists $block_sum $corner] ? [dict get $block_sum $corner] : 0.0) \
-          + $value + [dict get $insertion $corner]}]
-      }
-    }
-    incr block_count
+set ::xae_strip_heads {}
+set strip_nets {}
+foreach side [lsort [dict keys $strips]] {
+  set sinks [dict get $strips $side]
+  set sum 0.0
+  foreach sink $sinks {
+    set sum [expr {$sum + [lindex $sink 1]}]
   }
-  set top_sum {}
-  set top_count 0
-  # Registers as at_mean_arrival counts them: memories and partitions aside
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    if {$clock != $clock_name} {
-      continue
-    }
-    dict for {pin corners} $pins {
-      dict for {corner value} $corners {
-        dict set top_sum $corner [expr {([dict exists $top_sum $corner] ? [dict get $top_sum $corner] : 0.0) + $value}]
-      }
-      incr top_count
-    }
+  set tap_x [expr {$sum / [llength $sinks]}]
+  set tap [trunk_run clktrunk_$side $centre_x $channel_y $tap_x $channel_y $centre]
+  foreach sink $sinks {
+    [lindex $sink 0] connect $tap
   }
-  if {$top_count == 0} {
-    utl::error FLW 1014 "Clock trunk: no register of $clock_name at the top"
-  }
-  set result {}
-  dict for {corner value} $block_sum {
-    if {[dict exists $top_sum $corner]} {
-      dict set result $corner [list [expr {$value / $block_count}] [expr {[dict get $top_sum $corner] / $top_count}]]
-    }
-  }
-  return $result
-}
-
-proc report_levels {label arrivals} {
-  dict for {corner pair} $arrivals {
-    lassign $pair partitions top
-    puts [format "Clock trunk %s, %s: partitions' registers %.1f ps, top's %.1f ps, difference %.1f ps" \
-      $label $corner [expr {$partitions * 1e12}] [expr {$top * 1e12}] [expr {($partitions - $top) * 1e12}]]
-  }
-}
-
-# The register tree's root inputs all hang on the port net; the chain goes
-# between them and the port, one buffer at a time, until the next buffer
-# would overshoot
-set clock_name $::env(XAE_TRUNK_CLOCK)
-set root_inst [[lindex $register_roots 0] getInst]
-lassign [$root_inst getLocation] chain_x chain_y
-set heads $register_roots
-set added 0
-set previous 0.0
-for {set k 0} {$k < 60} {incr k} {
-  estimate_parasitics -placement
-  set arrivals [level_arrivals $clock_name $insertion]
-  if {$k == 0} {
-    report_levels "before delay" $arrivals
-  }
-  lassign [dict get $arrivals slow] partitions top
-  set gap [expr {$partitions - $top}]
-  # A buffer's delay as the last one measured, 20 ps before the first
-  set step [expr {$k > 0 ? $previous - $gap : 20e-12}]
-  if {$gap < $step / 2.0} {
-    break
-  }
-  set previous $gap
-  set master [[ord::get_db] findMaster $::xae_delay_cell]
-  set inst [odb::dbInst_create $block $master clktrunk_delay_$k]
-  $inst setLocation $chain_x [expr {$chain_y + ($k % 8) * [um 0.54] * ($chain_y > [$core yMax] / 2 ? -1 : 1)}]
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clktrunk_delay_${k}_net]
-  $net setSigType CLOCK
-  foreach iterm $heads {
-    $iterm connect $net
-  }
-  [$inst findITerm A] connect $port_net
-  [$inst findITerm Y] connect $net
-  set heads [list [$inst findITerm A]]
-  incr added
-}
-if {$gap < -50e-12} {
-  utl::warn FLW 1015 [format "Clock trunk: the top's registers are %.1f ps after the partitions' at the slow corner" [expr {-$gap * 1e12}]]
+  lappend ::xae_strip_heads [[$block findInst clktrunk_${side}_1] findITerm A]
+  lappend strip_nets [$tap getName]
+  puts [format "Clock trunk: %s strip tap at %.1f um, %d sinks" $side $tap_x [llength $sinks]]
 }
 global_connect
-report_levels "after $added delay buffers" $arrivals
+puts [format "Clock trunk: port at %.1f um, centre at (%.1f, %.1f) um, %d column taps to %d partition pins" \
+  $port_x $centre_x $channel_y [dict size $::xae_column_taps] [llength $::xae_block_clocks]]
 
-# Spread of the top's own registers
-set spread {}
-dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-  if {$clock != $clock_name} {
+# ----------------------------------------------------------------------------
+# Tree builder's nets
+# ----------------------------------------------------------------------------
+
+# With -clk_nets the tree builder leaves the trunk alone and builds trees
+# only on the nets named. A gated net gets a tree only when it is named
+# too, so every clock gate's output and every other clock's port net is.
+set tree_nets $strip_nets
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  dict for {pin corners} $pins {
-    dict for {corner value} $corners {
-      dict lappend spread $corner $value
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+      lappend tree_nets [[$iterm getNet] getName]
     }
   }
 }
-dict for {corner values} $spread {
-  puts [format "Clock trunk, %s: the top's registers from %.1f to %.1f ps" $corner \
-    [expr {[tcl::mathfunc::min {*}$values] * 1e12}] [expr {[tcl::mathfunc::max {*}$values] * 1e12}]]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm == "NULL" || [set net [$bterm getNet]] == "NULL"} {
+      continue
+    }
+    if {[$net getName] != [$port_net getName]} {
+      lappend tree_nets [$net getName]
+    }
+  }
 }
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -clk_nets [join $tree_nets " "]]
+puts "Clock trunk: tree builder on [llength $tree_nets] nets"

@@ -119,16 +119,19 @@ export SLEW_MARGIN             = 20
 
 export XAE_CLOCK_TRUNK_LAYERS  = M6 M7
 
-# The tree builder gives the top's registers their tree from the clk port.
-# The partitions' clock pins stay off it and get the project's own trunk
-# (clock_trunk.tcl): down the channel below the port, along the central
-# channel as a balanced binary tree to a tap for each column, with a buffer
-# at most 90 um from the next. A chain of delay buffers ahead of the
-# register tree then puts the top's registers level with the partitions'
-# (pin arrival plus the insertion that the partition's view records). The
-# stock tree left the top's registers from 647 to 900 ps at SS, so the leaf
-# balancing pass of the partition follows, with each column's tap as one
-# leaf at its partitions' mean insertion.
+# The project's own trunk (clock_trunk.tcl) runs from the clk port down the
+# channel below it and along the central channel, with a buffer at most 90 um
+# from the next, to a tap for each column of partitions and one for each
+# strip. The tree builder then builds only each strip's tree below its tap.
+# Its own tree from the port over both strips had its root at the die's
+# centre and long branches across the channel, which its long-wire repair
+# cut with SLVT repeaters (u_row_merge was reached by way of x = 202 um). The
+# top's registers spread over 157 ps at SS at the tree stage (run
+# release-a594483). A chain of delay buffers ahead of each strip run puts the
+# top's registers level with the partitions' (pin arrival plus the
+# insertion that the partition's view records), and the leaf balancing pass
+# of the partition follows, with each column's tap as one leaf at its
+# partitions' mean insertion.
 export XAE_TRUNK_CLOCK         = clk
 export XAE_TRUNK_SEGMENT       = 90
 export XAE_BALANCE_CLOCKS      = 1
