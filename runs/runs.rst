@@ -13,44 +13,47 @@ count. A dash marks a figure that the stage does not give.
 
 .. table:: Runs
 
-   =============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
-   Run            Level      Stage       WNS, ps  TNS, ps     Hold, ps  Overflow  DRC  Area
-   =============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
-   noabc          xae_slice  Placement   -92.9    -3,962.7    -         -         -    53,416 cells, 197.4 x 124.2 um
-   abc            xae_slice  Placement   -566.6   -170,548.5  -         -         -    49,962 cells, 178.4 x 124.2 um
-   repair         xae_slice  Placement   -2.3     -5.9        -         -         -    53,507 cells, 197.4 x 124.2 um
-   open           xae_top    Placement   -628.5   -61,033.9   -         -         -    42,742 cells, 864.0 x 265.0 um
-   strips         xae_top    Placement   +64.4    0.0         -         -         -    38,780 cells, 889.9 x 265.0 um
-   place-0534a8b  xae_slice  Placement   0.0      0.0         -         -         -    53,505 cells, 197.4 x 124.2 um
-   place-0534a8b  xae_top    Placement   +54.1    0.0         -         -         -    38,809 cells, 889.9 x 265.0 um
-   cts-162        xae_slice  Clock tree  -        -           -         -         -    utilization 0.594, 162.4 x 147.9 um
-   grt-gap2       xae_slice  Global rt.  -13.5    -61.0       met       2,888     -    168.9 x 151.4 um
-   grt-gap13      xae_slice  Global rt.  -        -           -         580       -    168.9 x 151.4 um
-   grt-north      xae_slice  Global rt.  -        -           -         313       -    168.9 x 151.4 um
-   grt-block      xae_slice  Global rt.  +0.007   0.0         met       242       -    66,926 cells, 168.9 x 151.4 um
-   cts-top        xae_top    Clock tree  -496.9   -1.14e6     met       -         -    768.96 x 319.36 um
-   grt-m6         xae_slice  Global rt.  -        -           -         0         -    M6 adjustment 0, 168.9 x 151.4 um
-   top-trunk      xae_top    Global rt.  -89.7    -           met       35,452    -    own trunk, east strip 12 um
-   first-pass     xae_slice  Sign-off    -49.6    -1,274      -17.7     0         0    55.7% utilization, 168.9 x 151.4 um
-   first-pass     xae_top    Sign-off    -132.0   -9,134      -40.9     0         0    794.88 x 319.36 um
-   eco-trials     xae_slice  ECO         -16.5    -           -16.3     -         -    328 Vt swaps on first-pass
-   clean-7951471  xae_slice  Sign-off    -105.0   -10,640     -33.2     0         0    68,234 cells, 167.6 x 151.4 um
-   clean-7951471  xae_top    Sign-off    -55.9    -288        -30.8     0         0    794.88 x 319.36 um
-   margin-trial   xae_slice  Global rt.  -19.6    -33.9       -48.3     -         -    stopped in hold repair, +6.1% area
-   clean-1175498  xae_slice  Sign-off    -2.9     -6.1        -11.9     0         0    69,839 cells, IR 0.88%
-   trial-lanes    xae_slice  Global rt.  -0.1     -0.1        -         0         -    select copies, east registers
-   trial-east     xae_slice  Global rt.  -22.3    -22.3       -         0         -    east registers alone
-   trial-corners  xae_slice  Global rt.  -135.9   -1,300.2    -         0         -    registers off the channel
-   trial-channel  xae_slice  Global rt.  +0.1     0.0         -         0         -    commit 044eb55
-   trial-leaves   xae_slice  Global rt.  +0.0     0.0         -         0         -    commit 3194766
-   trial-bb3d7a4  xae_slice  Sign-off    -9.0     -42.9       -30.4     0         0    commit bb3d7a4 with 8de6ede
-   clean-1175498  xae_top    Global rt.  -235.0   -207,871.9  -         0         -    setup repair's end
-   grt-band045    xae_slice  Global rt.  -        -           -         175       -    eight lanes, score band 0.45
-   grt-bands      xae_slice  Global rt.  +0.13    0.0         -         0         -    42,512 cells placed, bands by area
-   slice-hold     xae_slice  Global rt.  -15.3    -223.2      -         0         -    memory taps, chains in tree order
-   trunk-base     xae_slice  Global rt.  -        -           -         0         -    trunk guides off layers 130.5 um
-   trunk-windows  xae_slice  Global rt.  -        -           -         0         -    trunk first, 67.7 um off layers
-   =============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
+   ===============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
+   Run              Level      Stage       WNS, ps  TNS, ps     Hold, ps  Overflow  DRC  Area
+   ===============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
+   noabc            xae_slice  Placement   -92.9    -3,962.7    -         -         -    53,416 cells, 197.4 x 124.2 um
+   abc              xae_slice  Placement   -566.6   -170,548.5  -         -         -    49,962 cells, 178.4 x 124.2 um
+   repair           xae_slice  Placement   -2.3     -5.9        -         -         -    53,507 cells, 197.4 x 124.2 um
+   open             xae_top    Placement   -628.5   -61,033.9   -         -         -    42,742 cells, 864.0 x 265.0 um
+   strips           xae_top    Placement   +64.4    0.0         -         -         -    38,780 cells, 889.9 x 265.0 um
+   place-0534a8b    xae_slice  Placement   0.0      0.0         -         -         -    53,505 cells, 197.4 x 124.2 um
+   place-0534a8b    xae_top    Placement   +54.1    0.0         -         -         -    38,809 cells, 889.9 x 265.0 um
+   cts-162          xae_slice  Clock tree  -        -           -         -         -    utilization 0.594, 162.4 x 147.9 um
+   grt-gap2         xae_slice  Global rt.  -13.5    -61.0       met       2,888     -    168.9 x 151.4 um
+   grt-gap13        xae_slice  Global rt.  -        -           -         580       -    168.9 x 151.4 um
+   grt-north        xae_slice  Global rt.  -        -           -         313       -    168.9 x 151.4 um
+   grt-block        xae_slice  Global rt.  +0.007   0.0         met       242       -    66,926 cells, 168.9 x 151.4 um
+   cts-top          xae_top    Clock tree  -496.9   -1.14e6     met       -         -    768.96 x 319.36 um
+   grt-m6           xae_slice  Global rt.  -        -           -         0         -    M6 adjustment 0, 168.9 x 151.4 um
+   top-trunk        xae_top    Global rt.  -89.7    -           met       35,452    -    own trunk, east strip 12 um
+   first-pass       xae_slice  Sign-off    -49.6    -1,274      -17.7     0         0    55.7% utilization, 168.9 x 151.4 um
+   first-pass       xae_top    Sign-off    -132.0   -9,134      -40.9     0         0    794.88 x 319.36 um
+   eco-trials       xae_slice  ECO         -16.5    -           -16.3     -         -    328 Vt swaps on first-pass
+   clean-7951471    xae_slice  Sign-off    -105.0   -10,640     -33.2     0         0    68,234 cells, 167.6 x 151.4 um
+   clean-7951471    xae_top    Sign-off    -55.9    -288        -30.8     0         0    794.88 x 319.36 um
+   margin-trial     xae_slice  Global rt.  -19.6    -33.9       -48.3     -         -    stopped in hold repair, +6.1% area
+   clean-1175498    xae_slice  Sign-off    -2.9     -6.1        -11.9     0         0    69,839 cells, IR 0.88%
+   trial-lanes      xae_slice  Global rt.  -0.1     -0.1        -         0         -    select copies, east registers
+   trial-east       xae_slice  Global rt.  -22.3    -22.3       -         0         -    east registers alone
+   trial-corners    xae_slice  Global rt.  -135.9   -1,300.2    -         0         -    registers off the channel
+   trial-channel    xae_slice  Global rt.  +0.1     0.0         -         0         -    commit 044eb55
+   trial-leaves     xae_slice  Global rt.  +0.0     0.0         -         0         -    commit 3194766
+   trial-bb3d7a4    xae_slice  Sign-off    -9.0     -42.9       -30.4     0         0    commit bb3d7a4 with 8de6ede
+   clean-1175498    xae_top    Global rt.  -235.0   -207,871.9  -         0         -    setup repair's end
+   grt-band045      xae_slice  Global rt.  -        -           -         175       -    eight lanes, score band 0.45
+   grt-bands        xae_slice  Global rt.  +0.13    0.0         -         0         -    42,512 cells placed, bands by area
+   slice-hold       xae_slice  Global rt.  -15.3    -223.2      -         0         -    memory taps, chains in tree order
+   trunk-base       xae_slice  Global rt.  -        -           -         0         -    trunk guides off layers 130.5 um
+   trunk-windows    xae_slice  Global rt.  -        -           -         0         -    trunk first, 67.7 um off layers
+   release-a594483  xae_top    Global rt.  -561.2   -724,419.5  -211.8    0         -    spread 157.2 ps tree, 277.0 ps grt
+   topclock-1       xae_top    Global rt.  -        -           -         0         -    strip taps, spread 36.3 and 60.4 ps
+   topclock-2       xae_top    Global rt.  -432.2   -638,299.5  -61.8     0         -    spread 31.6 ps tree, 38.8 ps grt
+   ===============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
 placement-stage timing repair at both levels. Its report excerpts, floorplan
@@ -61,7 +64,8 @@ The records of the runs that decided something are ``slice-place.rst``,
 ``top-trunk.rst``, ``mutants.rst``, ``first-pass.rst``, ``supply-trials.rst``,
 ``eco-trials.rst``, ``margin-trial.rst``, ``clean-7951471.rst``,
 ``slice-trials.rst``, ``clean-1175498.rst``, ``top-reads.rst``,
-``grt-bands.rst``, ``slice-hold.rst`` and ``trunk-layers.rst``. Figures
+``grt-bands.rst``, ``slice-hold.rst``, ``trunk-layers.rst`` and
+``top-clock.rst``. Figures
 of the ``first-pass``, ``eco-trials`` and ``clean-*`` sign-off rows are sign-off's
 (SS setup, FF hold, extracted); the ``trial-*`` rows give the flow's own
 setup after the global route's repair, and the
@@ -71,4 +75,6 @@ router's report after 20 iterations, except ``grt-block`` and
 ``grt-band045``, which give the final total in tracks. Setup and hold of the
 ``grt`` runs are those after the tree's repair, with placement parasitics,
 except ``grt-bands`` and ``slice-hold``, whose setup is after the global
-route's own repair.
+route's own repair, and ``release-a594483`` and ``topclock-*``, whose
+figures are after a global route with the stage's settings but before its
+repairs, timed again with the flow SDC.

@@ -98,10 +98,12 @@ onto them before detailed routing (`flow/common/clock_guides.tcl`).
 
 The partition's clock tree and the top's clock trunk are the project's own
 hooks (`flow/common/post_cts.tcl`, `flow/common/balance_leaves.tcl`,
-`flow/xae_top/clock_trunk.tcl`). The top's trunk runs from the north `clk`
-port down to the central channel and along it to a tap for each column of
-partitions, and the top's registers are delayed to the partitions' mean
-register arrival, as the partition's views record it.
+`flow/xae_top/clock_trunk.tcl`, `flow/xae_top/trunk_delay.tcl`). The top's
+trunk runs from the north `clk` port down to the central channel and along
+it to a tap for each column of partitions and a tap in each strip. The tree
+builder builds only the strips' trees below their taps, and the strip runs
+are delayed to the partitions' mean register arrival, as the partition's
+views record it (`runs/top-clock.rst`).
 
 After detailed routing, an `eco` stage (`flow/common/eco.tcl`) repairs
 setup on the routed database's own extraction by threshold-voltage swaps
