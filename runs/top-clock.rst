@@ -89,7 +89,9 @@ on ``pclk`` (``-clk_nets``). The partitions' pins go onto their column taps
 after the tree (``trunk_delay.tcl``), where a chain of delay buffers beside
 each strip run's first buffer brings the top's mean level with the
 partitions'. Registers on a branch net or beside a clock gate get their
-leaf buffer before the balancing pass, so the pass trims them too.
+leaf buffer before the balancing pass, so the pass trims them too. In runs
+topclock-1 and topclock-2 it found no such register below the strips'
+taps.
 
 In run topclock-1 one chain at the trunk's centre drove both strip runs
 from a BUFx4 (109 ps of slew at SS). Global routing put that 168 um net on
@@ -141,8 +143,8 @@ from ``u_reset_ctrl/reset_pipe[0]`` in the west strip to
 ``u_row_merge/u_north/tail_data[183]`` in the east strip, with 703 ps of
 clock at its launch. The stage's own log of run release-a594483 starts its
 setup repair at -465.2 ps on ``u_row_merge/frame_done`` (1,891 endpoints)
-and ends it at -387.6 ps. Its hold repair was still running when this
-record was written.
+and ends it at -387.6 ps. Its hold repair then found 3,574 endpoints
+under the 15 ps margin and was still running when this record was written.
 
 5. What remains
 ===============
