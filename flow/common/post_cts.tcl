@@ -111,7 +111,7 @@ if {[info exists ::env(XAE_TRUNK_CLOCK)] && $::env(XAE_TRUNK_CLOCK) != ""} {
 # level's buffers or a clock gate, sees that net's slew (246 ps at TT on a
 # branch of 100 um in run clean-1175498) and is no leaf to the balancing
 # pass, so it kept the branch's early arrival (u_row_merge/frame_done at 652.6
-# ps against a mean of 778.4 ps at SS, run release-a594483). Each gets
+# ps against a mean of 778.4 ps at SS, run clean-a594483). Each gets
 # a leaf buffer of its own beside it, ahead of the balancing.
 set ::xae_balance_cell BUFx4_ASAP7_75t_L
 set lone 0

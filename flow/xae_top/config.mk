@@ -127,7 +127,7 @@ export XAE_CLOCK_TRUNK_LAYERS  = M6 M7
 # centre and long branches across the channel, which its long-wire repair
 # cut with SLVT repeaters (u_row_merge was reached by way of x = 202 um). The
 # top's registers spread over 157 ps at SS at the tree stage (run
-# release-a594483). A chain of delay buffers ahead of each strip run puts the
+# clean-a594483). A chain of delay buffers ahead of each strip run puts the
 # top's registers level with the partitions' (pin arrival plus the
 # insertion that the partition's view records), and the leaf balancing pass
 # of the partition follows, with each column's tap as one leaf at its
