@@ -630,25 +630,36 @@ named.
 
 .. table:: Cell counts
 
-   ====================  ==================  ===============  ============  ===========
-   Level                 Synthesis           Placement        Planned       Ceiling
-   ====================  ==================  ===============  ============  ===========
-   xae_slice, 16 lanes   52,526              53,505           27,000        54,000
-   xae_slice, 8 lanes    39,689                               27,000        54,000
-   xae_top (own)         34,271              38,809           16,000        32,000
-   ====================  ==================  ===============  ============  ===========
+   ========================  ==========  ==========  ==========  =======  =======
+   Level                     Synthesis   Placement   Final       Planned  Ceiling
+   ========================  ==========  ==========  ==========  =======  =======
+   xae_slice, 16 lanes       52,526      53,505                  27,000   54,000
+   xae_slice, 8 lanes        39,689      42,512      52,960      27,000   54,000
+   xae_top (own), batch 4    34,271      38,809                  16,000   32,000
+   xae_top (own), batch 2    31,524      34,094                  16,000   32,000
+   ========================  ==========  ==========  ==========  =======  =======
 
-The sixteen-lane and top counts are from run ``place-0534a8b``, and the
-eight-lane count from run ``synth-2f7cdd8``, which has not been placed. Its
-cell area is 4,998 um2 besides the memories. In the eight-lane partition the
-accumulator lanes with their multipliers are about 14,400 cells and the
-normalizer about 12,000. The partition is 47% over its planned size and
-within its ceiling. The ``xae_top`` row is the top with the four-key
-encoder, whose 32 multipliers were about 60% of its own logic. With the
-two-key encoder the top's own logic is 31,524 cells at synthesis, 1.5% below
-its ceiling, and the encoder is 47% of it, as the second table below gives.
-That top has not been placed.
-With sixteen lanes the block came to about 467,000 placed cells.
+The sixteen-lane and four-key rows are from run ``place-0534a8b``. The
+eight-lane partition and the two-key top are from run ``clean-a594483``,
+a ``make signoff`` from a clean checkout, which gives the same synthesis
+counts as runs ``synth-2f7cdd8`` and ``synth-cadba4a``. Placement counts
+include the placement stage's repair buffers, and final counts the clock
+tree, the hold buffers and every later repair. The top of that run had not
+reached its final layout when these counts were taken. Taps, fillers and macros
+are not counted. In the eight-lane partition the accumulator lanes with
+their multipliers are about 14,400 cells at synthesis and the normalizer
+about 12,000. Of the 10,448 cells that the partition gains after placement,
+about 6,500 are hold buffers of the global-route stage, most of them on
+memory write data and scan hops (run ``slice-hold`` reads their cause).
+
+With eight lanes the partition is 57% over its planned size at placement
+and within its ceiling. The top's own logic is 1.5% under its ceiling at
+synthesis and 6.5% over it at placement, which adds 2,570 cells. Eight lanes is the end of the sizing parameter's
+range, so the planned sizes are corrected here to the measured placement
+counts: 42,500 cells a partition and 34,100 at the top, about 374,200
+placed cells in the block, against about 232,000 first planned. The
+design is neither padded nor cut to meet the first estimate. With sixteen
+lanes the block came to about 467,000 placed cells.
 
 The encoder in batches of two keys (section 3.6) has 16 multipliers in place
 of 32. The following table gives the synthesized cells of the top's own

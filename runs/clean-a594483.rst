@@ -1,0 +1,170 @@
+.. ----------------------------------------------------------------------------
+.. clean-a594483.rst  make signoff of the eight-lane design, clean checkout
+.. ----------------------------------------------------------------------------
+
+==================================================================
+Run clean-a594483: ``make signoff`` of the eight-lane design
+==================================================================
+
+1. Run
+======
+
+``make -j 4 signoff NUM_CORES=12 SIGNOFF_JOBS=4`` ran on a fresh clone of
+commit a594483 with an empty ``build/`` and an empty home folder, started
+at 14:13. The commit holds the eight-lane RTL of the freeze at 379e5af
+and the flow of that commit, with the partition's bands sized by their
+units' cell area. The lock check does not apply in that clone's location
+and reads N/A. Trials of other changes ran beside it on 4 threads each.
+
+The partition ran end to end, and its sign-off ended SIGNOFF OPEN. The
+top's global-route stage was still in its hold repair at 19:15, six hours
+into the session's time, so the top's detailed route, ECO, views,
+sign-off, flat timing and the checks that need the top's final database
+had not run when this record was written. The verdicts that exist are
+listed below.
+
+.. table:: Verdicts of ``make signoff`` (``build/signoff/verdicts.txt``)
+
+   ==============================  =======
+   Check                           Verdict
+   ==============================  =======
+   scan_shift_xae_slice            PASS
+   reset_xprop                     PASS
+   row_latency                     PASS, 11 cycles at worst
+   track_drc_xae_slice             PASS
+   manufacturability_xae_slice     FAIL
+   signoff_xae_slice               FAIL (SIGNOFF OPEN)
+   ==============================  =======
+
+2. Partition
+============
+
+The partition took 3 h 12 min from synthesis to its views on 12 threads.
+Its stages are given below.
+
+.. table:: Partition stages
+
+   ================  =========  ================================================
+   Stage             Time       Result
+   ================  =========  ================================================
+   Synthesis         2 min      39,689 cells
+   Floorplan, place  9 min      42,512 cells, setup met after the repair
+   Clock tree        6 min      setup -86.0 ps, met after the repair
+   Global route      1 h 38     no overflow after 12 extra iterations; setup
+                                +0.13 ps after its repair, then 4,841 hold
+                                endpoints; hold stopped at -32.5 ps (RSZ-0064),
+                                setup -43.7 ps, 52,960 cells, +4.4% area
+   Detailed route    1 h 4      0 violations, 20.4 GB
+   ECO               5 min      505 threshold-voltage swaps, setup -61.9 to
+                                -1.0 ps on the flow's extraction, hold -54.7 ps
+   Finish, views     8 min      52,960 cells, 2,472 taps
+   ================  =========  ================================================
+
+The hold repair of the global-route stage took most of the time, as in run
+clean-1175498. Its endpoints were memory write data and scan hops, and the
+cause is read in run ``slice-hold``: each memory hung at the end of its
+leaf's longest wire, clocked after the registers that write it, and two
+scan hops in three joined two leaves of the tree. The fix of that run
+(memory clocks from a tap higher in the tree, chains stitched along it)
+came after this run's commit.
+
+.. figure:: clean-a594483/xae_slice_final.png
+
+   Partition, final layout
+
+``signoff run signoff/xae_slice.toml`` took 44 min and ended **SIGNOFF
+OPEN**: 23 checks pass, and slack, clocks, electrical and the record stay
+open (``clean-a594483/xae_slice_signoff.txt``). IR drop, DRC, LVS,
+equivalence, gate simulation, coverage and mutants pass.
+
+.. table:: Partition, sign-off figures
+
+   ==============================  =================================  ==================================================
+   Figure                          clean-1175498 (sixteen lanes)      clean-a594483
+   ==============================  =================================  ==================================================
+   Setup at SS, ``func``           met inside; outputs -2.9 ps        -16.7 ps, 8 of 11,507 endpoints (``row_out_ready``
+                                                                      to ``u_state_mem2`` address)
+   Hold at SS                      -1.4 ps, 2 scan hops               -35.2 ps, 19 endpoints (scan hops)
+   Hold at FF                      -11.9 ps, 53 endpoints             -54.7 ps, 149 endpoints, the worst a scan hop
+                                                                      from ``u_accum`` into ``u_norm``
+   Slew at SS                      35 pins, worst 446 ps              12 pins, worst 453 ps (``u_query_mem/place12679``)
+   Clock-pin slew at TT            246.1 ps on 7 pins                 138.0 ps on 9 of 4,936 pins
+                                                                      (``u_bcast_stage/out_data[56]``)
+   IR drop                         0.88% VDD, 0.85% VSS               passes
+   Power, workload at TT           46.6 mW                            43.1 mW
+   Cells at the end                69,839                             52,960
+   Cell area                                                          6,618.9 um2
+   Die area                        25,376 um2                         21,769 um2
+   ==============================  =================================  ==================================================
+
+The project's own checks of the partition follow.
+
+.. table:: Partition, project checks
+
+   ==============================  =======  ==========================================
+   Check                           Verdict  Figure
+   ==============================  =======  ==========================================
+   Scan shift                      pass     8 chains of 617 flops
+   Four-state reset                pass
+   Row latency                     pass
+   Reserved-track DRC              pass     447 dummy wires, no new marker
+   Manufacturability               fail     reserved-track wires 0, padding 0 of
+                                            10,517 cells; trunk off its layers
+                                            124.2 um in 181 segments
+   Utilization                     fail     0.573 against 0.54 (band 0.52 to 0.56)
+   ==============================  =======  ==========================================
+
+The utilization was read by ``flow/signoff/check_final.py`` on the
+partition's final database, by hand, because the check of ``make signoff``
+waits for the top's final layout. The cell area grew 1.24 times from
+synthesis (5,358 um2 with scan flip-flops) to sign-off's 6,618.9 um2,
+against the outline's allowance of 1.18, and the 4.4% of area that the
+hold repair added is most of the difference. The hold fix
+of run ``slice-hold`` took 575 um2 off the area after global routing,
+which has not yet been taken to a final layout.
+
+3. Top level
+============
+
+The top started from the partition's views at 17:25 and took its
+outline from the floorplan scripts, 725.760 x 302.080 um (2.40:1) with a
+west strip of 39.744 um and an east strip of 36.288 um, as the
+specification's section 8.2 derives it. Its stages so far are given below.
+
+.. table:: Top stages
+
+   ================  =========  ================================================
+   Stage             Time       Result
+   ================  =========  ================================================
+   Synthesis         1 min      31,524 cells of its own
+   Floorplan, place  19 min     34,094 cells, setup -28.6 ps after the repair
+                                (``u_slice3/test_mode``)
+   Clock tree        5 min      leaves balanced to 761.3 to 789.7 ps at SS,
+                                every register 652.6 to 809.8 ps
+   Global route      running    no overflow after 16 extra iterations; setup
+                                -465.2 to -387.6 ps (RSZ-0062), then hold
+                                repair on 3,574 endpoints, at -175.1 ps and
+                                +0.3% area after 3,700 passes (19:10)
+   ================  =========  ================================================
+
+The tree stage already spread the top's registers over 157.2 ps at SS
+(652.6 to 809.8 ps), against partitions whose registers stood at 772.6 to
+773.7 ps. Run ``top-clock`` reads the cause from this run's tree database:
+the tree builder made one tree over both strips from the centre of the
+die, its long-wire repair cut the branches with repeaters, and registers
+left on those repeater nets kept their early arrival through the leaf
+balancing (``u_row_merge/frame_done`` at 652.6 ps against a mean of 778.4
+ps). A global route of the same database spread them to 277.0 ps.
+
+.. code-block:: text
+
+   Clock trunk before delay, slow: partitions' registers 621.8 ps, top's 627.9 ps, difference -6.1 ps
+   Balance clk: 47 buffers on 23 branches toward 773.1 ps
+   Balance clk pass 3: 254 leaves from 761.3 to 789.7 ps
+
+The global route stage began its setup repair at -465.2 ps on 1,891
+endpoints (``u_row_merge/frame_done``) and ended it at -387.6 ps (RSZ-0062),
+and its
+hold repair took on 3,574 endpoints, the worst a scan hop in ``u_penc`` at
+-197.8 ps.
+
