@@ -53,6 +53,8 @@ count. A dash marks a figure that the stage does not give.
    topclock-0       xae_top    Global rt.  -561.2   -724,419.5  -211.8    0         -    tree of clean-a594483, 157.2 ps, 277.0 ps
    topclock-1       xae_top    Global rt.  -        -           -         0         -    strip taps, spread 36.3 and 60.4 ps
    topclock-2       xae_top    Global rt.  -432.2   -638,299.5  -61.8     0         -    spread 31.6 ps tree, 38.8 ps grt
+   clean-a594483    xae_slice  Sign-off    -16.7    -67.4       -54.7     0         0    52,960 cells, utilization 0.573
+   clean-a594483    xae_top    Global rt.  -387.6   -431,347.0  -         0         -    setup repair's end, outline 725.76 x 302.08
    ===============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
@@ -64,8 +66,8 @@ The records of the runs that decided something are ``slice-place.rst``,
 ``top-trunk.rst``, ``mutants.rst``, ``first-pass.rst``, ``supply-trials.rst``,
 ``eco-trials.rst``, ``margin-trial.rst``, ``clean-7951471.rst``,
 ``slice-trials.rst``, ``clean-1175498.rst``, ``top-reads.rst``,
-``grt-bands.rst``, ``slice-hold.rst``, ``trunk-layers.rst`` and
-``top-clock.rst``. Figures
+``grt-bands.rst``, ``slice-hold.rst``, ``trunk-layers.rst``,
+``top-clock.rst`` and ``clean-a594483.rst``. Figures
 of the ``first-pass``, ``eco-trials`` and ``clean-*`` sign-off rows are sign-off's
 (SS setup, FF hold, extracted); the ``trial-*`` rows give the flow's own
 setup after the global route's repair, and the
