@@ -12,23 +12,24 @@ hardened partitions (`xae_slice`, 64 queries each) sit under a top level
 (`xae_top`) that holds the position encoder, the APB registers and the stream
 ports. The block is built on ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 
-![Partition, final layout](runs/clean-1175498/xae_slice_final.png)
+![Partition, final layout](runs/clean-a594483/xae_slice_final.png)
 
 The block is **not signed off**. The latest `make signoff` from a clean
-checkout is run `clean-1175498` (`runs/clean-1175498.rst`), which took both
-levels to GDS and through every check. The partition's sign-off meets setup
-inside the partition and fails only on a pending row for IR drop, which now
-passes (0.88%); it stays open on four outputs 2.9 ps short, hold at FF on
-memory write data, slew and clock-pin slew. The top's sign-off fails on IR
-drop (4.25% against 2%) and stays open on setup (-31.4 ps), hold
-(-99.5 ps at FF), port-register skew and slew; its registers are clocked
-up to 295 ps apart after routing. The changes made after 1175498 (lane
-copies of the select registers, the chain output registers at the east
-edge, clock trunk guides on their layers, leaf buffers for registers on
-branch nets, a memory hold margin in the flow and delay cells kept out of
-the ECO swaps) have been judged at global routing and, for the last, on
-one routed partition (`runs/slice-trials.rst`). Every open item stands in
-`signoff/pending` with its figure.
+checkout is run `clean-a594483` (`runs/clean-a594483.rst`), the first of
+the eight-lane design. It took the partition end to end, and the
+partition's sign-off ended SIGNOFF OPEN: setup -16.7 ps at SS on 8
+endpoints, hold -54.7 ps at FF on 149 endpoints (the worst a scan hop), 12
+pins over the slew limit and clock-pin slew of 138 ps on 9 pins, with IR
+drop, DRC, LVS, equivalence, gate simulation and mutants passing. The
+top's global-route stage was still repairing hold when the run record was
+written, so the top has no eight-lane sign-off yet, and the top's rows
+below still give the sixteen-lane run `clean-1175498`. The causes read
+from this run have fixes on main that have been judged at global routing
+only: memory clocks and scan chains along the tree (hold endpoints 4,841
+to 1,164, `runs/slice-hold.rst`) and strip taps on the top's trunk
+(register clock spread 277.0 to 38.8 ps, `runs/top-clock.rst`). The clock
+trunk still leaves its layers (`runs/trunk-layers.rst`). Every open item
+stands in `signoff/pending` with its figure.
 
 RTL freeze: commit `379e5af`, the eight-lane design. Each partition has
 eight INT8 lanes, one score every four cycles and 8,192 cycles a tile, and
@@ -43,27 +44,27 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 800 MHz (1.25 ns) | Sign-off setup at SS: partition met inside, -2.9 ps on 4 of 546 outputs; top -31.4 ps. Hold at FF: partition -11.9 ps, top -99.5 ps | `clean-1175498` |
-| Setup after the ECO stage | | partition -163.9 to -17.7 ps on the flow's extraction by 1,056 threshold-voltage swaps | `clean-1175498` |
-| Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | testbench `workload` and `tokrate`, commit 79c4e32 |
-| Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-1175498` and at c1d6d2a |
-| Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 42,512 placed (sixteen lanes: 51,822 and 69,839 final) | `synth-2f7cdd8`, `grt-bands` |
-| Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis (batch of four: 41,837 in the same flow) | `synth-cadba4a` |
-| Outline | about 2.4:1 | 794.88 x 319.36 um, 2.49:1, 253,853 um2 | `clean-1175498` |
-| Partition utilization | 54% | 56.0%, over the script's band of 52 to 56% after the hold repair's area | `clean-1175498` |
-| Channels | at most 12 um | 10.21 to 10.37 um | `clean-1175498` |
-| SLVT share | at most 32% of cells | 2.4% of 616,205 cells, every copy counted | `clean-1175498` |
-| Skew across levels | 100 ps | 295.1 ps at SS, 216.3 ps at FF (flat timing) | `clean-1175498` |
-| Flat timing | no violation | setup -33.5 ps at SS; hold -70.1 ps at SS, -99.5 ps at FF; hops between levels: hold -2.4 ps at FF (row, u_slice7 to top) | `clean-1175498` |
-| Manufacturability counts | 0, 0, 0 | reserved tracks 0, padding 0; trunk off its layers 198.7 um (partition) and 1,343.6 um (top) | `clean-1175498` |
-| Reserved-track DRC | no marker | partition passes; top 36 markers, M6.S.4 | `clean-1175498` |
-| Scan shift | every chain | passes, 8 chains (partition), 21 chains (top, run again alone after a simulator build failure) | `clean-1175498` |
-| DRC, LVS | no error | pass at both levels | `clean-1175498` |
-| IR drop | 1% partition, 2% top | partition 0.88% VDD, 0.85% VSS; top 4.25% VDD, 4.26% VSS (it passed in `clean-7951471`) | `clean-1175498` |
-| Power | | 46.6 mW for one partition (workload, TT) | `clean-1175498` |
-| Gate simulation | every run | passes at both levels (24 runs each) | `clean-1175498` |
-| Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `make test-function` at c1d6d2a, `clean-1175498` (partition) |
-| Coverage | 90% lines and branches | partition 99.7% and 99.4%, top 99.9% and 99.7% | `make test` at 89c001a |
+| Core clock, partition | 800 MHz (1.25 ns) | sign-off setup at SS -16.7 ps on 8 endpoints; hold -35.2 ps at SS, -54.7 ps at FF | `clean-a594483` |
+| Core clock, top | 800 MHz (1.25 ns) | sixteen lanes: setup -31.4 ps at SS, hold -99.5 ps at FF; eight lanes: not yet signed off | `clean-1175498` |
+| Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | sign-off bench, `clean-a594483` |
+| Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-a594483` |
+| Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 42,512 placed, 52,960 final | `clean-a594483` |
+| Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis, 34,094 placed | `clean-a594483` |
+| Outline | about 2.4:1 | 725.76 x 302.08 um, 2.40:1, 219,238 um2 (floorplan) | `clean-a594483` |
+| Partition utilization | 54% | 57.3%, over the script's band of 52 to 56% after the hold repair's area | `clean-a594483` |
+| Channels | at most 12 um | sixteen lanes: 10.21 to 10.37 um | `clean-1175498` |
+| SLVT share | at most 32% of cells | sixteen lanes: 2.4% of 616,205 cells, every copy counted | `clean-1175498` |
+| Skew across levels | 100 ps | sixteen lanes: 295.1 ps at SS, 216.3 ps at FF (flat timing) | `clean-1175498` |
+| Flat timing | no violation | sixteen lanes: setup -33.5 ps at SS; hold -70.1 ps at SS, -99.5 ps at FF | `clean-1175498` |
+| Manufacturability counts | 0, 0, 0 | partition: reserved tracks 0, padding 0, trunk off its layers 124.2 um; top (sixteen lanes): 0, 0, 1,343.6 um | `clean-a594483`, `clean-1175498` |
+| Reserved-track DRC | no marker | partition passes; top (sixteen lanes) 36 markers, M6.S.4 | `clean-a594483`, `clean-1175498` |
+| Scan shift | every chain | partition passes, 8 chains of 617; top (sixteen lanes) 21 chains | `clean-a594483`, `clean-1175498` |
+| DRC, LVS | no error | partition passes; top (sixteen lanes) passes | `clean-a594483`, `clean-1175498` |
+| IR drop | 1% partition, 2% top | partition passes; top (sixteen lanes) 4.25% VDD, 4.26% VSS | `clean-a594483`, `clean-1175498` |
+| Power | | 43.1 mW for one partition (workload, TT) | `clean-a594483` |
+| Gate simulation | every run | partition passes (24 runs) | `clean-a594483` |
+| Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `clean-a594483` (partition), `make test` |
+| Coverage | 90% lines and branches | partition 99.76% and 99.41%, top 99.89% and 99.75% | `make test` at 79c4e32 |
 
 ## Known weaknesses
 
