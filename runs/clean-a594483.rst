@@ -168,3 +168,60 @@ and its
 hold repair took on 3,574 endpoints, the worst a scan hop in ``u_penc`` at
 -197.8 ps.
 
+
+4. Causes of the misses
+=======================
+
+The misses of run clean-1175498 were read again on this run, and the
+table below gives where each stands. "In this run" means that the fix was
+in commit a594483, "after this run" that it landed later and has been
+judged at global routing only.
+
+.. table:: Misses and their causes
+
+   ==========================  ===================================================  ===================================
+   Miss                        Cause                                                Fix
+   ==========================  ===================================================  ===================================
+   Clock trunk off its layers  The global router's overflow iterations reroute      None yet. A trunk route ahead of
+   (124.2 um, partition)       trunk nets in three dimensions, and the detailed     global routing keeps the guides
+                               router joins nearby sinks below the trunk layers     on the layers but leaves the
+                               (run ``trunk-layers``)                               trunk untimed in the stage's
+                                                                                    repairs, so it is off
+   Top's register clock        One tree over both strips from the die centre,       Strip taps on the top's trunk,
+   spread (157.2 ps at the     repeaters on its long branches, registers on         after this run: 31.6 ps at the
+   tree stage)                 repeater nets left out of the balancing (run         tree stage, 38.8 ps after a
+                               ``top-clock``)                                       global route
+   Top's IR drop (4.25%)       Single-track M7 straps and single VIA78 cuts         Grid in this run; the top's
+                               (run ``top-reads``)                                  sign-off was not reached
+   Top's M6.S.4 markers        Partition wires ending beside the top's wires in     Keep-outs in this run; the top's
+                               partition side pins (run ``top-reads``)              DRC was not reached
+   Partition's hold repair     Memories at the end of their leaves' longest wires,  Memory taps and chains along the
+   (1 h 38 min, +4.4% area)    clocked after their writers; two scan hops in three  tree, after this run: 4,841 to
+                               between leaves (run ``slice-hold``)                  1,164 endpoints
+   Token valid hold buffers    The late capture clock in ``u_ingress`` against the  The strip taps, after this run:
+   at the top                  mean arrival, not the port budget (run               +24.9 ps of hold at FF before
+                               ``top-clock``)                                       any repair
+   Top's scan shift build      Verilator's hierarchical makefile verilated the      In this run; the partition's
+                               partition twice in parallel (run ``top-reads``)      check passed inside make signoff,
+                                                                                    the top's was not reached
+   Slew, 12 pins at SS         A hold buffer (``hold16461``, BUFx2) drives a 48 um  None yet
+   (partition)                 write-data net of 30 fF to the key, query and
+                               value memories. Hold repair runs after the
+                               stage's design repair, and nothing repairs slew
+                               after it.
+   Clock-pin slew, 138 ps      The leaf ``clknet_leaf_7_u_bcast_stage/beat_clk``    None yet
+   on 9 pins (partition)       has 14 registers beside its buffer and 6 east-edge
+                               registers 50 um away
+   ==========================  ===================================================  ===================================
+
+5. Not run or not checked
+=========================
+
+The top's detailed route, ECO, views and sign-off, flat timing, the skew
+across the levels, the top's manufacturability counts, reserved-track DRC
+and scan shift, and the utilization check of ``make signoff`` had not run
+when this record was written. The partition's utilization was read by
+hand with the project's script. The hand-off views of the partition were
+built from this run's databases with ``make handoff`` and
+``HANDOFF_FROM``, in 3 min. The fixes made after this run have not been
+through detailed routing or sign-off.
