@@ -17,9 +17,10 @@ units' cell area. The lock check does not apply in that clone's location
 and reads N/A. Trials of other changes ran beside it on 4 threads each.
 
 The partition ran end to end, and its sign-off ended SIGNOFF OPEN. The
-top's global-route stage was still in its hold repair at 19:00, so the top's detailed route, ECO, views,
-sign-off, flat timing and the checks that need the top's final database
-had not run when this record was written. The verdicts that exist are
+top's global-route stage was still in its hold repair at 19:00, so the
+top's detailed route, ECO, views, sign-off, flat timing and the checks
+that need the top's final database had not run when this record was
+written. The verdicts that exist are
 listed below.
 
 .. table:: Verdicts of ``make signoff`` (``build/signoff/verdicts.txt``)
@@ -143,7 +144,7 @@ specification's section 8.2 derives it. Its stages so far are given below.
    Global route      running    no overflow after 16 extra iterations; setup
                                 -465.2 to -387.6 ps (RSZ-0062), then hold
                                 repair on 3,574 endpoints, at -175.1 ps and
-                                +0.3% area after 3,700 passes (18:59)
+                                +0.3% area after 3,680 passes (18:59)
    ================  =========  ================================================
 
 The tree stage already spread the top's registers over 157.2 ps at SS
