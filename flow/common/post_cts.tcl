@@ -107,6 +107,10 @@ if {[info exists ::env(XAE_TRUNK_CLOCK)] && $::env(XAE_TRUNK_CLOCK) != ""} {
   source $::env(XAE_FLOW)/xae_top/trunk_delay.tcl
 }
 
+# insert_buffer stops on the tree stage's stale parasitics (EST-0104) unless
+# they are estimated again first
+estimate_parasitics -placement
+
 # A register that the tree builder left on a branch net, beside the next
 # level's buffers or a clock gate, sees that net's slew (246 ps at TT on a
 # branch of 100 um in run clean-1175498) and is no leaf to the balancing
