@@ -53,6 +53,7 @@ count. A dash marks a figure that the stage does not give.
    topclock-0       xae_top    Global rt.  -561.2   -724,419.5  -211.8    0         -    tree of clean-a594483, 157.2 ps, 277.0 ps
    topclock-1       xae_top    Global rt.  -        -           -         0         -    strip taps, spread 36.3 and 60.4 ps
    topclock-2       xae_top    Global rt.  -432.2   -638,299.5  -61.8     0         -    spread 31.6 ps tree, 38.8 ps grt
+   topclock-grt     xae_top    Global rt.  +0.9     0.0         -33.0     0         -    stopped in hold repair, +0.1% area
    clean-a594483    xae_slice  Sign-off    -16.7    -67.4       -54.7     0         0    52,960 cells, utilization 0.573
    clean-a594483    xae_top    Global rt.  -387.6   -431,347.0  -         0         -    setup repair's end, outline 725.76 x 302.08
    ===============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
@@ -77,6 +78,9 @@ router's report after 20 iterations, except ``grt-block`` and
 ``grt-band045``, which give the final total in tracks. Setup and hold of the
 ``grt`` runs are those after the tree's repair, with placement parasitics,
 except ``grt-bands`` and ``slice-hold``, whose setup is after the global
-route's own repair, and ``topclock-*``, whose
+route's own repair, and ``topclock-0`` to ``topclock-2``, whose
 figures are after a global route with the stage's settings but before its
 repairs, timed again with the flow SDC.
+Run ``topclock-grt`` is the global route stage on the tree of
+``topclock-2``, with setup at the end of its setup repair and hold where its
+hold repair was stopped, as its log gives them.

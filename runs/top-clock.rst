@@ -26,7 +26,9 @@ stage. Arrivals are the midpoint of early and late latency, as
 plus its view's mean insertion. Port registers are the 2,695 top registers
 on paths from or to the data ports (tokens, queries, rows and APB), and
 port-register skew is the largest distance of one of them from the mean
-of all the top's registers. Detailed routing was not run.
+of all the top's registers. Run topclock-grt is the flow's global-route
+stage on the tree of run topclock-2 (section 5). Detailed routing was not
+run.
 
 2. Cause
 ========
@@ -115,7 +117,7 @@ global route stage's own repairs.
 .. table:: Top's register arrivals and timing
 
    ================================  ======================  ======================  ======================
-   Figure                            clean-a594483         topclock-1              topclock-2
+   Figure                            clean-a594483           topclock-1              topclock-2
    ================================  ======================  ======================  ======================
    Tree stage, SS                    652.6 to 809.8 ps       622.0 to 658.4 ps       642.0 to 673.7 ps
    Spread                            157.2 ps                36.3 ps                 31.6 ps
@@ -146,7 +148,104 @@ setup repair at -465.2 ps on ``u_row_merge/frame_done`` (1,891 endpoints)
 and ends it at -387.6 ps. Its hold repair then found 3,574 endpoints
 under the 15 ps margin and was still running when this record was written.
 
-5. What remains
+5. Global-route stage
+=====================
+
+Run topclock-grt is the flow's own global-route stage (``do-5_1_grt`` with
+the level's hooks and settings, as ``make top-grt`` runs it) at 8 threads,
+started from the tree-stage database of run topclock-2. Its router gave the
+same wirelength as the global route of section 4 (499,842 um, no overflow
+after 18 extra iterations). The design repair then buffered 49 nets for
+slew, and the setup repair started at -273.6 ps on 1,877 endpoints. The
+worst path was the reset from ``u_reset_ctrl/reset_pipe[0]`` in the west
+strip, through 14 buffers across the die, to
+``u_row_merge/u_north/tail_data[99]`` in the east strip. The repair met
+setup with 212 resized cells (160 of them threshold-voltage swaps), 12
+buffers and 7 clones:
+
+.. code-block:: text
+
+      Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+             | Buffers |  Gates  | Buffers  |  Gates | Swaps |          |          |            |            | Endpts | St/EnPt
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -273.612 |   -16988.3 |  -341265.8 |   1877 | u_row_merge/u_north/tail_data\[99\]$_DFFE_PP_/D
+       final |       6 |     212 |       12 |      7 |     2 |    +0.0% |    0.919 |   -16527.2 |        0.0 |      0 | u_row_merge/u_north/tail_data\[6\]$_DFFE_PP_/D
+
+The hold repair then took on 2,099 endpoints, the worst at -67.0 ps on
+``u_penc/slot_user[1][18]`` (an input from ``s_axis_tok_tuser[18]``). It
+brought the hold TNS from -15.0 to -1.0 ns in 880 iterations. The worst
+had stayed at -33.0 ps on the scan hop into ``u_penc/projection_pixel[0]``
+since iteration 170, and over the last 530 iterations the TNS moved only
+from -1,026 to -975 ps while buffers were still being added. The stage
+was stopped there, 19 min 48 s after its start, so it wrote no database,
+and its power recovery and antenna repair did not run.
+
+.. code-block:: text
+
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% | -67.030 | -14996.296 | u_penc/slot_user[1][18]$_DFF_P_/D
+         880 |       0 |     656 |            0 |    +0.1% | -33.002 | -1026.228 | u_penc/projection_pixel[0]$_DFFE_PP_/SI
+        1410 |       0 |     492 |            0 |    +0.1% | -33.002 | -974.675 | u_penc/projection_pixel[0]$_DFFE_PP_/SI
+
+The log's buffer column restarted twice, after 1,154 and 697, and read 492
+at the stop. If each restart begins a new count, 2,343 hold buffers had been
+placed, which fits the 0.1% of area. The repair's own summary of buffers
+was never printed.
+
+The database after the setup repair was made again in an OpenROAD session
+of its own from the same tree-stage database, with the stage's steps up to
+that repair (route, design repair, legalization, setup repair, legalization
+and incremental route) and without the hold repair. Its moves were the
+stage's own, its setup repair took 57 s, and it was timed as in section 1.
+The register clock did not change from section 4, because the repairs
+leave the clock nets alone.
+
+With the stage's own constraints (``4_cts.sdc``), the worst setup path
+after the repair is +0.2 ps from the ``m_axis_out_tready`` port (560 ps
+input budget against the clock of ``u_row_merge/m_axis_out_tdata[420]``) to
+``u_row_merge/u_north/tail_data[6]``. With the flow SDC read again, it is
++3.5 ps from ``u_reset_ctrl/reset_pipe[0]`` to the clock gate enable of
+``u_row_merge/u_south/u_tail_gate``, and the die-crossing reset path of
+section 4 to ``tail_data[183]`` is met at +5.5 ps. Both were read before
+the hold repair, whose buffers can take some of that margin.
+
+The stage of both runs is compared below. The figures of run
+clean-a594483 are from its stage's log, which was still in its hold
+repair at 19:32, 1 h 42 min after the stage had started.
+
+.. table:: Global-route stage, runs clean-a594483 and topclock-grt
+
+   ================================  ===========================  ===========================
+   Figure                            clean-a594483                topclock-grt
+   ================================  ===========================  ===========================
+   Overflow at iterations 5/10/15    1,606 / 803 / 267            1,286 / 267 / 267
+   Extra iterations to no overflow   16                           18
+   Design repair                     36 buffers on 42 nets        47 buffers on 49 nets
+   Setup repair start                -465.2 ps, 1,891 ep.         -273.6 ps, 1,877 ep.
+   Setup TNS at start                -621.7 ns                    -341.3 ns
+   Worst endpoint at start           ``u_row_merge/frame_done``   ``u_north/tail_data[99]``
+   Setup repair end                  -387.6 ps (RSZ-0062)         +0.9 ps, met
+   Setup TNS at end                  -431.3 ns                    0.0 ns
+   Setup moves                       359 resized, 27 buffers,     212 resized, 12 buffers,
+                                     22 clones                    7 clones
+   Hold repair start                 -213.8 ps, 3,574 ep.         -67.0 ps, 2,099 ep.
+   Hold TNS at start                 -96.0 ns                     -15.0 ns
+   Hold repair when read             -175.1 ps, -13.2 ns at       -33.0 ps, -0.97 ns at
+                                     iteration 4,720, +0.4% area  iteration 1,410, +0.1% area
+   Stage time                        over 1 h 42 min, running     19 min 48 s, stopped
+   Register clock, SS                not timed                    656.5 to 695.3 ps (38.8 ps)
+   Register clock, FF                not timed                    403.2 to 442.3 ps (39.1 ps)
+   Setup at SS, FF, flow SDC         not timed                    met, met
+   Hold at SS, FF, flow SDC          not timed                    -81.6 ps (510), -61.8 ps (868)
+   Cells after design repair         34,687                       34,654
+   Cells after setup repair          not reached                  34,667
+   Design area                       not timed                    179,904 um2 (83%)
+   ================================  ===========================  ===========================
+
+The register clock, slacks, cells and area of run topclock-grt are those
+of the database after the setup repair, before any hold buffer. The design
+area holds the partitions and memories with the top's own cells.
+
+6. What remains
 ===============
 
 In run topclock-2 the global router's overflow iterations still moved two
@@ -161,11 +260,14 @@ time them on M4. The leaf nets are estimated on M6 at the tree stage
 last branch buffer, the traced register ``u_penc/projection_pixel[7]``
 came 13.7 ps later after global routing (run topclock-1).
 
-6. Not checked
+7. Not checked
 ==============
 
-- The global route stage's repairs (repair_design, setup and hold repair)
-  on the new tree, and its run time. The slacks above are before them.
+- The end of the global-route stage on the new tree: its hold repair,
+  power recovery and antenna repair, its database, and setup, cells, area
+  and register clock after the hold repair.
+- Whether the hold repair's stubborn scan hop into
+  ``u_penc/projection_pixel[0]`` can be repaired at all.
 - Detailed routing, the ECO stage, sign-off, flat timing across the levels
   and the partitions' own register spread.
 - The leaf buffer pass ahead of balancing in the partition, whose flow
