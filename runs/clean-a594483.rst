@@ -17,9 +17,9 @@ units' cell area. The lock check does not apply in that clone's location
 and reads N/A. Trials of other changes ran beside it on 4 threads each.
 
 The partition ran end to end, and its sign-off ended SIGNOFF OPEN. The
-top's global-route stage was still in its hold repair at 19:00, so the
-top's detailed route, ECO, views, sign-off, flat timing and the checks
-that need the top's final database had not run when this record was
+top's global-route stage ended at 19:42 with setup and hold unmet, and
+its detailed route, ECO, views, sign-off, flat timing and the checks that
+need the top's final database had not run when this record was
 written. The verdicts that exist are
 listed below.
 
@@ -141,10 +141,10 @@ specification's section 8.2 derives it. Its stages so far are given below.
                                 (``u_slice3/test_mode``)
    Clock tree        5 min      leaves balanced to 761.3 to 789.7 ps at SS,
                                 every register 652.6 to 809.8 ps
-   Global route      running    no overflow after 16 extra iterations; setup
-                                -465.2 to -387.6 ps (RSZ-0062), then hold
-                                repair on 3,574 endpoints, at -175.1 ps and
-                                +0.3% area after 3,680 passes (18:59)
+   Global route      1 h 49     no overflow after 16 extra iterations; setup
+                                -465.2 to -387.6 ps (RSZ-0062); hold repair on
+                                3,574 endpoints from -213.8 ps, stopped at
+                                -175.1 ps (RSZ-0064), +0.4% area
    ================  =========  ================================================
 
 The tree stage already spread the top's registers over 157.2 ps at SS
@@ -163,10 +163,11 @@ ps). A global route of the same database spread them to 277.0 ps.
    Balance clk pass 3: 254 leaves from 761.3 to 789.7 ps
 
 The global route stage began its setup repair at -465.2 ps on 1,891
-endpoints (``u_row_merge/frame_done``) and ended it at -387.6 ps (RSZ-0062),
-and its
-hold repair took on 3,574 endpoints, the worst a scan hop in ``u_penc`` at
--197.8 ps.
+endpoints (``u_row_merge/frame_done``) and ended it at -387.6 ps
+(RSZ-0062). Its hold repair took on 3,574 endpoints from -213.8 ps, the
+worst a scan hop in ``u_penc``, and stopped at -175.1 ps after 1 h 43 min.
+The same stage on the strip-tap tree of run ``top-clock`` met setup (+0.9
+ps) and started its hold repair from -67.0 ps on 2,099 endpoints.
 
 
 4. Causes of the misses

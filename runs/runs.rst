@@ -55,7 +55,7 @@ count. A dash marks a figure that the stage does not give.
    topclock-2       xae_top    Global rt.  -432.2   -638,299.5  -61.8     0         -    spread 31.6 ps tree, 38.8 ps grt
    topclock-grt     xae_top    Global rt.  +0.9     0.0         -33.0     0         -    stopped in hold repair, +0.1% area
    clean-a594483    xae_slice  Sign-off    -16.7    -67.4       -54.7     0         0    52,960 cells, utilization 0.573
-   clean-a594483    xae_top    Global rt.  -387.6   -431,347.0  -         0         -    setup repair's end, outline 725.76 x 302.08
+   clean-a594483    xae_top    Global rt.  -387.6   -431,347.0  -         0         -    hold repair stopped at -175.1 ps
    ===============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
