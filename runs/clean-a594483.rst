@@ -147,6 +147,10 @@ specification's section 8.2 derives it. Its stages so far are given below.
                                 -175.1 ps (RSZ-0064), +0.4% area
    ================  =========  ================================================
 
+.. figure:: clean-a594483/xae_top_grt.png
+
+   Top after global routing, partitions as abstracts
+
 The tree stage already spread the top's registers over 157.2 ps at SS
 (652.6 to 809.8 ps), against partitions whose registers stood at 772.6 to
 773.7 ps. Run ``top-clock`` reads the cause from this run's tree database:
