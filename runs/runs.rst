@@ -56,6 +56,7 @@ count. A dash marks a figure that the stage does not give.
    topclock-grt     xae_top    Global rt.  +0.9     0.0         -33.0     0         -    stopped in hold repair, +0.1% area
    clean-a594483    xae_slice  Sign-off    -16.7    -67.4       -54.7     0         0    52,960 cells, utilization 0.573
    clean-a594483    xae_top    Global rt.  -387.6   -431,347.0  -         0         -    hold repair stopped at -175.1 ps
+   grt-cebcff9      xae_slice  Global rt.  -4.2     -9.8        -         0         -    44,620 cells, 924 hold endpoints
    ===============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
@@ -77,7 +78,7 @@ For global routing runs the overflow column gives congested cells in the
 router's report after 20 iterations, except ``grt-block`` and
 ``grt-band045``, which give the final total in tracks. Setup and hold of the
 ``grt`` runs are those after the tree's repair, with placement parasitics,
-except ``grt-bands`` and ``slice-hold``, whose setup is after the global
+except ``grt-bands``, ``slice-hold`` and ``grt-cebcff9``, whose setup is after the global
 route's own repair, and ``topclock-0`` to ``topclock-2``, whose
 figures are after a global route with the stage's settings but before its
 repairs, timed again with the flow SDC.

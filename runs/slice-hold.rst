@@ -10,7 +10,7 @@ Run slice-hold: the partition's hold repair at global route
 ========
 
 The partition of commit a594483 was taken through the tree stage on 4
-threads. Its tree is the same as that of the release run of the same
+threads. Its tree is the same as that of run clean-a594483 of the same
 commit (12 threads), and every figure below read the same on both
 databases. On the tree stage's placement parasitics, 5,003 endpoints stood
 under the 15 ps hold margin.
@@ -120,14 +120,14 @@ database of a594483 with both changes, then global routing with its
 repair. It ran twice, the second time at commit 2a2eec4, whose scan script
 adds a stop for flops left off every chain. Both runs gave the same figures
 and took 9 min 41 s and 18 min 43 s for the two stages the first time, and
-15 min 19 s and 28 min 11 s the second, beside the release run's detailed
-routing. The release run is the same commit on 12 threads, so its stage
+15 min 19 s and 28 min 11 s the second, beside run clean-a594483's detailed
+routing. Run clean-a594483 is the same commit on 12 threads, so its stage
 times are not comparable.
 
 .. table:: Partition at the tree and global route
 
    ===================================  ===================  ===================
-   Figure                               Release (a594483)    slice-hold
+   Figure                               clean-a594483        slice-hold
    ===================================  ===================  ===================
    Tree stage, setup repair             23 buffers,          43 buffers,
                                         362 cells resized    423 cells resized
@@ -145,10 +145,10 @@ times are not comparable.
    Stage time                           1 h 37 min 47 s      18 min 43 s (first)
    ===================================  ===================  ===================
 
-The repair's own count of hold buffers (``RSZ-0032``: 11 in the release
-run, 854 in the trial) does not match the cells it leaves, so hold buffers
+The repair's own count of hold buffers (``RSZ-0032``: 11 in run clean-a594483,
+854 in the trial) does not match the cells it leaves, so hold buffers
 are counted by name (``hold`` and a number) against the tree's database.
-The release run's hold repair added 4.4% of area and stopped with
+The hold repair of run clean-a594483 added 4.4% of area and stopped with
 ``RSZ-0064`` at -32.5 ps on the scan input of
 ``u_accum/g_lane[1].take_running[2]``; the trial's added 0.7% and met the
 margin. Setup after the stage reads 28.4 ps better in the trial.
@@ -173,7 +173,7 @@ setup that the memory's tap had spent, and the repair met it.
 The constraints add 20 ps of hold uncertainty at the memory clock pins,
 because the memory hung at the end of its leaf's longest wire and its hold
 lost 27 ps between global and detailed routing in run clean-1175498. The
-release run's tree still shows that cause: the memory pins stand 4.8 to
+tree of run clean-a594483 still shows that cause: the memory pins stand 4.8 to
 54.2 um down their leaves, and the worst memory input's clock has 24.6 ps
 of wire at 57.5 ps of slew. With the fix, each memory's own net is 1.8 to
 2.3 um long, and the wire above its buffer runs between two buffers on the
@@ -181,7 +181,39 @@ clock layers. The written reason no longer describes the layout, but the
 20 ps were kept for this trial, since nothing here measures the change
 between global and detailed routing.
 
-5. Not checked
+5. Trial with the top's tree-stage order
+========================================
+
+The top's clock fix (run ``top-clock``) moved the leaf buffers of
+registers on branch nets ahead of the leaf balancing in the shared
+tree-stage script. Run ``grt-cebcff9`` took the partition of commit
+cebcff9, which holds both fixes, from synthesis to global route on 4
+threads. Its first attempt, at the commit before, stopped in the tree
+stage with ``EST-0104``, because ``insert_buffer`` met the tree stage's
+stale parasitics once the leaf buffers came ahead of the estimate, and
+cebcff9 estimates them again first. The figures are compared below.
+
+.. table:: Global route stage with both fixes
+
+   ===================================  ===================  ===================  ===================
+   Figure                               clean-a594483        slice-hold           grt-cebcff9
+   ===================================  ===================  ===================  ===================
+   Scan hops within one leaf            1,633 of 4,911       4,348 of 4,936       4,619 of 4,936
+   Hold endpoints under the margin      4,841                1,164                924
+   Worst hold at repair start           -86.4 ps             -40.3 ps             -64.3 ps
+   Hold buffers (by name)               6,570                1,146                999 (72.9 um2)
+   Hold after the stage                 -32.5 ps, RSZ-0064   met                  -1.8 ps within
+                                                                                  the margin
+   Setup after the stage                -43.7 ps             -15.3 ps             -4.2 ps (TNS -9.8)
+   Cells after the stage                52,960               -                    44,620
+   Stage time                           1 h 37 min 47 s      18 min 43 s          18 min 36 s
+   ===================================  ===================  ===================  ===================
+
+The tree stage now puts 5 registers on leaf buffers of their own, where it
+put 296 after the balancing. Detailed routing and sign-off have not run on
+this trial either.
+
+6. Not checked
 ==============
 
 The trial stopped at global route. Detailed routing, the ECO stage and

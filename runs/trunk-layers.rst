@@ -9,8 +9,8 @@ Runs trunk-base to trunk-cut: the trunk's layers
 1. Runs
 =======
 
-Every run starts from a copy of the partition's tree-stage database of the
-release run at commit a594483 (846 clock nets, 265 of them above the
+Every run starts from a copy of the partition's tree-stage database of
+run clean-a594483 (commit a594483, 846 clock nets, 265 of them above the
 leaves) and runs in an OpenROAD session of its own at 4 threads, with the
 flow's environment and the global route's own hook. The trunk count is the
 manufacturability script's, on the run's written database. Guide figures
@@ -110,9 +110,9 @@ the run was stopped there.
 4. Figures
 ==========
 
-The figures of the runs are compared below. The release run of commit
-a594483 is not finished, so the last routed figure of the flow is run
-clean-1175498's.
+The figures of the runs are compared below. Run clean-a594483 routed the
+partition with 124.2 um of trunk off its layers in 181 segments, and run
+clean-1175498 with 198.7 um.
 
 .. table:: Trunk wire off its layers and global route
 
