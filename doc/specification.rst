@@ -562,7 +562,12 @@ um2 at synthesis, 8,200.8 um2 on the final layout, 1.18). The allowance of
 that the top comes out at 2.4:1 (8.2), and is a whole number of
 reserved-track periods plus one tenth of a period, so the partition keeps
 the reserved M6 tracks in both the R0 and the MX copy. The outline below is
-derived from the eight-lane synthesis, run ``synth-2f7cdd8``.
+derived from the eight-lane synthesis, run ``synth-2f7cdd8``. On the final
+layout of run ``clean-a594483`` the partition came to 57.3%, over the band
+of 52 to 56%, because its hold repair added 4.4% of area. The cause of that
+repair and its fix are in run ``slice-hold``, whose partition has 575 um2
+less cell area after global routing. The outline is kept until a routed
+run with that fix gives the growth again.
 
 .. table:: Partition outline
 
