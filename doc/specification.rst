@@ -641,7 +641,7 @@ named.
    xae_slice, 16 lanes       52,526      53,505                  27,000   54,000
    xae_slice, 8 lanes        39,689      42,512      52,960      27,000   54,000
    xae_top (own), batch 4    34,271      38,809                  16,000   32,000
-   xae_top (own), batch 2    31,524      34,094                  16,000   32,000
+   xae_top (own), batch 2    31,524      34,094      45,346      16,000   32,000
    ========================  ==========  ==========  ==========  =======  =======
 
 The sixteen-lane and four-key rows are from run ``place-0534a8b``. The
@@ -649,13 +649,17 @@ eight-lane partition and the two-key top are from run ``clean-a594483``,
 a ``make signoff`` from a clean checkout, which gives the same synthesis
 counts as runs ``synth-2f7cdd8`` and ``synth-cadba4a``. Placement counts
 include the placement stage's repair buffers, and final counts the clock
-tree, the hold buffers and every later repair. The top of that run had not
-reached its final layout when these counts were taken. Taps, fillers and macros
+tree, the hold buffers and every later repair. Taps, fillers and macros
 are not counted. In the eight-lane partition the accumulator lanes with
 their multipliers are about 14,400 cells at synthesis and the normalizer
 about 12,000. Of the 10,448 cells that the partition gains after placement,
 about 6,500 are hold buffers of the global-route stage, most of them on
 memory write data and scan hops (run ``slice-hold`` reads their cause).
+The top gains 11,252 cells after placement, 4,891 of them hold buffers
+(run ``top-clock`` reads the register clock spread behind its hold
+repair).
+On the final layouts the block has 469,026 cells, against about 374,200
+at placement.
 
 With eight lanes the partition is 57% over its planned size at placement
 and within its ceiling. The top's own logic is 1.5% under its ceiling at
