@@ -99,7 +99,7 @@ do what the corrected text now says.
    E2    An outline derived from the sixteen-lane      Medium    The partition outline is derived from the     Utilization, channel and outline checks on
          netlist leaves the eight-lane partition                 eight-lane synthesis with the growth of the   the final layout. Run ``clean-a594483``:
          near 39% utilization.                                   last routed run (1.18), and the top from it   57.3% (over the band, section 8.1),
-                                                                 at 2.40:1.                                    outline 2.40:1, channels not yet measured
+                                                                 at 2.40:1.                                    outline 2.40:1, channels 10.2 to 10.4 um
    F1    "The first tile reads no state" can be read   Medium    Section 4.1 states that the first tile's      Bench runs ``workload``, ``stalls``,
          as no prefetch at all during the first                  queries start from the initial state and      ``tokrate``, ``basic`` (several tiles) and
          tile, so query 0 would start the second                 that query 63 prefetches query 0 in cycle     ``onetile``

@@ -16,12 +16,11 @@ and the flow of that commit, with the partition's bands sized by their
 units' cell area. The lock check does not apply in that clone's location
 and reads N/A. Trials of other changes ran beside it on 4 threads each.
 
-The partition ran end to end, and its sign-off ended SIGNOFF OPEN. The
-top's global-route stage ended at 19:42 with setup and hold unmet, and
-its detailed route, ECO, views, sign-off, flat timing and the checks that
-need the top's final database had not run when this record was
-written. The verdicts that exist are
-listed below.
+Both levels reached their final layouts: the partition at 17:25 and the
+top at 20:26. The partition's sign-off ended SIGNOFF OPEN. The top's
+sign-off, its reserved-track DRC and flat timing were still running at
+TOPTIME, so their verdicts are not in this record. The verdicts that exist
+are listed below.
 
 .. table:: Verdicts of ``make signoff`` (``build/signoff/verdicts.txt``)
 
@@ -34,6 +33,9 @@ listed below.
    track_drc_xae_slice             PASS
    manufacturability_xae_slice     FAIL
    signoff_xae_slice               FAIL (SIGNOFF OPEN)
+   scan_shift_xae_top              PASS, 21 chains
+   manufacturability_xae_top       FAIL
+   check_final                     FAIL, partition utilization
    ==============================  =======
 
 2. Partition
@@ -129,7 +131,7 @@ which has not yet been taken to a final layout.
 The top started from the partition's views at 17:25 and took its
 outline from the floorplan scripts, 725.760 x 302.080 um (2.40:1) with a
 west strip of 39.744 um and an east strip of 36.288 um, as the
-specification's section 8.2 derives it. Its stages so far are given below.
+specification's section 8.2 derives it. Its stages are given below.
 
 .. table:: Top stages
 
@@ -145,11 +147,18 @@ specification's section 8.2 derives it. Its stages so far are given below.
                                 -465.2 to -387.6 ps (RSZ-0062); hold repair on
                                 3,574 endpoints from -213.8 ps, stopped at
                                 -175.1 ps (RSZ-0064), +0.4% area
+   Detailed route    39 min     0 violations, 19.0 GB; 597.9 um of trunk guides
+                                moved back onto M6 and M7 first
+   ECO               2 min      333 threshold-voltage swaps, setup -319.2 to
+                                -126.3 ps on the flow's extraction, hold -75.1 ps
+   Finish, views     6 min      45,346 cells, 4,891 of them hold buffers
    ================  =========  ================================================
 
-.. figure:: clean-a594483/xae_top_grt.png
+.. figure:: clean-a594483/xae_top_final.png
 
-   Top after global routing, partitions as abstracts
+   Top, final layout, partitions as abstracts
+
+The layout after global routing is ``clean-a594483/xae_top_grt.png``.
 
 The tree stage already spread the top's registers over 157.2 ps at SS
 (652.6 to 809.8 ps), against partitions whose registers stood at 772.6 to
@@ -174,6 +183,32 @@ The same stage on the strip-tap tree of run ``top-clock`` met setup (+0.9
 ps) and started its hold repair from -67.0 ps on 2,099 endpoints.
 
 
+The project's own checks with the top follow. The top's sign-off, its
+reserved-track DRC and flat timing had not ended when this record was
+written.
+
+.. table:: Project checks with the top
+
+   ==============================  =======  ==========================================
+   Check                           Verdict  Figure
+   ==============================  =======  ==========================================
+   Scan shift, top                 pass     21 chains, 9,904 cycles, inside
+                                            ``make signoff``
+   Manufacturability, top          fail     reserved-track wires 0, padding 0 of
+                                            7,379 cells; trunk off its layers
+                                            112.4 um in 140 segments (1,343.6 um in
+                                            run clean-1175498)
+   Utilization, channels, outline  fail     partition 0.573; channels 10.21 to
+   and Vt mix                               10.37 um, outline 725.760 x 302.080 um
+                                            (2.40:1) and SLVT 2.3% of 469,026
+                                            cells pass
+   ==============================  =======  ==========================================
+
+The hand-off views of both levels were built from this run's final
+databases with ``make handoff HANDOFF_FROM=...``, the partition's in about
+3 minutes and the top's in about 5, from sign-off's extraction of each
+level.
+
 4. Causes of the misses
 =======================
 
@@ -188,8 +223,8 @@ judged at global routing only.
    Miss                        Cause                                                Fix
    ==========================  ===================================================  ===================================
    Clock trunk off its layers  The global router's overflow iterations reroute      None yet. A trunk route ahead of
-   (124.2 um, partition)       trunk nets in three dimensions, and the detailed     global routing keeps the guides
-                               router joins nearby sinks below the trunk layers     on the layers but leaves the
+   (124.2 um partition,        trunk nets in three dimensions, and the detailed     global routing keeps the guides
+   112.4 um top)               router joins nearby sinks below the trunk layers     on the layers but leaves the
                                (run ``trunk-layers``)                               trunk untimed in the stage's
                                                                                     repairs, so it is off
    Top's register clock        One tree over both strips from the die centre,       Strip taps on the top's trunk,
@@ -206,9 +241,8 @@ judged at global routing only.
    Token valid hold buffers    The late capture clock in ``u_ingress`` against the  The strip taps, after this run:
    at the top                  mean arrival, not the port budget (run               +24.9 ps of hold at FF before
                                ``top-clock``)                                       any repair
-   Top's scan shift build      Verilator's hierarchical makefile verilated the      In this run; the partition's
-                               partition twice in parallel (run ``top-reads``)      check passed inside make signoff,
-                                                                                    the top's was not reached
+   Top's scan shift build      Verilator's hierarchical makefile verilated the      In this run; both levels' checks
+                               partition twice in parallel (run ``top-reads``)      passed inside make signoff
    Slew, 12 pins at SS         A hold buffer (``hold16461``, BUFx2) drives a 48 um  None yet
    (partition)                 write-data net of 30 fF to the key, query and
                                value memories. Hold repair runs after the
@@ -222,11 +256,9 @@ judged at global routing only.
 5. Not run or not checked
 =========================
 
-The top's detailed route, ECO, views and sign-off, flat timing, the skew
-across the levels, the top's manufacturability counts, reserved-track DRC
-and scan shift, and the utilization check of ``make signoff`` had not run
-when this record was written. The partition's utilization was read by
-hand with the project's script. The hand-off views of the partition were
-built from this run's databases with ``make handoff`` and
-``HANDOFF_FROM``, in 3 min. The fixes made after this run have not been
-through detailed routing or sign-off.
+The top's sign-off, its reserved-track DRC, flat timing and the skew
+across the levels had not ended when this record was written, so the top's
+IR drop, DRC markers and timing after extraction are not in it. The
+partition's utilization was first read by hand with the project's script
+and then by ``make signoff``, with the same figure. The fixes made after
+this run have not been through detailed routing or sign-off.

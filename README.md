@@ -21,9 +21,10 @@ partition's sign-off ended SIGNOFF OPEN: setup -16.7 ps at SS on 8
 endpoints, hold -54.7 ps at FF on 149 endpoints (the worst a scan hop), 12
 pins over the slew limit and clock-pin slew of 138 ps on 9 pins, with IR
 drop, DRC, LVS, equivalence, gate simulation and mutants passing. The
-top's global-route stage was still repairing hold when the run record was
-written, so the top has no eight-lane sign-off yet, and the top's rows
-below still give the sixteen-lane run `clean-1175498`. The causes read
+top reached its final layout with setup and hold unmet after a clock
+spread that its tree built, and its sign-off had not ended when the run
+record was written, so the top's timing, IR-drop and DRC rows below still
+give the sixteen-lane run `clean-1175498`. The causes read
 from this run have fixes on main that have been judged at global routing
 only: memory clocks and scan chains along the tree (hold endpoints 4,841
 to 1,164, `runs/slice-hold.rst`) and strip taps on the top's trunk
@@ -49,16 +50,16 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | sign-off bench, `clean-a594483` |
 | Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-a594483` |
 | Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 42,512 placed, 52,960 final | `clean-a594483` |
-| Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis, 34,094 placed | `clean-a594483` |
+| Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis, 34,094 placed, 45,346 final | `clean-a594483` |
 | Outline | about 2.4:1 | 725.76 x 302.08 um, 2.40:1, 219,238 um2 (floorplan) | `clean-a594483` |
 | Partition utilization | 54% | 57.3%, over the script's band of 52 to 56% after the hold repair's area | `clean-a594483` |
-| Channels | at most 12 um | sixteen lanes: 10.21 to 10.37 um | `clean-1175498` |
-| SLVT share | at most 32% of cells | sixteen lanes: 2.4% of 616,205 cells, every copy counted | `clean-1175498` |
+| Channels | at most 12 um | 10.21 to 10.37 um | `clean-a594483` |
+| SLVT share | at most 32% of cells | 2.3% of 469,026 cells, every copy counted | `clean-a594483` |
 | Skew across levels | 100 ps | sixteen lanes: 295.1 ps at SS, 216.3 ps at FF (flat timing) | `clean-1175498` |
 | Flat timing | no violation | sixteen lanes: setup -33.5 ps at SS; hold -70.1 ps at SS, -99.5 ps at FF | `clean-1175498` |
-| Manufacturability counts | 0, 0, 0 | partition: reserved tracks 0, padding 0, trunk off its layers 124.2 um; top (sixteen lanes): 0, 0, 1,343.6 um | `clean-a594483`, `clean-1175498` |
+| Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 124.2 um (partition) and 112.4 um (top) | `clean-a594483` |
 | Reserved-track DRC | no marker | partition passes; top (sixteen lanes) 36 markers, M6.S.4 | `clean-a594483`, `clean-1175498` |
-| Scan shift | every chain | partition passes, 8 chains of 617; top (sixteen lanes) 21 chains | `clean-a594483`, `clean-1175498` |
+| Scan shift | every chain | passes, 8 chains of 617 (partition) and 21 chains (top) | `clean-a594483` |
 | DRC, LVS | no error | partition passes; top (sixteen lanes) passes | `clean-a594483`, `clean-1175498` |
 | IR drop | 1% partition, 2% top | partition passes; top (sixteen lanes) 4.25% VDD, 4.26% VSS | `clean-a594483`, `clean-1175498` |
 | Power | | 43.1 mW for one partition (workload, TT) | `clean-a594483` |
