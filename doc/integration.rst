@@ -25,10 +25,9 @@ it. The target fails when an input or a view is missing or empty, or when
 a Liberty view does not load in OpenSTA, an abstract in OpenROAD or a GDS in
 KLayout.
 
-The partition's views of run ``clean-a594483`` were built this way from
-that run's databases (``HANDOFF_FROM``) in about 3 minutes. The top of that
-run had not reached its final layout, so its views have not been built
-from it.
+The views of both levels of run ``clean-a594483`` were built this way from
+that run's databases (``HANDOFF_FROM``), the partition's in about 3 minutes
+and the top's in about 5.
 
 Each level's folder contains the following files, named here for the
 partition.

@@ -19,7 +19,7 @@ and reads N/A. Trials of other changes ran beside it on 4 threads each.
 Both levels reached their final layouts: the partition at 17:25 and the
 top at 20:26. The partition's sign-off ended SIGNOFF OPEN. The top's
 sign-off, its reserved-track DRC and flat timing were still running at
-TOPTIME, so their verdicts are not in this record. The verdicts that exist
+20:40, so their verdicts are not in this record. The verdicts that exist
 are listed below.
 
 .. table:: Verdicts of ``make signoff`` (``build/signoff/verdicts.txt``)
