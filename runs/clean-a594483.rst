@@ -18,9 +18,9 @@ and reads N/A. Trials of other changes ran beside it on 4 threads each.
 
 Both levels reached their final layouts: the partition at 17:25 and the
 top at 20:26. The partition's sign-off ended SIGNOFF OPEN. The top's
-sign-off, its reserved-track DRC and flat timing were still running at
-20:40, so their verdicts are not in this record. The verdicts that exist
-are listed below.
+sign-off and reserved-track DRC were still running at 21:00, in the
+sign-off's DRC, so their verdicts are not in this record. The verdicts
+that exist are listed below.
 
 .. table:: Verdicts of ``make signoff`` (``build/signoff/verdicts.txt``)
 
@@ -36,6 +36,7 @@ are listed below.
    scan_shift_xae_top              PASS, 21 chains
    manufacturability_xae_top       FAIL
    check_final                     FAIL, partition utilization
+   flat_timing                     FAIL
    ==============================  =======
 
 2. Partition
@@ -183,9 +184,53 @@ The same stage on the strip-tap tree of run ``top-clock`` met setup (+0.9
 ps) and started its hold repair from -67.0 ps on 2,099 endpoints.
 
 
-The project's own checks with the top follow. The top's sign-off, its
-reserved-track DRC and flat timing had not ended when this record was
-written.
+``signoff run signoff/xae_top.toml`` had passed 20 checks by 21:00 and
+was running its DRC (``clean-a594483/xae_top_signoff.txt``). IR drop now
+passes at the top with the grid of run ``top-reads``, so its pending row
+has nothing under it and is removed. The figures that had been given are
+below, against the sixteen-lane run.
+
+.. table:: Top, sign-off figures
+
+   ==============================  ==============================  ==============================================
+   Figure                          clean-1175498 (sixteen lanes)   clean-a594483
+   ==============================  ==============================  ==============================================
+   Setup at SS                     -31.4 ps, 64 endpoints          -119.9 ps, 14 endpoints (``s_axis_tok_tvalid``
+                                                                   to the ``u_bcast_south`` beat gate)
+   Hold at SS, FF                  -70.1 ps, -99.5 ps              -43.1 ps (150 ep.), -75.1 ps (229 ep.), the
+                                                                   worst a scan hop in ``u_penc``
+   Port-register skew at SS        180.7 ps                        142.6 ps (``u_row_merge/frame_done`` at
+                                                                   608.9 ps against a mean of 751.5 ps)
+   Clock-pin slew at TT            132.9 ps on 13 pins             passes
+   Slew at SS                      7 pins, worst 360 ps            26 pins, worst 349 ps (``u_row_merge``)
+   IR drop (limit 2%)              4.25% VDD, 4.26% VSS            passes
+   LVS, equivalence, gate          pass                            pass
+   simulation
+   DRC                             pass                            running at 21:00
+   ==============================  ==============================  ==============================================
+
+Flat timing across the levels ran on sign-off's netlists and extraction
+(``clean-a594483/flat_timing.txt``).
+
+.. table:: Flat timing, ``func``
+
+   ==============================  =======================  =======================
+   Figure                          clean-1175498            clean-a594483
+   ==============================  =======================  =======================
+   Setup at SS                     -33.5 ps, 68 ep.         -110.6 ps, 14 ep.
+   Hold at SS                      -70.1 ps, 147 ep.        -43.1 ps, 294 ep.
+   Hold at FF                      -99.5 ps, 799 ep.        -75.1 ps, 1,650 ep.
+   Worst hold between levels, FF   -2.4 ps (row)            -13.9 ps (credit,
+                                                            ``u_slice0`` to top)
+   Clock skew, SS and FF           295.1 and 216.3 ps       244.9 and 153.4 ps
+   ==============================  =======================  =======================
+
+The setup miss is the token valid path of the old tree (run
+``top-clock``), and the hold misses and the skew follow the top's register
+clock spread, which the strip taps take from 277.0 to 38.8 ps after global
+routing in that run.
+
+The project's own checks with the top follow.
 
 .. table:: Project checks with the top
 
@@ -256,9 +301,9 @@ judged at global routing only.
 5. Not run or not checked
 =========================
 
-The top's sign-off, its reserved-track DRC, flat timing and the skew
-across the levels had not ended when this record was written, so the top's
-IR drop, DRC markers and timing after extraction are not in it. The
+The top's sign-off and its reserved-track DRC had not ended when this
+record was written, so the top's DRC, mutants and the reserved-track
+markers are not in it. The
 partition's utilization was first read by hand with the project's script
 and then by ``make signoff``, with the same figure. The fixes made after
 this run have not been through detailed routing or sign-off.

@@ -21,10 +21,10 @@ partition's sign-off ended SIGNOFF OPEN: setup -16.7 ps at SS on 8
 endpoints, hold -54.7 ps at FF on 149 endpoints (the worst a scan hop), 12
 pins over the slew limit and clock-pin slew of 138 ps on 9 pins, with IR
 drop, DRC, LVS, equivalence, gate simulation and mutants passing. The
-top reached its final layout with setup and hold unmet after a clock
-spread that its tree built, and its sign-off had not ended when the run
-record was written, so the top's timing, IR-drop and DRC rows below still
-give the sixteen-lane run `clean-1175498`. The causes read
+top reached its final layout with setup and hold unmet after a register
+clock spread that its tree built: its sign-off gave setup -119.9 ps and
+hold -75.1 ps at FF, with IR drop, LVS and gate simulation passing, and
+was still in its DRC when the run record was written. The causes read
 from this run have fixes on main that have been judged at global routing
 only: memory clocks and scan chains along the tree (hold endpoints 4,841
 to 1,164, `runs/slice-hold.rst`) and strip taps on the top's trunk
@@ -46,7 +46,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 800 MHz (1.25 ns) | sign-off setup at SS -16.7 ps on 8 endpoints; hold -35.2 ps at SS, -54.7 ps at FF | `clean-a594483` |
-| Core clock, top | 800 MHz (1.25 ns) | sixteen lanes: setup -31.4 ps at SS, hold -99.5 ps at FF; eight lanes: not yet signed off | `clean-1175498` |
+| Core clock, top | 800 MHz (1.25 ns) | sign-off setup at SS -119.9 ps on 14 endpoints; hold -43.1 ps at SS, -75.1 ps at FF | `clean-a594483` |
 | Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | sign-off bench, `clean-a594483` |
 | Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-a594483` |
 | Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 42,512 placed, 52,960 final | `clean-a594483` |
@@ -55,15 +55,15 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Partition utilization | 54% | 57.3%, over the script's band of 52 to 56% after the hold repair's area | `clean-a594483` |
 | Channels | at most 12 um | 10.21 to 10.37 um | `clean-a594483` |
 | SLVT share | at most 32% of cells | 2.3% of 469,026 cells, every copy counted | `clean-a594483` |
-| Skew across levels | 100 ps | sixteen lanes: 295.1 ps at SS, 216.3 ps at FF (flat timing) | `clean-1175498` |
-| Flat timing | no violation | sixteen lanes: setup -33.5 ps at SS; hold -70.1 ps at SS, -99.5 ps at FF | `clean-1175498` |
+| Skew across levels | 100 ps | 244.9 ps at SS, 153.4 ps at FF (flat timing) | `clean-a594483` |
+| Flat timing | no violation | setup -110.6 ps at SS; hold -43.1 ps at SS, -75.1 ps at FF; between levels -13.9 ps of hold at FF (credit) | `clean-a594483` |
 | Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 124.2 um (partition) and 112.4 um (top) | `clean-a594483` |
-| Reserved-track DRC | no marker | partition passes; top (sixteen lanes) 36 markers, M6.S.4 | `clean-a594483`, `clean-1175498` |
+| Reserved-track DRC | no marker | partition passes; top not ended in this run (sixteen lanes: 36 markers, M6.S.4) | `clean-a594483`, `clean-1175498` |
 | Scan shift | every chain | passes, 8 chains of 617 (partition) and 21 chains (top) | `clean-a594483` |
-| DRC, LVS | no error | partition passes; top (sixteen lanes) passes | `clean-a594483`, `clean-1175498` |
-| IR drop | 1% partition, 2% top | partition passes; top (sixteen lanes) 4.25% VDD, 4.26% VSS | `clean-a594483`, `clean-1175498` |
+| DRC, LVS | no error | partition passes both; top LVS passes, DRC not ended in this run | `clean-a594483` |
+| IR drop | 1% partition, 2% top | passes at both levels | `clean-a594483` |
 | Power | | 43.1 mW for one partition (workload, TT) | `clean-a594483` |
-| Gate simulation | every run | partition passes (24 runs) | `clean-a594483` |
+| Gate simulation | every run | passes at both levels (24 runs each) | `clean-a594483` |
 | Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `clean-a594483` (partition), `make test` |
 | Coverage | 90% lines and branches | partition 99.76% and 99.41%, top 99.89% and 99.75% | `make test` at 79c4e32 |
 
