@@ -276,16 +276,16 @@ judged at global routing only.
    spread (157.2 ps at the     repeaters on its long branches, registers on         after this run: 31.6 ps at the
    tree stage)                 repeater nets left out of the balancing (run         tree stage, 38.8 ps after a
                                ``top-clock``)                                       global route
-   Top's IR drop (4.25%)       Single-track M7 straps and single VIA78 cuts         Grid in this run; the top's
-                               (run ``top-reads``)                                  sign-off was not reached
+   Top's IR drop (4.25%)       Single-track M7 straps and single VIA78 cuts         Grid in this run; the top's IR
+                               (run ``top-reads``)                                  drop passes
    Top's M6.S.4 markers        Partition wires ending beside the top's wires in     Keep-outs in this run; the top's
                                partition side pins (run ``top-reads``)              DRC was not reached
    Partition's hold repair     Memories at the end of their leaves' longest wires,  Memory taps and chains along the
    (1 h 38 min, +4.4% area)    clocked after their writers; two scan hops in three  tree, after this run: 4,841 to
                                between leaves (run ``slice-hold``)                  1,164 endpoints
    Token valid hold buffers    The late capture clock in ``u_ingress`` against the  The strip taps, after this run:
-   at the top                  mean arrival, not the port budget (run               +24.9 ps of hold at FF before
-                               ``top-clock``)                                       any repair
+   at the top (setup -119.9    mean arrival, not the port budget (run               +24.9 ps of hold at FF before
+   ps in this run)             ``top-clock``)                                       any repair
    Top's scan shift build      Verilator's hierarchical makefile verilated the      In this run; both levels' checks
                                partition twice in parallel (run ``top-reads``)      passed inside make signoff
    Slew, 12 pins at SS         A hold buffer (``hold16461``, BUFx2) drives a 48 um  None yet
