@@ -183,7 +183,6 @@ worst a scan hop in ``u_penc``, and stopped at -175.1 ps after 1 h 43 min.
 The same stage on the strip-tap tree of run ``top-clock`` met setup (+0.9
 ps) and started its hold repair from -67.0 ps on 2,099 endpoints.
 
-
 ``signoff run signoff/xae_top.toml`` had passed 20 checks by 21:00 and
 was running its DRC (``clean-a594483/xae_top_signoff.txt``). IR drop now
 passes at the top with the grid of run ``top-reads``, so its pending row
@@ -225,10 +224,12 @@ Flat timing across the levels ran on sign-off's netlists and extraction
    Clock skew, SS and FF           295.1 and 216.3 ps       244.9 and 153.4 ps
    ==============================  =======================  =======================
 
-The setup miss is the token valid path of the old tree (run
-``top-clock``), and the hold misses and the skew follow the top's register
-clock spread, which the strip taps take from 277.0 to 38.8 ps after global
-routing in that run.
+The setup miss is the token valid input again. Its path to the beat gate
+carries 12 hold buffers that the repair put on it against the late capture
+clock in ``u_ingress``, as in run clean-1175498. That clock, the hold
+misses and the skew follow the top's register clock spread, which the
+strip taps take from 277.0 to 38.8 ps after global routing in run
+``top-clock``, where the same path needs no hold buffer.
 
 The project's own checks with the top follow.
 
