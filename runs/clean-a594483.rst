@@ -18,7 +18,7 @@ and reads N/A. Trials of other changes ran beside it on 4 threads each.
 
 Both levels reached their final layouts: the partition at 17:25 and the
 top at 20:26. The partition's sign-off ended SIGNOFF OPEN. The top's
-sign-off and reserved-track DRC were still running at 21:00, in the
+sign-off and reserved-track DRC were still running at 21:30, in the
 sign-off's DRC, so their verdicts are not in this record. The verdicts
 that exist are listed below.
 
@@ -183,7 +183,7 @@ worst a scan hop in ``u_penc``, and stopped at -175.1 ps after 1 h 43 min.
 The same stage on the strip-tap tree of run ``top-clock`` met setup (+0.9
 ps) and started its hold repair from -67.0 ps on 2,099 endpoints.
 
-``signoff run signoff/xae_top.toml`` had passed 20 checks by 21:00 and
+``signoff run signoff/xae_top.toml`` had passed 21 checks by 21:30 and
 was running its DRC (``clean-a594483/xae_top_signoff.txt``). IR drop now
 passes at the top with the grid of run ``top-reads``, so its pending row
 has nothing under it and is removed. The figures that had been given are
@@ -205,7 +205,8 @@ below, against the sixteen-lane run.
    IR drop (limit 2%)              4.25% VDD, 4.26% VSS            passes
    LVS, equivalence, gate          pass                            pass
    simulation
-   DRC                             pass                            running at 21:00
+   Mutants                         pass                            pass
+   DRC                             pass                            running at 21:30
    ==============================  ==============================  ==============================================
 
 Flat timing across the levels ran on sign-off's netlists and extraction
@@ -303,8 +304,8 @@ judged at global routing only.
 =========================
 
 The top's sign-off and its reserved-track DRC had not ended when this
-record was written, so the top's DRC, mutants and the reserved-track
-markers are not in it. The
+record was written, so the top's DRC and the reserved-track markers are
+not in it. The
 partition's utilization was first read by hand with the project's script
 and then by ``make signoff``, with the same figure. The fixes made after
 this run have not been through detailed routing or sign-off.

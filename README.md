@@ -64,7 +64,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | IR drop | 1% partition, 2% top | passes at both levels | `clean-a594483` |
 | Power | | 43.1 mW for one partition (workload, TT) | `clean-a594483` |
 | Gate simulation | every run | passes at both levels (24 runs each) | `clean-a594483` |
-| Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `clean-a594483` (partition), `make test` |
+| Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `clean-a594483`, `make test` |
 | Coverage | 90% lines and branches | partition 99.76% and 99.41%, top 99.89% and 99.75% | `make test` at 79c4e32 |
 
 ## Known weaknesses
