@@ -18,8 +18,8 @@ and reads N/A. Trials of other changes ran beside it on 4 threads each.
 
 Both levels reached their final layouts: the partition at 17:25 and the
 top at 20:26. The partition's sign-off ended SIGNOFF OPEN. The top's
-sign-off and reserved-track DRC were still running at 21:30, in the
-sign-off's DRC, so their verdicts are not in this record. The verdicts
+sign-off was still in its DRC at 21:40, so its verdict is not in this
+record. The verdicts
 that exist are listed below.
 
 .. table:: Verdicts of ``make signoff`` (``build/signoff/verdicts.txt``)
@@ -37,6 +37,7 @@ that exist are listed below.
    manufacturability_xae_top       FAIL
    check_final                     FAIL, partition utilization
    flat_timing                     FAIL
+   track_drc_xae_top               PASS, 3,212 dummy wires
    ==============================  =======
 
 2. Partition
@@ -245,6 +246,7 @@ The project's own checks with the top follow.
                                             7,379 cells; trunk off its layers
                                             112.4 um in 140 segments (1,343.6 um in
                                             run clean-1175498)
+   Reserved-track DRC, top         pass     3,212 dummy wires, no new marker
    Utilization, channels, outline  fail     partition 0.573; channels 10.21 to
    and Vt mix                               10.37 um, outline 725.760 x 302.080 um
                                             (2.40:1) and SLVT 2.3% of 469,026
@@ -281,7 +283,7 @@ judged at global routing only.
    Top's IR drop (4.25%)       Single-track M7 straps and single VIA78 cuts         Grid in this run; the top's IR
                                (run ``top-reads``)                                  drop passes
    Top's M6.S.4 markers        Partition wires ending beside the top's wires in     Keep-outs in this run; the top's
-                               partition side pins (run ``top-reads``)              DRC was not reached
+                               partition side pins (run ``top-reads``)              reserved-track DRC passes
    Partition's hold repair     Memories at the end of their leaves' longest wires,  Memory taps and chains along the
    (1 h 38 min, +4.4% area)    clocked after their writers; two scan hops in three  tree, after this run: 4,841 to
                                between leaves (run ``slice-hold``)                  1,164 endpoints
@@ -303,9 +305,8 @@ judged at global routing only.
 5. Not run or not checked
 =========================
 
-The top's sign-off and its reserved-track DRC had not ended when this
-record was written, so the top's DRC and the reserved-track markers are
-not in it. The
+The top's sign-off had not ended its DRC when this record was written,
+so the top's DRC verdict and the sign-off's final line are not in it. The
 partition's utilization was first read by hand with the project's script
 and then by ``make signoff``, with the same figure. The fixes made after
 this run have not been through detailed routing or sign-off.

@@ -58,7 +58,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Skew across levels | 100 ps | 244.9 ps at SS, 153.4 ps at FF (flat timing) | `clean-a594483` |
 | Flat timing | no violation | setup -110.6 ps at SS; hold -43.1 ps at SS, -75.1 ps at FF; between levels -13.9 ps of hold at FF (credit) | `clean-a594483` |
 | Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 124.2 um (partition) and 112.4 um (top) | `clean-a594483` |
-| Reserved-track DRC | no marker | partition passes; top not ended in this run (sixteen lanes: 36 markers, M6.S.4) | `clean-a594483`, `clean-1175498` |
+| Reserved-track DRC | no marker | passes at both levels (447 and 3,212 dummy wires) | `clean-a594483` |
 | Scan shift | every chain | passes, 8 chains of 617 (partition) and 21 chains (top) | `clean-a594483` |
 | DRC, LVS | no error | partition passes both; top LVS passes, DRC not ended in this run | `clean-a594483` |
 | IR drop | 1% partition, 2% top | passes at both levels | `clean-a594483` |
