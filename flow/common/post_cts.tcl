@@ -154,6 +154,72 @@ foreach net [$block getNets] {
 }
 puts "Clock: $lone registers on branch nets moved onto leaf buffers of their own"
 
+# The partition's chain registers stand in a column at its east edge, and
+# the tree builder gave 20 of them one leaf 55 um tall. Its far registers
+# saw 138 ps of clock slew at TT in run clean-a594483, against 60 ps. A
+# leaf whose registers span more than XAE_LEAF_SPAN (um, width plus
+# height) is cut along its long side into parts within it, each on a leaf
+# buffer of its own.
+set span_limit $::env(XAE_LEAF_SPAN)
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match clkload* [$inst getName]]} {
+      continue
+    } elseif {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] \
+                || [string match ICG* [[$inst getMaster] getName]]} {
+      set leaf 0
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+  }
+  if {!$leaf || $driver == "" || [llength $sinks] < 2} {
+    continue
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span_limit} {
+    continue
+  }
+  set parts [expr {int(ceil(($width + $height) / $span_limit))}]
+  set sinks [lsort -real -index [expr {$height > $width ? 2 : 1}] $sinks]
+  set sta_pins {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  set count [llength $sinks]
+  for {set part 0} {$part < $parts} {incr part} {
+    set members [lrange $sinks [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach member $members {
+      lassign $member iterm member_x member_y
+      set x [expr {$x + $member_x / [llength $members]}]
+      set y [expr {$y + $member_y / [llength $members]}]
+      lappend pins [dict get $sta_pins $iterm]
+    }
+    insert_buffer -buffer_cell $::xae_balance_cell -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list $x $y] -buffer_name clksplit_$split -net_name clksplit_net_$split
+    [[lindex [lindex $members 0] 0] getNet] setSigType CLOCK
+    incr split
+  }
+  puts [format "Clock: leaf %s of %d registers over %.1f x %.1f um cut in %d" [$net getName] $count $width $height $parts]
+}
+puts "Clock: $split leaf buffers on cut leaves"
+
 estimate_parasitics -placement
 if {![info exists ::env(XAE_BALANCE_CLOCKS)] || $::env(XAE_BALANCE_CLOCKS)} {
   source $::env(XAE_FLOW)/common/balance_leaves.tcl

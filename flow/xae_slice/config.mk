@@ -129,6 +129,8 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 # first-pass, against 60 ps: smaller clusters give shorter leaf nets.
 export CTS_CLUSTER_SIZE        = 20
 export CTS_CLUSTER_DIAMETER    = 30
+# Longest leaf, width plus height in um, before it is cut (post_cts.tcl)
+export XAE_LEAF_SPAN           = 40
 export PRE_GLOBAL_ROUTE_TCL    = $(XAE_FLOW)/common/pre_global_route.tcl
 
 # On the tree of commit a594483 (run slice-hold), the memories hung 4.8 to
