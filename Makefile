@@ -247,7 +247,7 @@ BACK_END_CTS   = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/ba
                  flow/common/memory_skew.tcl flow/common/scan_leaves.tcl flow/xae_top/clock_trunk.tcl \
                  flow/xae_top/trunk_delay.tcl
 BACK_END_ROUTE = flow/common/pre_global_route.tcl flow/common/padding.tcl flow/common/trunk_route.tcl \
-                 flow/common/clock_guides.tcl
+                 flow/common/clock_guides.tcl flow/common/post_global_route.tcl
 BACK_END_FINAL = flow/common/pre_final_report.tcl
 BACK_END_ECO   = flow/common/eco.tcl
 

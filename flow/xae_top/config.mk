@@ -149,6 +149,12 @@ export CTS_CLUSTER_DIAMETER    = 30
 export XAE_LEAF_SPAN           = 40
 export PRE_GLOBAL_ROUTE_TCL    = $(XAE_FLOW)/common/pre_global_route.tcl
 
+# Chains stitched again along the tree, as in the partition. On the strip
+# taps' tree (run topclock-grt) the global route stage's hold repair stopped
+# at -33.0 ps on a hop from a register behind the encoder's user clock gate
+# to one on the ungated branch, clocked 128 ps later at SS.
+export XAE_SCAN_TREE_ORDER     = 1
+
 # ============================================================================
 # Routing
 # ============================================================================
@@ -162,6 +168,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # those layers keep only a small adjustment for the partitions' edge pins
 export XAE_GRT_LAYER_ADJUSTMENTS = M6 0.10 M7 0.10
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export POST_GLOBAL_ROUTE_TCL   = $(XAE_FLOW)/common/post_global_route.tcl
 
 # The router's overflow iterations leave some segments of the clock nets
 # above the leaves below the clock layers, though its first pass keeps
