@@ -152,7 +152,8 @@ export PRE_GLOBAL_ROUTE_TCL    = $(XAE_FLOW)/common/pre_global_route.tcl
 # Chains stitched again along the tree, as in the partition. On the strip
 # taps' tree (run topclock-grt) the global route stage's hold repair stopped
 # at -33.0 ps on a hop from a register behind the encoder's user clock gate
-# to one on the ungated branch, clocked 128 ps later at SS.
+# to one on the ungated branch. Their clocks part at the strip's tap, and
+# the capture clock came 114 ps after the launch at SS, derates included.
 export XAE_SCAN_TREE_ORDER     = 1
 
 # ============================================================================
