@@ -160,6 +160,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Overflow stops the run before detailed routing.
 export XAE_GRT_LAYER_ADJUSTMENTS = M6 0.0
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export POST_GLOBAL_ROUTE_TCL   = $(XAE_FLOW)/common/post_global_route.tcl
 
 # The router's overflow iterations leave some segments of the clock nets
 # above the leaves below the clock layers, though its first pass keeps
