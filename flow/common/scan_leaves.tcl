@@ -104,27 +104,33 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Old chain ends: the net into the first scan input behind the port's
-# buffers, and the buffer nearest the last flop on the way to scan_out
+# Chain ends: the net behind each scan input port's own buffer, and the
+# input of the buffer that drives each scan output port. The repair buffers
+# beyond them were placed for the old end flops: the input side's go with
+# the other buffers left driving nothing, the output side's below. Left in
+# place, they took chain 16's output on a zigzag of long wires to 180.7 ps
+# of negative slack at the top's global routing (run top-scan-grt).
 proc chain_input {bterm} {
   set net [$bterm getNet]
-  while {1} {
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] != 1 || ![is_buffer_inst [[lindex $loads 0] getInst]]} {
-      return $net
-    }
-    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [is_buffer_inst [[lindex $loads 0] getInst]]} {
+    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
+  return $net
 }
 proc chain_output {bterm} {
-  set buffer [driver_of [$bterm getNet]]
+  return [[driver_of [$bterm getNet]] findITerm A]
+}
+proc output_repeaters {input} {
+  set found {}
+  set net [$input getNet]
   while {1} {
-    set input [$buffer findITerm A]
-    set upper [driver_of [$input getNet]]
-    if {![is_buffer_inst $upper] || [llength [[$input getNet] getITerms]] != 2} {
-      return $input
+    set upper [driver_of $net]
+    if {$upper == "" || ![is_buffer_inst $upper] || [llength [$net getITerms]] != 2} {
+      return $found
     }
-    set buffer $upper
+    lappend found $upper
+    set net [[$upper findITerm A] getNet]
   }
 }
 
@@ -212,9 +218,17 @@ foreach {domain chains} $::env(XAE_SCAN_CHAINS) {
       }
       set leaf $clock
     }
+    set repeaters [output_repeaters $drive]
     $drive disconnect
     $drive connect $previous
-    [$drive getInst] setLocation {*}[[lindex $members end] getLocation]
+    foreach buffer $repeaters {
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
     puts $report "chain $chain $domain [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
   }
 }
