@@ -81,6 +81,39 @@ proc tree_order {net} {
   return $order
 }
 
+# Regions: the subtrees where the tree first branches, west to east. At the
+# top these are the two strips. Each chain takes its share of every region
+# in that order, so that it starts near its scan input at the north-west
+# corner and ends near its scan output at the north-east corner. Cut from
+# one order, the first chain ended in the west strip, 890 um of wire from
+# its port, and missed setup by 197.5 ps at global routing (run
+# top-scan-grt).
+proc tree_regions {root} {
+  set net $root
+  while {![dict exists $::scan_flops $net] && [dict exists $::scan_children $net]
+         && [llength [dict get $::scan_children $net]] == 1} {
+    set net [lindex [dict get $::scan_children $net] 0]
+  }
+  set regions {}
+  if {[dict exists $::scan_flops $net]} {
+    lappend regions [dict get $::scan_flops $net]
+  }
+  if {[dict exists $::scan_children $net]} {
+    foreach child [dict get $::scan_children $net] {
+      lappend regions [tree_order $child]
+    }
+  }
+  set placed {}
+  foreach flops $regions {
+    set x 0.0
+    foreach flop $flops {
+      set x [expr {$x + [lindex [$flop getLocation] 0]}]
+    }
+    lappend placed [list [expr {$x / [llength $flops]}] $flops]
+  }
+  return [lmap region [lsort -real -index 0 $placed] {lindex $region 1}]
+}
+
 # Scan flops by leaf, and the tree above them
 set ::scan_flops {}
 set ::scan_children {}
@@ -182,21 +215,28 @@ set within 0
 set hops 0
 foreach {domain chains} $::env(XAE_SCAN_CHAINS) {
   set flops {}
+  set regions {}
   foreach root $roots {
     if {[root_port $root] eq $domain} {
       set ::scan_end [list [[$block getCoreArea] xMin] [[$block getCoreArea] yMin]]
-      set flops [tree_order $root]
+      set regions [list [tree_order $root]]
+      if {[info exists ::env(XAE_SCAN_REGIONS)] && $::env(XAE_SCAN_REGIONS)} {
+        set regions [tree_regions $root]
+      }
     }
   }
-  if {[llength $flops] == 0} {
+  if {[llength [concat {*}$regions]] == 0} {
     utl::error FLW 1020 "No scan flops under the $domain port's clock tree"
   }
-  set total [llength $flops]
   set count [llength $chains]
 
   for {set band 0} {$band < $count} {incr band} {
     set chain [lindex $chains $band]
-    set members [lrange $flops [expr {$band * $total / $count}] [expr {($band + 1) * $total / $count - 1}]]
+    set members {}
+    foreach flops $regions {
+      set total [llength $flops]
+      lappend members {*}[lrange $flops [expr {$band * $total / $count}] [expr {($band + 1) * $total / $count - 1}]]
+    }
 
     # A chain never ends on a synchronizer's first stage
     for {set i [expr {[llength $members] - 1}]} {$i >= 0} {incr i -1} {

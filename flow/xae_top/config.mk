@@ -155,6 +155,7 @@ export PRE_GLOBAL_ROUTE_TCL    = $(XAE_FLOW)/common/pre_global_route.tcl
 # to one on the ungated branch. Their clocks part at the strip's tap, and
 # the capture clock came 114 ps after the launch at SS, derates included.
 export XAE_SCAN_TREE_ORDER     = 1
+export XAE_SCAN_REGIONS        = 1
 
 # ============================================================================
 # Routing
