@@ -246,7 +246,14 @@ foreach {domain chains} $::env(XAE_SCAN_CHAINS) {
     }
     set members [linsert [lreplace $members $i $i] end [lindex $members $i]]
 
+    # The ports' own buffers are kept from timing repair, which took the
+    # buffer off scan_in[6] of the partition once the chain's first flop
+    # had moved from the west edge (run trial-cebcff9)
     lassign [dict get $ends $chain] previous drive
+    set port_buffer [driver_of $previous]
+    if {$port_buffer != "" && [is_buffer_inst $port_buffer]} {
+      $port_buffer setDoNotTouch 1
+    }
     set leaf ""
     foreach flop $members {
       [$flop findITerm SI] connect $previous
@@ -261,6 +268,7 @@ foreach {domain chains} $::env(XAE_SCAN_CHAINS) {
     set repeaters [output_repeaters $drive]
     $drive disconnect
     $drive connect $previous
+    [$drive getInst] setDoNotTouch 1
     foreach buffer $repeaters {
       set output [[$buffer findITerm Y] getNet]
       odb::dbInst_destroy $buffer
