@@ -9,6 +9,7 @@
 # lowest one that covers its input hold, within what its input setup at the
 # slow corner and its read hold at the fast corner leave.
 set hold_margin $::env(HOLD_SLACK_MARGIN)
+set setup_margin $::env(XAE_MEMORY_SETUP_MARGIN)
 set skew_passes 8
 
 proc clock_parent {net} {
@@ -139,7 +140,7 @@ for {set pass 1} {$pass <= $skew_passes} {incr pass} {
     lassign [memory_slacks $name] hold setup read_hold
     puts [format "Memory %s pass %d: level %d, clock %.1f ps, input hold %.1f setup %.1f, read hold %.1f" \
       $name $pass [expr {$level + 1}] [memory_arrival $name/clk slow] $hold $setup $read_hold]
-    if {($setup < 0 || $read_hold < $hold_margin) && $level == 0} {
+    if {($setup < $setup_margin || $read_hold < $hold_margin) && $level == 0} {
       foreach cell [list $tap [driver_inst [$iterm getNet]]] {
         set output [[$cell findITerm Y] getNet]
         odb::dbInst_destroy $cell
@@ -149,7 +150,7 @@ for {set pass 1} {$pass <= $skew_passes} {incr pass} {
       puts "Memory $name back on its leaf"
       incr moved
       continue
-    } elseif {$setup < 0 || $read_hold < $hold_margin} {
+    } elseif {$setup < $setup_margin || $read_hold < $hold_margin} {
       incr level -1
       set settled 1
     } elseif {!$settled && $hold < $hold_margin && $level < [llength $levels] - 1} {

@@ -139,6 +139,11 @@ export PRE_GLOBAL_ROUTE_TCL    = $(XAE_FLOW)/common/pre_global_route.tcl
 # Each memory is clocked from a tap higher in the tree, and the chains are
 # stitched again along it.
 export XAE_MEMORY_SKEW         = 1
+
+# Input setup that a memory's tap must leave at the tree stage, in ps. In
+# run trial-cebcff9, without one, the state memories' input setup of 13.8
+# and 20.8 ps there came to -22.8 and -17.4 ps at sign-off.
+export XAE_MEMORY_SETUP_MARGIN = 40
 export XAE_SCAN_TREE_ORDER     = 1
 
 # ============================================================================
