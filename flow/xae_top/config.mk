@@ -71,6 +71,9 @@ export POST_TAPCELL_TCL        = $(XAE_FLOW)/common/check_taps.tcl
 export PDN_TCL                 = $(XAE_FLOW)/xae_top/pdn.tcl
 export POST_PDN_TCL            = $(XAE_FLOW)/xae_top/post_pdn.tcl
 
+# The core reset pipeline stands in the central channel (reset_registers.tcl)
+export XAE_RESET_REGISTERS     = u_reset_ctrl/reset_pipe*
+
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 export MIN_CLK_ROUTING_LAYER   = M6

@@ -41,3 +41,6 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 source $::env(XAE_FLOW)/common/check_supply.tcl
 source $::env(XAE_FLOW)/xae_top/feed_points.tcl
+
+# Reset pipeline
+source $::env(XAE_FLOW)/xae_top/reset_registers.tcl
