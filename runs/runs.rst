@@ -57,6 +57,10 @@ count. A dash marks a figure that the stage does not give.
    clean-a594483    xae_slice  Sign-off    -16.7    -67.4       -54.7     0         0    52,960 cells, utilization 0.573
    clean-a594483    xae_top    Global rt.  -387.6   -431,347.0  -         0         -    hold repair stopped at -175.1 ps
    grt-cebcff9      xae_slice  Global rt.  -4.2     -9.8        -         0         -    44,620 cells, 924 hold endpoints
+   trial-cebcff9    xae_slice  Sign-off    -22.8    -155.8      +2.0      0         0    utilization 0.519, 149 fewer hold ep.
+   grt-leaves       xae_slice  Global rt.  -18.7    -44.9       -         0         -    10 leaves cut, 932 hold buffers
+   top-scan-grt     xae_top    Global rt.  -180.7   -3,688.9    -         0         -    chains along the tree, 2,137 hold buf.
+   top-regions-grt  xae_top    Global rt.  -36.7    -9,307.6    -         0         -    chains across both strips
    ===============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
@@ -69,17 +73,19 @@ The records of the runs that decided something are ``slice-place.rst``,
 ``eco-trials.rst``, ``margin-trial.rst``, ``clean-7951471.rst``,
 ``slice-trials.rst``, ``clean-1175498.rst``, ``top-reads.rst``,
 ``grt-bands.rst``, ``slice-hold.rst``, ``trunk-layers.rst``,
-``top-clock.rst`` and ``clean-a594483.rst``. Figures
-of the ``first-pass``, ``eco-trials`` and ``clean-*`` sign-off rows are sign-off's
-(SS setup, FF hold, extracted); the ``trial-*`` rows give the flow's own
+``top-clock.rst``, ``clean-a594483.rst``, ``trial-cebcff9.rst`` and
+``top-scan.rst``. Figures of the ``first-pass``, ``eco-trials``,
+``clean-*`` and ``trial-cebcff9`` sign-off rows are sign-off's (SS setup,
+FF hold, extracted); the other ``trial-*`` rows give the flow's own
 setup after the global route's repair, and the
 ``top-trunk`` overflow is after 15 iterations.
 For global routing runs the overflow column gives congested cells in the
 router's report after 20 iterations, except ``grt-block`` and
 ``grt-band045``, which give the final total in tracks. Setup and hold of the
 ``grt`` runs are those after the tree's repair, with placement parasitics,
-except ``grt-bands``, ``slice-hold`` and ``grt-cebcff9``, whose setup is after the global
-route's own repair, and ``topclock-0`` to ``topclock-2``, whose
+except ``grt-bands``, ``slice-hold``, ``grt-cebcff9``, ``grt-leaves``,
+``top-scan-grt`` and ``top-regions-grt``, whose setup is at the end of the
+global route stage, and ``topclock-0`` to ``topclock-2``, whose
 figures are after a global route with the stage's settings but before its
 repairs, timed again with the flow SDC.
 Run ``topclock-grt`` is the global route stage on the tree of
