@@ -543,7 +543,7 @@ the band nearest its pin.
 The free width between the columns is shared by the two bands in proportion
 to the cell area of their units: score, softmax, tile loader and broadcast
 stage in the west band, and accumulators, normalizer and state access in the
-east band. With eight lanes this gives 12.58 um and 38.00 um. A fixed share
+east band. With eight lanes this gives 11.72 um and 35.41 um. A fixed share
 of 0.45 for the score band, sized for sixteen lanes, overflowed global
 routing beside the centre column (run ``grt-bands``).
 
@@ -556,18 +556,16 @@ The width follows from the synthesized cell area, counted with scan
 flip-flops, grown by the allowance for taps, repair, the clock tree and hold
 buffers, divided by the 54% utilization, plus the 9,424 um2 of memories, all
 over the core height. The allowance is the growth from synthesis to the
-final layout of the last routed partition, run ``trial-bb3d7a4`` (6,931.7
-um2 at synthesis, 8,200.8 um2 on the final layout, 1.18). The allowance of
-1.20 before it gave 56.0% in run ``clean-1175498``. The height is chosen so
-that the top comes out at 2.4:1 (8.2), and is a whole number of
-reserved-track periods plus one tenth of a period, so the partition keeps
-the reserved M6 tracks in both the R0 and the MX copy. The outline below is
-derived from the eight-lane synthesis, run ``synth-2f7cdd8``. On the final
-layout of run ``clean-a594483`` the partition came to 57.3%, over the band
-of 52 to 56%, because its hold repair added 4.4% of area. The cause of that
-repair and its fix are in run ``slice-hold``, whose partition has 575 um2
-less cell area after global routing. The outline is kept until a routed
-run with that fix gives the growth again.
+final layout of the last routed partition, run ``trial-cebcff9`` (5,358.1
+um2 at synthesis, 6,068.8 um2 on the final layout, 1.13). That run was laid
+out in the outline that the allowance of 1.18 gave (152.496 um), from run
+``trial-bb3d7a4``, and came to 51.9%. Run ``clean-a594483`` came to 57.3%
+in the same outline, before its hold repair was fixed (run ``slice-hold``).
+The height is chosen so that the top comes out at 2.4:1 (8.2), and is a
+whole number of reserved-track periods plus one tenth of a period, so the
+partition keeps the reserved M6 tracks in both the R0 and the MX copy. The
+outline below is derived from the eight-lane synthesis, run
+``synth-2f7cdd8``.
 
 .. table:: Partition outline
 
@@ -576,9 +574,9 @@ run with that fix gives the growth again.
    =========================  ====================
    Cell area at synthesis     5,358 um2
    Memory area                9,424 um2
-   Area allowance             1.18
-   Outline                    152.496 x 142.752 um
-   Die area                   21,769 um2
+   Area allowance             1.13
+   Outline                    149.040 x 142.752 um
+   Die area                   21,276 um2
    =========================  ====================
 
 The sixteen-lane partition was 167.616 x 151.392 um, from 6,845 um2 of
