@@ -49,7 +49,10 @@ VERDICT_DIR = $(BUILD)/signoff/verdicts
 SLICE_FINAL = $(BUILD)/xae_slice/final.done
 TOP_FINAL   = $(BUILD)/xae_top/final.done
 
-signoff_passes = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'
+# SIGNOFF_JOBS_LEVEL sets one level's jobs: the partition's run shares the
+# machine with the top's flow, and the top's DRC runs last, alone.
+signoff_passes = signoff run signoff/$(1).toml -j $(or $(SIGNOFF_JOBS_$(1)),$(SIGNOFF_JOBS)) \
+  | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'
 
 ODB_FINAL = results/asap7/$(1)/base/6_final.odb
 GDS_FINAL = results/asap7/$(1)/base/6_final.gds
