@@ -252,8 +252,9 @@ BACK_END_FINAL = flow/common/pre_final_report.tcl
 BACK_END_ECO   = flow/common/eco.tcl
 
 # ECO setup margin in ps: on the first pass's routed partition, sign-off's
-# slow-corner setup read 9 ps worse than the flow's own extraction
-XAE_ECO_MARGINS = XAE_ECO_SETUP_MARGIN=15
+# slow-corner setup read 9 ps worse than the flow's own extraction. Slew
+# margin in percent of the limit.
+XAE_ECO_MARGINS = XAE_ECO_SETUP_MARGIN=15 XAE_ECO_SLEW_MARGIN=10
 
 # $(call back_end,LEVEL) defines the stamps and stages after placement
 define back_end

@@ -77,6 +77,51 @@ puts "ECO: $held delay cells kept out of the swaps"
 repair_timing -setup -sequence vt_swap -setup_margin $::env(XAE_ECO_SETUP_MARGIN) -repair_tns 100 \
   -skip_crit_vt_swap -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
 
+# ============================================================================
+# Slew
+# ============================================================================
+
+# Routed nets can drive more than global routing's estimate did: in run
+# trial-cebcff9 a BUFx6f_ASAP7_75t_L drove 75 score lane pins to 334.9 ps at
+# SS, over the 320 ps limit. The driver of every pin within
+# XAE_ECO_SLEW_MARGIN percent of its limit at the slow corner takes the SLVT
+# flavour of its cell. Clock nets and delay cells are left as they are.
+set limit [sta::max_slew_check_limit]
+puts "ECO: [sta::max_slew_violation_count] pins over the slew limit of $limit ps"
+set_max_transition [expr {$limit * (1.0 - $::env(XAE_ECO_SLEW_MARGIN) / 100.0)}] [current_design]
+report_check_types -max_slew -violators -corner slow > $::env(XAE_ECO_WORK)/slew.rpt
+set fast_drivers {}
+set file [open $::env(XAE_ECO_WORK)/slew.rpt]
+foreach line [split [read $file] "\n"] {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set faster [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL]
+    if {[string match HB* $master] || [get_lib_cells -quiet */$faster] eq ""} {
+      continue
+    }
+    if {$faster ne $master && ![dict exists $fast_drivers [get_full_name $cell]]} {
+      replace_cell $cell $faster
+      dict set fast_drivers [get_full_name $cell] $faster
+    }
+  }
+}
+close $file
+set_max_transition $limit [current_design]
+puts "ECO: [dict size $fast_drivers] drivers of pins within $::env(XAE_ECO_SLEW_MARGIN)% of the slew limit to SLVT,\
+  [sta::max_slew_violation_count] pins over it now"
+
 # Nothing but threshold voltages may have changed
 set swaps {}
 set other {}

@@ -11,8 +11,45 @@ estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/grt_drv_after_hold.rpt
 puts "Design rules after hold repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
 
+# The routed slew came out up to 31% over global routing's estimate on one
+# net of 75 score lane pins (334.9 ps at SS in run trial-cebcff9, after a
+# repair at the flow's 20% margin), so this repair keeps a margin of its own
+set ::env(SLEW_MARGIN) $::env(XAE_GRT_SLEW_MARGIN)
 global_route -start_incremental
 repair_design_helper
+
+# Timing repair can take a port's own buffer away: it took the one on the
+# partition's scan_in[6] once the chain's first flop lay far from the west
+# edge (run trial-cebcff9). Each signal input that drives anything but one
+# buffer gets one again, at its pin.
+set block [ord::get_db_block]
+set restored 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1} {
+    set cell [sta::find_liberty_cell [[[lindex $loads 0] getInst] getMaster] getName]]
+    if {$cell ne "NULL" && [$cell is_buffer]} {
+      continue
+    }
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  insert_buffer -buffer_cell $::env(XAE_PORT_BUFFER) -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name port_buffer_$restored -net_name port_net_$restored
+  puts "Ports: [$bterm getName] has its own buffer again"
+  incr restored
+}
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_design.rpt
 

@@ -246,16 +246,7 @@ foreach {domain chains} $::env(XAE_SCAN_CHAINS) {
     }
     set members [linsert [lreplace $members $i $i] end [lindex $members $i]]
 
-    # The scan inputs' own buffers are kept from timing repair, which took
-    # the buffer off scan_in[6] of the partition once the chain's first flop
-    # had moved from the west edge (run trial-cebcff9). The scan outputs'
-    # buffers are left free, since a held load stops design repair on the
-    # net that reaches it (RSZ-3006).
     lassign [dict get $ends $chain] previous drive
-    set port_buffer [driver_of $previous]
-    if {$port_buffer != "" && [is_buffer_inst $port_buffer]} {
-      $port_buffer setDoNotTouch 1
-    }
     set leaf ""
     foreach flop $members {
       [$flop findITerm SI] connect $previous
