@@ -34,7 +34,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   if {[llength $loads] == 1} {
-    set cell [sta::find_liberty_cell [[[lindex $loads 0] getInst] getMaster] getName]]
+    set cell [sta::find_liberty_cell [[[[lindex $loads 0] getInst] getMaster] getName]]
     if {$cell ne "NULL" && [$cell is_buffer]} {
       continue
     }
