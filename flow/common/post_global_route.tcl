@@ -43,7 +43,7 @@ foreach bterm [$block getBTerms] {
   set core [$block getCoreArea]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
-  insert_buffer -buffer_cell $::env(XAE_PORT_BUFFER) -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+  insert_buffer -buffer_cell $::env(XAE_PORT_BUFFER) -net [get_nets [$net getName]] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name port_buffer_$restored -net_name port_net_$restored
   puts "Ports: [$bterm getName] has its own buffer again"
