@@ -22,6 +22,14 @@ sign-off was still in its DRC at 21:40, so its verdict is not in this
 record. The verdicts
 that exist are listed below.
 
+The run's folder survived the session's end. ``make signoff`` in it the
+next day started every check again, since each verdict is remade, and was
+stopped after two minutes, which had emptied the partition's sign-off
+folder. The top's DRC alone was then started at 2 jobs. It cuts the top
+into 453 windows of about 2 minutes of one core each, and it was stopped
+after 6 windows, since it would have needed about 8 hours. The top's DRC
+verdict of this run therefore does not exist.
+
 .. table:: Verdicts of ``make signoff`` (``build/signoff/verdicts.txt``)
 
    ==============================  =======
