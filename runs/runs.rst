@@ -61,6 +61,7 @@ count. A dash marks a figure that the stage does not give.
    grt-leaves       xae_slice  Global rt.  -18.7    -44.9       -         0         -    10 leaves cut, 932 hold buffers
    top-scan-grt     xae_top    Global rt.  -180.7   -3,688.9    -         0         -    chains along the tree, 2,137 hold buf.
    top-regions-grt  xae_top    Global rt.  -36.7    -9,307.6    -         0         -    chains across both strips
+   top-reset-grt    xae_top    Global rt.  -5.6     -           -         0         -    reset pipeline in the channel
    ===============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
@@ -84,7 +85,7 @@ router's report after 20 iterations, except ``grt-block`` and
 ``grt-band045``, which give the final total in tracks. Setup and hold of the
 ``grt`` runs are those after the tree's repair, with placement parasitics,
 except ``grt-bands``, ``slice-hold``, ``grt-cebcff9``, ``grt-leaves``,
-``top-scan-grt`` and ``top-regions-grt``, whose setup is at the end of the
+``top-scan-grt``, ``top-regions-grt`` and ``top-reset-grt``, whose setup is at the end of the
 global route stage, and ``topclock-0`` to ``topclock-2``, whose
 figures are after a global route with the stage's settings but before its
 repairs, timed again with the flow SDC.

@@ -145,6 +145,37 @@ flow now places its four registers at the middle of the central channel
 before global placement (``flow/xae_top/reset_registers.tcl``), half the
 block's width from either strip.
 
+Run top-reset-grt took the synthesized top of the same runs through a new
+floorplan and placement with that change, then the tree and global route
+stages of commit 1aacbcd at 4 threads, which also repair design rules
+after the hold repair at a 35% slew margin. The four registers were placed
+at y = 151.20 um in the channel (146.27 to 156.48 um). The tree stage's
+setup repair stopped at -63.5 ps on the scan input of
+``u_reset_ctrl/reset_pipe[1]``, a hop from the west strip into the channel,
+which the global route stage's repair took to +0.35 ps.
+
+.. table:: Global route stage with the reset pipeline in the channel
+
+   ===============================  ====================  ====================
+   Figure                           top-regions-grt       top-reset-grt
+   ===============================  ====================  ====================
+   Setup after the hold repair      -22.9 ps              +0.35 ps
+   Hold endpoints at repair start   886                   823
+   Hold buffers                     2,335                 365
+   Setup after the stage            -36.7 ps              -5.6 ps
+   Hold after the stage             -9.0 ps               -12.6 ps
+   Design rule misses after hold    0                     1, then 0
+   Stage time                       27 min 16 s           19 min 10 s
+   ===============================  ====================  ====================
+
+The placement of run top-reset-grt is new, so the drop in hold buffers is
+not the reset pipeline's alone. The hold miss after the stage is again an
+input of ``u_bcast_north``: the repair left it at +15.0 ps, and the
+stage's last legalization and incremental route took 27.6 ps from it. Its
+capture clock arrives 124 ps after the mean register clock against which
+the input delays count, most of it the derates of the late and early
+paths.
+
 5. Not checked
 ==============
 
