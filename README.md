@@ -110,9 +110,11 @@ deck's V5, M6, V6, M7 and V7 rules, because the full deck had not finished
 one latch-up rule after 53 minutes on the partition.
 
 The partition's chain output registers are placed at its east edge before
-global placement (`flow/xae_slice/east_registers.tcl`), and clock trunk
-guides that the global router left below the clock layers are moved back
-onto them before detailed routing (`flow/common/clock_guides.tcl`).
+global placement (`flow/xae_slice/east_registers.tcl`), and the top's core
+reset pipeline in the middle of the central channel
+(`flow/xae_top/reset_registers.tcl`). Clock trunk guides that the global
+router left below the clock layers are moved back onto them before
+detailed routing (`flow/common/clock_guides.tcl`).
 
 The partition's clock tree and the top's clock trunk are the project's own
 hooks (`flow/common/post_cts.tcl`, `flow/common/balance_leaves.tcl`,
@@ -121,11 +123,19 @@ trunk runs from the north `clk` port down to the central channel and along
 it to a tap for each column of partitions and a tap in each strip. The tree
 builder builds only the strips' trees below their taps, and the strip runs
 are delayed to the partitions' mean register arrival, as the partition's
-views record it (`runs/top-clock.rst`).
+views record it (`runs/top-clock.rst`). At both levels a leaf whose
+registers span more than 40 um is cut in parts, and the scan chains are
+stitched again along the tree once it is built, at the top with each chain
+taking its share of both strips (`flow/common/scan_leaves.tcl`). The
+partition's memories are clocked from taps higher in its tree
+(`flow/common/memory_skew.tcl`).
+After the global route stage's hold repair, design rules are repaired once
+more at a wider slew margin (`flow/common/post_global_route.tcl`).
 
 After detailed routing, an `eco` stage (`flow/common/eco.tcl`) repairs
 setup on the routed database's own extraction by threshold-voltage swaps
-alone, so that no cell moves and no wire changes, and it fails if any cell
+alone, and gives the drivers of nets near the slew limit their SLVT
+flavour, so that no cell moves and no wire changes. It fails if any cell
 changed more than its flavour or any routed net lost its wires. Repair with
 buffers and rerouting was tried and stopped (`runs/eco-trials.rst`).
 
