@@ -609,16 +609,18 @@ channels and the strips give, and is the top's outline goal.
    =========================  ====================
    Item                       Value
    =========================  ====================
-   Partition                  152.496 x 142.752 um
+   Partition                  149.040 x 142.752 um
    West strip                 39.744 um
    East strip                 36.288 um
-   Outline                    725.760 x 302.080 um
-   Die area                   219,238 um2
-   Aspect                     2.40
+   Outline                    708.480 x 302.080 um
+   Die area                   214,018 um2
+   Aspect                     2.35
    Channels                   10 um
    =========================  ====================
 
-The sixteen-lane block was 794.880 x 319.360 um (2.49:1).
+The partition of 152.496 um gave 725.760 x 302.080 um (2.40:1) in run
+``clean-a594483``. The sixteen-lane block was 794.880 x 319.360 um
+(2.49:1).
 
 9. Sizing
 =========
