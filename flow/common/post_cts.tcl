@@ -194,14 +194,28 @@ foreach net [$block getNets] {
     continue
   }
   set parts [expr {int(ceil(($width + $height) / $span_limit))}]
-  set sinks [lsort -real -index [expr {$height > $width ? 2 : 1}] $sinks]
+  set axis [expr {$height > $width ? 2 : 1}]
+  set low [tcl::mathfunc::min {*}[expr {$axis == 2 ? $ys : $xs}]]
+  set step [expr {max($width, $height) / $parts}]
   set sta_pins {}
   foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
     dict set sta_pins [sta::sta_to_db_pin $pin] $pin
   }
+  # Parts of equal length, not of equal count: cut by count, a column of 9
+  # and 11 registers put one register 54 um from the other nine of its part
+  # (clock-pin slew 183.7 ps at TT in run clean-1aacbcd)
   set count [llength $sinks]
   for {set part 0} {$part < $parts} {incr part} {
-    set members [lrange $sinks [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
+    set members {}
+    foreach sink $sinks {
+      set offset [expr {min(int(([lindex $sink $axis] - $low) / $step), $parts - 1)}]
+      if {$offset == $part} {
+        lappend members $sink
+      }
+    }
+    if {[llength $members] == 0} {
+      continue
+    }
     set x 0.0
     set y 0.0
     set pins {}
