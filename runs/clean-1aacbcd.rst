@@ -1,0 +1,114 @@
+.. ----------------------------------------------------------------------------
+.. clean-1aacbcd.rst  make signoff of commit 1aacbcd, clean checkout
+.. ----------------------------------------------------------------------------
+
+===========================================================
+Run clean-1aacbcd: ``make signoff`` with the closure fixes
+===========================================================
+
+1. Run
+======
+
+A fresh clone of main with an empty ``build/`` ran ``make slice-views
+NUM_CORES=10`` from 22:53, and then ``make -j 4 signoff NUM_CORES=12
+SIGNOFF_JOBS=4 SIGNOFF_JOBS_xae_top=12`` from 02:32, which built the top
+while the partition's checks ran. The clone was brought forward seven
+times while the partition was built, each time to a commit that changed
+only the stages that had not yet finished, and each stage was redone when
+the content of its inputs changed. Every stage that produced this run's
+databases therefore ran from commit 1aacbcd, whose synthesis, floorplan
+and placement inputs are those of a7d223e. The restarts were these:
+
+.. table:: Restarts of the partition build
+
+   =========  ================  ==============================================
+   Commit     Stage redone      Reason
+   =========  ================  ==============================================
+   45c4170    Clock tree        scan input buffers held from timing repair
+   292dd19    Clock tree        memory taps keep 40 ps of input setup
+   a7d223e    Floorplan         outline from the growth of 1.13
+   518e11c    Clock tree        held scan output buffer: global route stopped
+                                with ``RSZ-3006`` (design repair)
+   9d2be4c    Clock tree        held scan input buffer: global route stopped
+                                with ``RSZ-3009`` (hold repair)
+   2431342    Global route      the hook's port buffer lookup
+   1aacbcd    Global route      the hook's port net lookup
+   =========  ================  ==============================================
+
+The two ``RSZ`` stops came from the hold on the scan ports' buffers, which
+timing repair then could not buffer around. The hold was taken off, and
+the global route stage now gives a port that lost its own buffer a new
+one after its repairs.
+
+2. Partition
+============
+
+.. table:: Partition stages
+
+   ================  =========  ================================================
+   Stage             Time       Result
+   ================  =========  ================================================
+   Synthesis         2 min      39,689 cells
+   Floorplan, place  9 min      149.040 x 142.752 um; 42,384 cells placed
+   Clock tree        6 min      11 leaves cut (22 leaf buffers); state
+                                memories on taps with 46.3 and 55.9 ps of
+                                input setup; 4,612 of 4,936 hops in one leaf
+   Global route      41 min     overflow gone after 27 extra iterations;
+                                setup -26.2 ps after its repair; 1,465 hold
+                                endpoints, stopped at -37.0 ps (RSZ-0064);
+                                setup -129.1 ps and 1 slew miss after the
+                                design repair that follows
+   Detailed route    47 min     0 violations, 19.8 GB
+   ECO               3 min      210 swaps, setup -119.6 to +2.7 ps on the
+                                flow's extraction; 3 drivers to SLVT for slew
+   Finish, views     6 min      46,168 cells, 2,406 taps
+   ================  =========  ================================================
+
+The narrower outline left less routing room: global routing needed 27
+extra iterations to clear its overflow, against 9 for run
+trial-cebcff9, and its wire length rose from 545,188 to 563,060 um.
+
+.. figure:: clean-1aacbcd/xae_slice_final.png
+
+   Partition, final layout
+
+3. Partition sign-off
+=====================
+
+``signoff run signoff/xae_slice.toml -j 4`` ran beside the top's build.
+Three checks stay open, each on one to eight pins:
+
+.. table:: Partition sign-off, three runs
+
+   ============================  ===================  ===================  ===================
+   Figure                        clean-a594483        trial-cebcff9        clean-1aacbcd
+   ============================  ===================  ===================  ===================
+   Setup at SS, registers        -16.7 ps, 8 ep.      -22.8 ps, 12 ep.     met
+   Setup at SS, outputs          met                  met                  -9.8 ps, 1 of 546
+   Hold at FF                    -54.7 ps, 149 ep.    +2.0 ps              -14.5 ps, 1 ep.
+   Slew over 320 ps at SS        12 pins, 453 ps      34 pins, 334.9 ps    1 pin, 320.6 ps
+   Clock-pin slew at TT          138.0 ps, 9 pins     passes               183.7 ps, 8 pins
+   Port-register skew            passes               passes               65.0 ps, 1 of 856
+   Utilization (own script)      0.573                0.519                see section 5
+   Trunk wire off its layers     124.2 um             67.4 um              117.0 um
+   ============================  ===================  ===================  ===================
+
+The state memories' input setup, which failed in run trial-cebcff9, now
+passes with the taps' 40 ps margin. The output miss is
+``bcast_out_data[242]`` from its east-edge register. Slew is 0.6 ps over
+the limit on one pin inside the query memory's wrapper.
+
+The clock-pin slew, the port-register skew and the hold miss share one
+cause, a fault of the leaf cut. It cut each leaf into parts of equal count
+along its long side, and the east edge's column of row registers (9 below
+the east memory column and 11 above it) gave one part nine registers at
+y = 12 to 14 um and one at y = 66 um. That register,
+``u_row_stage/row_out_data[151]``, hung 54 um from its leaf buffer, with
+183.7 ps of clock slew at TT, 65.0 ps after the mean register clock, and
+its scan input missed hold by 14.5 ps at FF. Commit e3813b2 cuts leaves
+into parts of equal length; on this database's column it gives parts of 9
+and 11 registers. It came after this run.
+
+Equivalence, LVS, DRC, IR drop, crossings, routing, power, bench and
+coverage passed. The scan shift simulation passed on all 8 chains of 617
+flops, and the reserved-track DRC passed with 447 dummy wires.
