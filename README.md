@@ -12,24 +12,21 @@ hardened partitions (`xae_slice`, 64 queries each) sit under a top level
 (`xae_top`) that holds the position encoder, the APB registers and the stream
 ports. The block is built on ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 
-![Partition, final layout](runs/clean-a594483/xae_slice_final.png)
+![Partition, final layout](runs/clean-1aacbcd/xae_slice_final.png)
 
 The block is **not signed off**. The latest `make signoff` from a clean
-checkout is run `clean-a594483` (`runs/clean-a594483.rst`), the first of
-the eight-lane design. It took the partition end to end, and the
-partition's sign-off ended SIGNOFF OPEN: setup -16.7 ps at SS on 8
-endpoints, hold -54.7 ps at FF on 149 endpoints (the worst a scan hop), 12
-pins over the slew limit and clock-pin slew of 138 ps on 9 pins, with IR
-drop, DRC, LVS, equivalence, gate simulation and mutants passing. The
-top reached its final layout with setup and hold unmet after a register
-clock spread that its tree built: its sign-off gave setup -119.9 ps and
-hold -75.1 ps at FF, with IR drop, LVS and gate simulation passing, and
-was still in its DRC when the run record was written. The causes read
-from this run have fixes on main that have been judged at global routing
-only: memory clocks and scan chains along the tree (hold endpoints 4,841
-to 1,164, `runs/slice-hold.rst`) and strip taps on the top's trunk
-(register clock spread 277.0 to 38.8 ps, `runs/top-clock.rst`). The clock
-trunk still leaves its layers (`runs/trunk-layers.rst`). Every open item
+checkout is run `clean-1aacbcd` (`runs/clean-1aacbcd.rst`), which carries
+the fixes read from run `clean-a594483`: memory clocks and scan chains
+along the tree, strip taps on the top's trunk, the reset pipeline in the
+central channel, leaf cuts and a design repair after the hold repair. Its
+partition's sign-off ended with three checks open on one to eight pins
+each: an output 9.8 ps short of setup, one scan hop 14.5 ps short of hold
+at FF, one pin 0.6 ps over the slew limit, and clock-pin slew and port
+skew on the east edge's row registers from a fault of the leaf cut, which
+commit e3813b2 fixes after the run. Hold, register setup, IR drop, DRC,
+LVS, equivalence, gate simulation, coverage and mutants passed. The top's
+part of that run is recorded as far as it went. The clock trunk still
+leaves its layers in short jogs (`runs/trunk-layers.rst`). Every open item
 stands in `signoff/pending` with its figure.
 
 RTL freeze: commit `379e5af`, the eight-lane design. Each partition has
@@ -45,24 +42,24 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 800 MHz (1.25 ns) | sign-off setup at SS -16.7 ps on 8 endpoints; hold -35.2 ps at SS, -54.7 ps at FF | `clean-a594483` |
+| Core clock, partition | 800 MHz (1.25 ns) | sign-off setup at SS met on registers, -9.8 ps on 1 of 546 outputs; hold -14.5 ps at FF on 1 endpoint | `clean-1aacbcd` |
 | Core clock, top | 800 MHz (1.25 ns) | sign-off setup at SS -119.9 ps on 14 endpoints; hold -43.1 ps at SS, -75.1 ps at FF | `clean-a594483` |
-| Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | sign-off bench, `clean-a594483` |
-| Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-a594483` |
-| Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 42,512 placed, 52,960 final | `clean-a594483` |
+| Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | sign-off bench, `clean-1aacbcd` |
+| Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-1aacbcd` |
+| Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 42,384 placed, 46,168 final | `clean-1aacbcd` |
 | Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis, 34,094 placed, 45,346 final | `clean-a594483` |
 | Outline | about 2.4:1 | 725.76 x 302.08 um, 2.40:1, 219,238 um2 (floorplan) | `clean-a594483` |
-| Partition utilization | 54% | 57.3%, over the script's band of 52 to 56% after the hold repair's area | `clean-a594483` |
+| Partition utilization | 54% | 55.4%, within the script's band of 52 to 56% | `clean-1aacbcd` |
 | Channels | at most 12 um | 10.21 to 10.37 um | `clean-a594483` |
 | SLVT share | at most 32% of cells | 2.3% of 469,026 cells, every copy counted | `clean-a594483` |
 | Skew across levels | 100 ps | 244.9 ps at SS, 153.4 ps at FF (flat timing) | `clean-a594483` |
 | Flat timing | no violation | setup -110.6 ps at SS; hold -43.1 ps at SS, -75.1 ps at FF; between levels -13.9 ps of hold at FF (credit) | `clean-a594483` |
-| Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 124.2 um (partition) and 112.4 um (top) | `clean-a594483` |
+| Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 117.0 um in the partition (`clean-1aacbcd`) and 112.4 um at the top (`clean-a594483`) | `clean-1aacbcd`, `clean-a594483` |
 | Reserved-track DRC | no marker | passes at both levels (447 and 3,212 dummy wires) | `clean-a594483` |
-| Scan shift | every chain | passes, 8 chains of 617 (partition) and 21 chains (top) | `clean-a594483` |
-| DRC, LVS | no error | partition passes both; top LVS passes, DRC not ended in this run | `clean-a594483` |
+| Scan shift | every chain | passes, 8 chains of 617 (partition, `clean-1aacbcd`) and 21 chains (top, `clean-a594483`) | `clean-1aacbcd`, `clean-a594483` |
+| DRC, LVS | no error | partition passes both (`clean-1aacbcd`); top LVS passes, its DRC has not ended in any run | `clean-1aacbcd`, `clean-a594483` |
 | IR drop | 1% partition, 2% top | passes at both levels | `clean-a594483` |
-| Power | | 43.1 mW for one partition (workload, TT) | `clean-a594483` |
+| Power | | 42.9 mW for one partition (workload, TT) | `clean-1aacbcd` |
 | Gate simulation | every run | passes at both levels (24 runs each) | `clean-a594483` |
 | Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `clean-a594483`, `make test` |
 | Coverage | 90% lines and branches | partition 99.76% and 99.41%, top 99.89% and 99.75% | `make test` at 79c4e32 |
