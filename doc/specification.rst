@@ -640,14 +640,19 @@ named.
    ========================  ==========  ==========  ==========  =======  =======
    xae_slice, 16 lanes       52,526      53,505                  27,000   54,000
    xae_slice, 8 lanes        39,689      42,512      52,960      27,000   54,000
+   xae_slice, 8 lanes        39,689      42,384      46,168      27,000   54,000
    xae_top (own), batch 4    34,271      38,809                  16,000   32,000
    xae_top (own), batch 2    31,524      34,094      45,346      16,000   32,000
+   xae_top (own), batch 2    31,524      34,151                  16,000   32,000
    ========================  ==========  ==========  ==========  =======  =======
 
-The sixteen-lane and four-key rows are from run ``place-0534a8b``. The
-eight-lane partition and the two-key top are from run ``clean-a594483``,
-a ``make signoff`` from a clean checkout, which gives the same synthesis
-counts as runs ``synth-2f7cdd8`` and ``synth-cadba4a``. Placement counts
+The sixteen-lane and four-key rows are from run ``place-0534a8b``. Of
+each pair of eight-lane and two-key rows, the first is from run
+``clean-a594483`` and the second from run ``clean-1aacbcd``, both a ``make
+signoff`` from a clean checkout, which give the same synthesis counts as
+runs ``synth-2f7cdd8`` and ``synth-cadba4a``. The second partition has the
+hold repair's fix and the narrower outline of section 8.1, and the top's
+final count of that run is not yet recorded. Placement counts
 include the placement stage's repair buffers, and final counts the clock
 tree, the hold buffers and every later repair. Taps, fillers and macros
 are not counted. In the eight-lane partition the accumulator lanes with
