@@ -62,6 +62,7 @@ count. A dash marks a figure that the stage does not give.
    top-scan-grt     xae_top    Global rt.  -180.7   -3,688.9    -         0         -    chains along the tree, 2,137 hold buf.
    top-regions-grt  xae_top    Global rt.  -36.7    -9,307.6    -         0         -    chains across both strips
    top-reset-grt    xae_top    Global rt.  -5.6     -           -         0         -    reset pipeline in the channel
+   clean-1aacbcd    xae_slice  Sign-off    -9.8     -9.8        -14.5     0         0    46,168 cells, utilization 0.554
    ===============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
@@ -74,8 +75,8 @@ The records of the runs that decided something are ``slice-place.rst``,
 ``eco-trials.rst``, ``margin-trial.rst``, ``clean-7951471.rst``,
 ``slice-trials.rst``, ``clean-1175498.rst``, ``top-reads.rst``,
 ``grt-bands.rst``, ``slice-hold.rst``, ``trunk-layers.rst``,
-``top-clock.rst``, ``clean-a594483.rst``, ``trial-cebcff9.rst`` and
-``top-scan.rst``. Figures of the ``first-pass``, ``eco-trials``,
+``top-clock.rst``, ``clean-a594483.rst``, ``trial-cebcff9.rst``,
+``top-scan.rst`` and ``clean-1aacbcd.rst``. Figures of the ``first-pass``, ``eco-trials``,
 ``clean-*`` and ``trial-cebcff9`` sign-off rows are sign-off's (SS setup,
 FF hold, extracted); the other ``trial-*`` rows give the flow's own
 setup after the global route's repair, and the
