@@ -643,7 +643,7 @@ named.
    xae_slice, 8 lanes        39,689      42,384      46,168      27,000   54,000
    xae_top (own), batch 4    34,271      38,809                  16,000   32,000
    xae_top (own), batch 2    31,524      34,094      45,346      16,000   32,000
-   xae_top (own), batch 2    31,524      34,151                  16,000   32,000
+   xae_top (own), batch 2    31,524      34,151      37,018      16,000   32,000
    ========================  ==========  ==========  ==========  =======  =======
 
 The sixteen-lane and four-key rows are from run ``place-0534a8b``. Of
@@ -651,8 +651,9 @@ each pair of eight-lane and two-key rows, the first is from run
 ``clean-a594483`` and the second from run ``clean-1aacbcd``, both a ``make
 signoff`` from a clean checkout, which give the same synthesis counts as
 runs ``synth-2f7cdd8`` and ``synth-cadba4a``. The second partition has the
-hold repair's fix and the narrower outline of section 8.1, and the top's
-final count of that run is not yet recorded. Placement counts
+hold repair's fix and the narrower outline of section 8.1. On the final
+layouts of run ``clean-1aacbcd`` the block has 406,362 cells, against
+469,026 in run ``clean-a594483``. Placement counts
 include the placement stage's repair buffers, and final counts the clock
 tree, the hold buffers and every later repair. Taps, fillers and macros
 are not counted. In the eight-lane partition the accumulator lanes with

@@ -112,3 +112,43 @@ and 11 registers. It came after this run.
 Equivalence, LVS, DRC, IR drop, crossings, routing, power, bench and
 coverage passed. The scan shift simulation passed on all 8 chains of 617
 flops, and the reserved-track DRC passed with 447 dummy wires.
+
+4. Top
+======
+
+The top took 1 h 24 min from synthesis to its final layout on 12 threads,
+beside the partition's checks.
+
+.. table:: Top stages
+
+   ================  =========  ================================================
+   Stage             Time       Result
+   ================  =========  ================================================
+   Synthesis         2 min      31,524 cells
+   Floorplan, place  14 min     708.480 x 302.080 um; reset pipeline at y =
+                                151.20 um in the central channel; 34,151 cells
+   Clock tree        6 min      18 leaf buffers on cut leaves; leaves balanced
+                                toward 725.0 ps at SS; 4,301 of 4,575 hops in
+                                one leaf
+   Global route      17 min     overflow gone after 15 extra iterations; setup
+                                +0.8 ps after its repair; 744 hold endpoints,
+                                stopped at -24.0 ps (RSZ-0064) on the scan
+                                input of ``u_bcast_north/bcast_index[8]``;
+                                slew misses from 1 to 26 after the design
+                                repair that follows; setup -12.7 ps, hold
+                                -24.7 ps
+   Detailed route    35 min     0 violations, 18.9 GB
+   ECO               2 min      4 swaps, setup -25.6 to +18.0 ps; 1 driver to
+                                SLVT, slew misses from 26 to 29
+   Finish            8 min      37,018 cells, 12,372 taps
+   ================  =========  ================================================
+
+The design repair after the hold repair made the top's slew worse on the
+global routes (1 miss before it, 26 after it, once its 101 buffers had been
+routed), and the ECO's SLVT swap added three misses, since the faster
+driver loads its own input net more. Both are read as faults of those two
+steps at the top.
+
+.. figure:: clean-1aacbcd/xae_top_final.png
+
+   Top, final layout
