@@ -145,9 +145,9 @@ beside the partition's checks.
 
 The design repair after the hold repair made the top's slew worse on the
 global routes (1 miss before it, 26 after it, once its 101 buffers had been
-routed), and the ECO's SLVT swap added three misses, since the faster
-driver loads its own input net more. Both are read as faults of those two
-steps at the top.
+routed), and the ECO's SLVT swap added three misses. Which nets the new
+misses are on was not read; the swapped cell's input load is one
+candidate. Both steps stay as they are until that is read.
 
 .. figure:: clean-1aacbcd/xae_top_final.png
 
