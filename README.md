@@ -24,8 +24,12 @@ each: an output 9.8 ps short of setup, one scan hop 14.5 ps short of hold
 at FF, one pin 0.6 ps over the slew limit, and clock-pin slew and port
 skew on the east edge's row registers from a fault of the leaf cut, which
 commit e3813b2 fixes after the run. Hold, register setup, IR drop, DRC,
-LVS, equivalence, gate simulation, coverage and mutants passed. The top's
-part of that run is recorded as far as it went. The clock trunk still
+LVS, equivalence, gate simulation, coverage and mutants passed. At the
+top, setup, clocks, IR drop, gate simulation and the scan shift simulation
+passed; one scan input's first flop misses hold by 21.1 ps at FF, and one
+encoder net is 97 ps over the slew limit. Flat timing met setup and hold
+across the levels, and skew across them is 196.2 ps against 100 ps, most
+of it the partition memories' early clocks and the partition's own spread. The clock trunk still
 leaves its layers in short jogs (`runs/trunk-layers.rst`). Every open item
 stands in `signoff/pending` with its figure.
 
@@ -43,24 +47,24 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 800 MHz (1.25 ns) | sign-off setup at SS met on registers, -9.8 ps on 1 of 546 outputs; hold -14.5 ps at FF on 1 endpoint | `clean-1aacbcd` |
-| Core clock, top | 800 MHz (1.25 ns) | sign-off setup at SS -119.9 ps on 14 endpoints; hold -43.1 ps at SS, -75.1 ps at FF | `clean-a594483` |
+| Core clock, top | 800 MHz (1.25 ns) | sign-off setup at SS met; hold -21.1 ps at FF on 4 endpoints (scan_in[18] into its chain's first flop) | `clean-1aacbcd` |
 | Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | sign-off bench, `clean-1aacbcd` |
 | Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-1aacbcd` |
 | Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 42,384 placed, 46,168 final | `clean-1aacbcd` |
-| Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis, 34,094 placed, 45,346 final | `clean-a594483` |
-| Outline | about 2.4:1 | 725.76 x 302.08 um, 2.40:1, 219,238 um2 (floorplan) | `clean-a594483` |
+| Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis, 34,151 placed, 37,018 final | `clean-1aacbcd` |
+| Outline | about 2.4:1 | 708.48 x 302.08 um, 2.35:1, 214,018 um2 | `clean-1aacbcd` |
 | Partition utilization | 54% | 55.4%, within the script's band of 52 to 56% | `clean-1aacbcd` |
-| Channels | at most 12 um | 10.21 to 10.37 um | `clean-a594483` |
-| SLVT share | at most 32% of cells | 2.3% of 469,026 cells, every copy counted | `clean-a594483` |
+| Channels | at most 12 um | 10.21 to 10.37 um | `clean-1aacbcd` |
+| SLVT share | at most 32% of cells | 2.7% of 406,362 cells, every copy counted | `clean-1aacbcd` |
 | Skew across levels | 100 ps | 244.9 ps at SS, 153.4 ps at FF (flat timing) | `clean-a594483` |
 | Flat timing | no violation | setup -110.6 ps at SS; hold -43.1 ps at SS, -75.1 ps at FF; between levels -13.9 ps of hold at FF (credit) | `clean-a594483` |
-| Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 117.0 um in the partition (`clean-1aacbcd`) and 112.4 um at the top (`clean-a594483`) | `clean-1aacbcd`, `clean-a594483` |
+| Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 117.0 um (partition) and 220.3 um (top) | `clean-1aacbcd` |
 | Reserved-track DRC | no marker | passes at both levels (447 and 3,212 dummy wires) | `clean-a594483` |
-| Scan shift | every chain | passes, 8 chains of 617 (partition, `clean-1aacbcd`) and 21 chains (top, `clean-a594483`) | `clean-1aacbcd`, `clean-a594483` |
+| Scan shift | every chain | passes, 8 chains of 617 (partition) and 21 chains (top) | `clean-1aacbcd` |
 | DRC, LVS | no error | partition passes both (`clean-1aacbcd`); top LVS passes, its DRC has not ended in any run | `clean-1aacbcd`, `clean-a594483` |
-| IR drop | 1% partition, 2% top | passes at both levels | `clean-a594483` |
+| IR drop | 1% partition, 2% top | passes at both levels | `clean-1aacbcd` |
 | Power | | 42.9 mW for one partition (workload, TT) | `clean-1aacbcd` |
-| Gate simulation | every run | passes at both levels (24 runs each) | `clean-a594483` |
+| Gate simulation | every run | passes at both levels (24 runs each) | `clean-1aacbcd` |
 | Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `clean-a594483`, `make test` |
 | Coverage | 90% lines and branches | partition 99.76% and 99.41%, top 99.89% and 99.75% | `make test` at 79c4e32 |
 
