@@ -152,3 +152,68 @@ candidate. Both steps stay as they are until that is read.
 .. figure:: clean-1aacbcd/xae_top_final.png
 
    Top, final layout
+
+5. Top sign-off, flat timing and the project's checks
+=====================================================
+
+``signoff run signoff/xae_top.toml -j 12`` started at 03:57 once the top
+was finished. Setup at SS met, and clock-pin slew and port-register skew
+passed, so the top's clock row in ``signoff/pending`` stood unused and
+the check failed on it alone. The open items:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.021131 ns (at least 0), scan_in[18] to
+        u_bcast_north/bcast_index[8]$_DFF_P_/SI; 4 of 12989 endpoints miss
+   fail slew/func/SS: 26 pins over; worst u_penc/_07197_/B1 0.4174 ns
+
+The hold miss is the first flop of chain 18, at which the global route
+stage's hold repair stopped at -24.0 ps (``RSZ-0064``). The 26 slew misses
+are the loads of one net in the encoder. Equivalence, LVS, IR drop,
+crossings, routing, power, gate simulation, bench, coverage and mutants
+passed.
+
+Flat timing read both levels' sign-off netlists and extraction. Setup
+and hold between the levels met, the credit hop included (+68.9 ps at
+FF, against -13.9 ps in run clean-a594483).
+
+.. table:: Flat timing, func mode
+
+   ===========================  ==================  ==================
+   Figure                       SS                  FF
+   ===========================  ==================  ==================
+   Setup                        +7.3 ps             +252.1 ps
+   Hold                         +18.5 ps            -14.5 ps, 9 ep.
+   Worst crossing, setup        +46.0 ps            +338.1 ps
+   Worst crossing, hold         +73.4 ps            +26.3 ps
+   Register clock spread        196.2 ps            153.0 ps
+   ===========================  ==================  ==================
+
+The nine hold misses at FF are ``row_out_data[151]`` in each of the eight
+partitions, the leaf cut fault of section 3, and the top's chain 18 input.
+The spread at SS, over 44,034 register clock pins, is made of these parts:
+
+.. code-block:: text
+
+   Group                    Pins  Early min Early max   Late min  Late max    Spread
+   all registers           44034      583.7     749.7      659.6     855.8     196.2
+   flip-flops              43977      644.2     749.7      735.2     855.8     120.6
+   memories                   57      583.7     698.9      659.6     790.4     130.8
+   flip-flops top           4489      644.2     696.2      736.2     786.0      52.1
+   flip-flops u_slice0      4936      645.1     724.6      735.3     827.5      92.2
+   flip-flops u_slice3      4936      670.1     749.7      763.6     855.8      92.2
+
+The partition memories, clocked early from their taps on purpose, add
+75.6 ps to the flip-flops' 120.6 ps. Each partition's own flip-flops
+spread over 92.2 ps, the late row register included, and the partitions
+of the two east columns are clocked about 25 ps after those of the west
+columns. The skew limit of 100 ps across the levels cannot be met while
+the memory taps run that far ahead of the flip-flops, so the tap pass
+needs a bound on how early a memory may be clocked, traded against its
+input hold buffers.
+
+``check_final`` passed: partition utilization 55.4%, channels 10.21 to
+10.37 um, outline 708.480 x 302.080 um (2.35:1), SLVT 2.7% of 406,362
+cells. The scan shift simulation passed on all 21 chains of the top, and
+``make handoff`` built the views of both levels from this run's final
+databases.
