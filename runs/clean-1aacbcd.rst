@@ -207,10 +207,11 @@ The partition memories, clocked early from their taps on purpose, add
 75.6 ps to the flip-flops' 120.6 ps. Each partition's own flip-flops
 spread over 92.2 ps, the late row register included, and the partitions
 of the two east columns are clocked about 25 ps after those of the west
-columns. The skew limit of 100 ps across the levels cannot be met while
-the memory taps run that far ahead of the flip-flops, so the tap pass
-needs a bound on how early a memory may be clocked, traded against its
-input hold buffers.
+columns. The flip-flops alone exceed the 100 ps limit across the levels,
+through the late row register of the leaf cut fault and the columns' 25
+ps. Even without those, the memory taps would need a bound on how early a
+memory may be clocked, traded against its input hold buffers, for the
+limit to hold over memories and flip-flops together.
 
 ``check_final`` passed: partition utilization 55.4%, channels 10.21 to
 10.37 um, outline 708.480 x 302.080 um (2.35:1), SLVT 2.7% of 406,362
