@@ -218,3 +218,46 @@ limit to hold over memories and flip-flops together.
 cells. The scan shift simulation passed on all 21 chains of the top, and
 ``make handoff`` built the views of both levels from this run's final
 databases.
+
+6. Causes read from run clean-a594483
+=====================================
+
+The table gives each cause that run clean-a594483 left, and where it
+stands after this run.
+
+.. table:: Causes and their state
+
+   =====  ==========================================  ==========================================
+   Item   Fix in this run                             State after this run
+   =====  ==========================================  ==========================================
+   3a     none; guides back on the trunk layers       open: 117.0 um (partition) and 220.3 um
+          before detailed routing, as before          (top) of short jogs below the trunk
+                                                      layers, which the detailed router makes
+                                                      (run ``trunk-layers``)
+   3b     strip taps on the top's trunk, balanced     top clocks pass (port-register skew,
+          to the partitions' insertion                clock-pin slew); skew across the levels
+                                                      196.2 ps, parts read in section 5
+   3c     grid of run clean-a594483                   IR drop passes at both levels
+   3d     dummy wires of run clean-a594483            reserved-track DRC: see the verdicts
+   3e     memory taps, chains along the tree          hold met at sign-off but for one hop of
+                                                      the leaf cut fault; 176 hold buffers at
+                                                      global routing, against 6,570
+   3f     strip taps; no hold chain on the port       top setup met at SS
+   3g     scan shift build of run clean-a594483       passes inside ``make signoff``
+   3h     design repair after the hold repair,        partition: 1 pin at 320.6 ps and clock
+          ECO swaps to SLVT for slew                  pins of the leaf cut fault (fixed after
+                                                      the run); top: 26 pins on one encoder
+                                                      net at 417.4 ps, after a repair step that
+                                                      made the count worse
+   =====  ==========================================  ==========================================
+
+7. Not run or not read
+======================
+
+- The top's DRC had not ended when this record was written (section 8
+  gives what was seen).
+- The nets of the top's 26 slew misses before the design repair after the
+  hold repair, and why that repair raised the count, were not read.
+- The routed hold repair of the last endpoints (a delay cell at the scan
+  input of a stubborn hop) is not a stage of the flow yet.
+- No run has taken the leaf cut fix of commit e3813b2 through routing.
