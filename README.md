@@ -25,11 +25,12 @@ at FF, one pin 0.6 ps over the slew limit, and clock-pin slew and port
 skew on the east edge's row registers from a fault of the leaf cut, which
 commit e3813b2 fixes after the run. Hold, register setup, IR drop, DRC,
 LVS, equivalence, gate simulation, coverage and mutants passed. At the
-top, setup, clocks, IR drop, gate simulation and the scan shift simulation
-passed; one scan input's first flop misses hold by 21.1 ps at FF, and one
-encoder net is 97 ps over the slew limit. Flat timing met setup and hold
-across the levels, and skew across them is 196.2 ps against 100 ps, most
-of it the partition memories' early clocks and the partition's own spread. The clock trunk still
+top, setup, clocks, IR drop, DRC, LVS, gate simulation, mutants and the
+scan shift simulation passed; one scan input's first flop misses hold by 21.1 ps at FF, and one
+encoder net is 97 ps over the slew limit. Flat timing met setup at both
+corners and every hop between the levels, and skew across them is 196.2
+ps against 100 ps: the partitions' own spread, the columns' offset and
+the partition memories' early clocks. The clock trunk still
 leaves its layers in short jogs (`runs/trunk-layers.rst`). Every open item
 stands in `signoff/pending` with its figure.
 
@@ -56,12 +57,12 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Partition utilization | 54% | 55.4%, within the script's band of 52 to 56% | `clean-1aacbcd` |
 | Channels | at most 12 um | 10.21 to 10.37 um | `clean-1aacbcd` |
 | SLVT share | at most 32% of cells | 2.7% of 406,362 cells, every copy counted | `clean-1aacbcd` |
-| Skew across levels | 100 ps | 244.9 ps at SS, 153.4 ps at FF (flat timing) | `clean-a594483` |
-| Flat timing | no violation | setup -110.6 ps at SS; hold -43.1 ps at SS, -75.1 ps at FF; between levels -13.9 ps of hold at FF (credit) | `clean-a594483` |
+| Skew across levels | 100 ps | 196.2 ps at SS, 153.0 ps at FF (flat timing; flip-flops alone 120.6 ps at SS) | `clean-1aacbcd` |
+| Flat timing | no violation | setup met at SS and FF; hold -14.5 ps at FF on 9 scan inputs; every hop between the levels met | `clean-1aacbcd` |
 | Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 117.0 um (partition) and 220.3 um (top) | `clean-1aacbcd` |
 | Reserved-track DRC | no marker | passes at both levels (447 and 3,212 dummy wires) | `clean-a594483` |
 | Scan shift | every chain | passes, 8 chains of 617 (partition) and 21 chains (top) | `clean-1aacbcd` |
-| DRC, LVS | no error | partition passes both (`clean-1aacbcd`); top LVS passes, its DRC has not ended in any run | `clean-1aacbcd`, `clean-a594483` |
+| DRC, LVS | no error | pass at both levels | `clean-1aacbcd` |
 | IR drop | 1% partition, 2% top | passes at both levels | `clean-1aacbcd` |
 | Power | | 42.9 mW for one partition (workload, TT) | `clean-1aacbcd` |
 | Gate simulation | every run | passes at both levels (24 runs each) | `clean-1aacbcd` |
