@@ -238,7 +238,7 @@ stands after this run.
           to the partitions' insertion                clock-pin slew); skew across the levels
                                                       196.2 ps, parts read in section 5
    3c     grid of run clean-a594483                   IR drop passes at both levels
-   3d     dummy wires of run clean-a594483            reserved-track DRC: see the verdicts
+   3d     dummy wires of run clean-a594483            reserved-track DRC: see section 8
    3e     memory taps, chains along the tree          hold met at sign-off but for one hop of
                                                       the leaf cut fault; 176 hold buffers at
                                                       global routing, against 6,570
@@ -254,8 +254,6 @@ stands after this run.
 7. Not run or not read
 ======================
 
-- The top's DRC had not ended when this record was written (section 8
-  gives what was seen).
 - The nets of the top's 26 slew misses before the design repair after the
   hold repair, and why that repair raised the count, were not read.
 - The routed hold repair of the last endpoints (a delay cell at the scan

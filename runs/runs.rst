@@ -63,6 +63,7 @@ count. A dash marks a figure that the stage does not give.
    top-regions-grt  xae_top    Global rt.  -36.7    -9,307.6    -         0         -    chains across both strips
    top-reset-grt    xae_top    Global rt.  -5.6     -           -         0         -    reset pipeline in the channel
    clean-1aacbcd    xae_slice  Sign-off    -9.8     -9.8        -14.5     0         0    46,168 cells, utilization 0.554
+   clean-1aacbcd    xae_top    Sign-off    +31.4    0.0         -21.1     0         0    37,018 cells, 708.48 x 302.08 um
    ===============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
