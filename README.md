@@ -18,21 +18,24 @@ The block is **not signed off**. The latest `make signoff` from a clean
 checkout is run `clean-1aacbcd` (`runs/clean-1aacbcd.rst`), which carries
 the fixes read from run `clean-a594483`: memory clocks and scan chains
 along the tree, strip taps on the top's trunk, the reset pipeline in the
-central channel, leaf cuts and a design repair after the hold repair. Its
-partition's sign-off ended with three checks open on one to eight pins
-each: an output 9.8 ps short of setup, one scan hop 14.5 ps short of hold
-at FF, one pin 0.6 ps over the slew limit, and clock-pin slew and port
-skew on the east edge's row registers from a fault of the leaf cut, which
-commit e3813b2 fixes after the run. Hold, register setup, IR drop, DRC,
-LVS, equivalence, gate simulation, coverage and mutants passed. At the
-top, setup, clocks, IR drop, DRC, LVS, gate simulation, mutants and the
-scan shift simulation passed; one scan input's first flop misses hold by 21.1 ps at FF, and one
-encoder net is 97 ps over the slew limit. Flat timing met setup at both
-corners and every hop between the levels, and skew across them is 196.2
-ps against 100 ps: the partitions' own spread, the columns' offset and
-the partition memories' early clocks. The clock trunk still
-leaves its layers in short jogs (`runs/trunk-layers.rst`). Every open item
-stands in `signoff/pending` with its figure.
+central channel, leaf cuts and a design repair after the hold repair.
+
+The partition's sign-off left four items on one to eight pins each: an
+output 9.8 ps short of setup, one scan hop 14.5 ps short of hold at FF,
+one pin 0.6 ps over the slew limit, and clock-pin slew and port skew on
+the east edge's row registers. The last three come from a fault of the
+leaf cut, which commit e3813b2 fixes after the run. Register setup, IR
+drop, DRC, LVS, equivalence, gate simulation, coverage and mutants passed.
+
+At the top, setup, clocks, IR drop, DRC, LVS, gate simulation, mutants
+and the scan shift simulation passed. One scan input's first flop misses
+hold by 21.1 ps at FF, and one encoder net is 97 ps over the slew limit.
+Flat timing met setup at both corners and every hop between the levels.
+Skew across the levels is 196.2 ps against 100 ps, made of the
+partitions' own spread, the columns' offset and the partition memories'
+early clocks. The clock trunk still leaves its layers in short jogs
+(`runs/trunk-layers.rst`). Every open item stands in `signoff/pending`
+with its figure.
 
 RTL freeze: commit `379e5af`, the eight-lane design. Each partition has
 eight INT8 lanes, one score every four cycles and 8,192 cycles a tile, and
