@@ -238,7 +238,7 @@ stands after this run.
           to the partitions' insertion                clock-pin slew); skew across the levels
                                                       196.2 ps, parts read in section 5
    3c     grid of run clean-a594483                   IR drop passes at both levels
-   3d     dummy wires of run clean-a594483            reserved-track DRC: see section 8
+   3d     dummy wires of run clean-a594483            reserved-track DRC passes at both levels
    3e     memory taps, chains along the tree          hold met at sign-off but for one hop of
                                                       the leaf cut fault; 176 hold buffers at
                                                       global routing, against 6,570
@@ -280,7 +280,7 @@ stands after this run.
    flat_timing                     FAIL, hold at FF on 9 scan inputs, skew 196.2 ps
    signoff_xae_top                 FAIL (clocks, an unused pending row), OPEN
                                    (slack, electrical, levels, record)
-   track_drc_xae_top               still running when this record was written
+   track_drc_xae_top               PASS, 3,158 dummy wires
    ==============================  =================================================
 
 Both levels' sign-off ran end to end, DRC included: the partition's in 38

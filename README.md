@@ -63,7 +63,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Skew across levels | 100 ps | 196.2 ps at SS, 153.0 ps at FF (flat timing; flip-flops alone 120.6 ps at SS) | `clean-1aacbcd` |
 | Flat timing | no violation | setup met at SS and FF; hold -14.5 ps at FF on 9 scan inputs; every hop between the levels met | `clean-1aacbcd` |
 | Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 117.0 um (partition) and 220.3 um (top) | `clean-1aacbcd` |
-| Reserved-track DRC | no marker | passes at both levels (447 and 3,212 dummy wires) | `clean-a594483` |
+| Reserved-track DRC | no marker | passes at both levels (447 and 3,158 dummy wires) | `clean-1aacbcd` |
 | Scan shift | every chain | passes, 8 chains of 617 (partition) and 21 chains (top) | `clean-1aacbcd` |
 | DRC, LVS | no error | pass at both levels | `clean-1aacbcd` |
 | IR drop | 1% partition, 2% top | passes at both levels | `clean-1aacbcd` |
