@@ -29,3 +29,9 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.038]
+
+# Outline: 54% utilization on the final layout (eight-lane design, 149.04 x
+# 142.752 um at 55.4%; 54% gives about 151.0 x 144.6 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 21830

@@ -86,3 +86,17 @@ load_ff   = 5
 [[goal]]
 figure = "bench_tile_cycles"
 max    = 8192
+
+# Outline: the die that 54% utilization in the partitions gives, with the
+# channels and strips of the specification's floorplan (eight-lane design,
+# 708.48 x 302.08 um at 55.4%; 54% gives about 716 x 306 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 219000
+
+# Outline: a rectangle of about 2.4:1, long axis west-east
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 2.3
+max    = 2.5
