@@ -50,10 +50,12 @@ orfs = mkdir -p $(BUILD)/$(1)/run && \
 # $(call stamp,FILES,SETTINGS[,CONFIG,SECTIONS]) keeps the stamp's date while
 # the content of its inputs is unchanged. SECTIONS (separated by |) picks the
 # parts of CONFIG under those ruled titles, so a later stage's settings never
-# redo an earlier stage.
+# redo an earlier stage. Paths are hashed relative to the checkout, so a build
+# folder moved to another checkout of the same commit is not redone.
 define stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(sort $(1)); echo '$(2)'; $(if $(3),$(call config_sections,$(3),$(4));) } | sha256sum > $@.new
+	@{ sha256sum $(sort $(1)); echo '$(2)'; $(if $(3),$(call config_sections,$(3),$(4));) } \
+	  | sed 's|$(XAE_ROOT)/||g' | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
