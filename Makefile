@@ -198,7 +198,7 @@ slice-picture: $(BUILD)/xae_slice/place.done
 
 TOP_CONFIG    = flow/xae_top/config.mk
 TOP_SYNTH     = flow/xae_top/files.mk $(TOP_RTL) $(wildcard $(dir $(XAE_TOP_SDC))xae_top_*.sdc)
-TOP_FLOORPLAN = $(wildcard flow/xae_top/*.tcl) \
+TOP_FLOORPLAN = $(filter-out flow/xae_top/clock_trunk.tcl flow/xae_top/trunk_delay.tcl,$(wildcard flow/xae_top/*.tcl)) \
                 $(FLOORPLAN_COMMON)
 TOP_PLACE     = $(SLICE_PLACE) flow/xae_top/setup_repair.tcl
 
@@ -247,9 +247,9 @@ top-picture: $(BUILD)/xae_top/place.done
 
 BACK_END_CTS   = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/balance_leaves.tcl flow/common/padding.tcl \
                  flow/common/memory_skew.tcl flow/common/scan_leaves.tcl flow/xae_top/clock_trunk.tcl \
-                 flow/xae_top/trunk_delay.tcl
+                 flow/xae_top/trunk_delay.tcl flow/common/report_skew.tcl
 BACK_END_ROUTE = flow/common/pre_global_route.tcl flow/common/padding.tcl flow/common/trunk_route.tcl \
-                 flow/common/clock_guides.tcl flow/common/post_global_route.tcl
+                 flow/common/clock_guides.tcl flow/common/post_global_route.tcl flow/common/report_skew.tcl
 BACK_END_FINAL = flow/common/pre_final_report.tcl
 BACK_END_ECO   = flow/common/eco.tcl
 

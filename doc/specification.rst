@@ -452,7 +452,37 @@ timed at SS (0.63 V, 100 C) with 5% OCV derates, hold at SS and FF. Clock
 skew between any two registers of the block, across levels, is at most
 100 ps.
 
-6.2 Resets
+6.2 Clock skew budget
+---------------------
+
+The 100 ps between any two registers of the block, memories included, is
+split into parts that each level meets on its own. A part is the larger of
+the early and the late spread (greatest less least latency) at SS and at
+FF, the derates included, as the flat timing measures the whole.
+
+.. table:: Clock skew budget
+
+   ===========================================  ==========  =========
+   Part                                         Budget, ps  Level
+   ===========================================  ==========  =========
+   Flip-flops and memories of one partition     70          xae_slice
+   Clock pins of the eight partitions           10          xae_top
+   Top registers outside the partitions' span   0           xae_top
+   Margin for extraction and routing            20
+   ===========================================  ==========  =========
+
+Each level measures its parts at the clock tree stage and again on the
+global routes, before detailed routing. A tree that misses a part stops the
+run at the tree stage. The partition's span at each corner is written with
+its timing views, and the top places its own registers inside it.
+
+A memory clocked ahead of the registers that write it needs fewer hold
+buffers on its inputs, because the memory's hold time is 50 ps. Its clock
+may lead the partition's latest flip-flop by at most the partition's part
+less 15 ps, and trail its earliest flip-flop by no more. Input hold that
+this bound leaves is repaired by hold buffers at global routing.
+
+6.3 Resets
 ----------
 
 Each domain has its own reset, ``rst_n`` for ``clk`` and ``presetn`` for
@@ -480,7 +510,7 @@ asserted, so every gated register sees the reset.
 Both clocks run during reset. What a reset of one domain alone does is given
 in the Arnprior-XAE interface specification, section 5.
 
-6.3 Modes
+6.4 Modes
 ---------
 
 The mode ``func`` holds ``test_mode`` and ``scan_en`` at 0. The mode ``shift``

@@ -12,6 +12,30 @@ set hold_margin $::env(HOLD_SLACK_MARGIN)
 set setup_margin $::env(XAE_MEMORY_SETUP_MARGIN)
 set skew_passes 8
 
+# A memory clocked early widens the block's skew, which counts memories
+# with flip-flops. Its clock must stay inside the partition's skew budget
+# (XAE_SKEW_LEVEL) less a routing margin, ahead of the flip-flops' latest
+# clock at the slow corner, and never after it. What the bound leaves of a
+# memory's input hold goes to hold buffers at global routing.
+proc flop_window {} {
+  set times {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      if {[dict exists $corners slow]} {
+        lappend times [expr {[dict get $corners slow] * 1e12}]
+      }
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+estimate_parasitics -placement
+lassign [flop_window] flop_early flop_late
+set window [expr {$::env(XAE_SKEW_LEVEL) - $::env(XAE_MEMORY_SKEW_MARGIN)}]
+set memory_low [expr {$flop_late - $window}]
+set memory_high $flop_late
+puts [format "Memory window: flip-flops from %.1f to %.1f ps, memories from %.1f to %.1f ps" \
+  $flop_early $flop_late $memory_low $memory_high]
+
 proc clock_parent {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -109,7 +133,7 @@ foreach iterm $::xae_memory_clocks source $::xae_memory_nets {
   [$buffer findITerm A] connect $trunk
   [$tap findITerm Y] connect $trunk
   dict set leaves_of $name $leaf
-  lappend memories [list $name $iterm $tap $levels 0 0]
+  lappend memories [list $name $iterm $tap $levels 0 0 {}]
 }
 
 proc hang_tap {tap net} {
@@ -128,19 +152,62 @@ foreach memory $memories {
   hang_tap [lindex $memory 2] [lindex [lindex $memory 3] 0]
 }
 
+# A delay buffer between a tap and its memory's buffer, beside the latter.
+# Levels of the tree lie 30 to 60 ps apart, and a delay buffer fills in
+# between them.
+proc add_delay {name iterm tap count} {
+  set block [ord::get_db_block]
+  set buffer [driver_inst [$iterm getNet]]
+  set input [$buffer findITerm A]
+  set from [$input getNet]
+  set master [[ord::get_db] findMaster $::xae_balance_cell]
+  set delay [odb::dbInst_create $block $master clkmem_delay_[string map {/ _} $name]_$count]
+  lassign [$buffer getLocation] x y
+  $delay setLocation $x [expr {$y + ($count + 1) * [ord::microns_to_dbu 0.27]}]
+  $delay setPlacementStatus PLACED
+  set net [odb::dbNet_create $block [$delay getName]_net]
+  $net setSigType CLOCK
+  $input disconnect
+  $input connect $net
+  [$delay findITerm A] connect $from
+  [$delay findITerm Y] connect $net
+  return $delay
+}
+proc remove_delays {iterm delays} {
+  set buffer [driver_inst [$iterm getNet]]
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  foreach delay [lreverse $delays] {
+    set from [[$delay findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    $input connect $from
+    set net $from
+  }
+}
+
 # Up a level while hold falls short and the bounds hold. A memory that
-# breaks a bound goes down one level and stays there, and one that breaks
-# it on the lowest level goes back onto its leaf.
-for {set pass 1} {$pass <= $skew_passes} {incr pass} {
+# breaks a bound (setup, read hold, or a clock ahead of the window) gets a
+# delay buffer, up to four, then goes down one level; either way it stays
+# there. One that breaks it on the lowest level goes back onto its leaf.
+set max_delays 4
+for {set pass 1} {$pass <= $skew_passes + $max_delays} {incr pass} {
   estimate_parasitics -placement
   set moved 0
   set updated {}
   foreach memory $memories {
-    lassign $memory name iterm tap levels level settled
+    lassign $memory name iterm tap levels level settled delays
     lassign [memory_slacks $name] hold setup read_hold
-    puts [format "Memory %s pass %d: level %d, clock %.1f ps, input hold %.1f setup %.1f, read hold %.1f" \
-      $name $pass [expr {$level + 1}] [memory_arrival $name/clk slow] $hold $setup $read_hold]
-    if {($setup < $setup_margin || $read_hold < $hold_margin) && $level == 0} {
+    set arrival [memory_arrival $name/clk slow]
+    puts [format "Memory %s pass %d: level %d and %d delays, clock %.1f ps, input hold %.1f setup %.1f, read hold %.1f" \
+      $name $pass [expr {$level + 1}] [llength $delays] $arrival $hold $setup $read_hold]
+    set broken [expr {$setup < $setup_margin || $read_hold < $hold_margin || $arrival < $memory_low}]
+    if {$broken && [llength $delays] < $max_delays} {
+      lappend delays [add_delay $name $iterm $tap [llength $delays]]
+      set settled 1
+    } elseif {$broken && $level == 0} {
+      remove_delays $iterm $delays
       foreach cell [list $tap [driver_inst [$iterm getNet]]] {
         set output [[$cell findITerm Y] getNet]
         odb::dbInst_destroy $cell
@@ -150,17 +217,20 @@ for {set pass 1} {$pass <= $skew_passes} {incr pass} {
       puts "Memory $name back on its leaf"
       incr moved
       continue
-    } elseif {$setup < $setup_margin || $read_hold < $hold_margin} {
+    } elseif {$broken} {
+      remove_delays $iterm $delays
+      set delays {}
       incr level -1
       set settled 1
+      hang_tap $tap [lindex $levels $level]
     } elseif {!$settled && $hold < $hold_margin && $level < [llength $levels] - 1} {
       incr level
+      hang_tap $tap [lindex $levels $level]
     } else {
       lappend updated $memory
       continue
     }
-    hang_tap $tap [lindex $levels $level]
-    lappend updated [list $name $iterm $tap $levels $level $settled]
+    lappend updated [list $name $iterm $tap $levels $level $settled $delays]
     incr moved
   }
   set memories $updated
@@ -169,3 +239,14 @@ for {set pass 1} {$pass <= $skew_passes} {incr pass} {
   }
 }
 puts "Clock: [llength $memories] memories on buffers of their own"
+
+# Memories that the bounds left outside the window
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach iterm $::xae_memory_clocks {
+  set name [[$iterm getInst] getName]
+  set arrival [memory_arrival $name/clk slow]
+  if {$arrival < $memory_low || $arrival > $memory_high} {
+    utl::warn FLW 1020 [format "Memory %s clocked at %.1f ps, outside %.1f to %.1f ps" $name $arrival $memory_low $memory_high]
+  }
+}

@@ -254,3 +254,11 @@ if {[info exists ::env(XAE_SCAN_TREE_ORDER)] && $::env(XAE_SCAN_TREE_ORDER)} {
 repair_timing_helper -setup -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
+
+# Skew parts against their budget. A tree that misses its part goes no
+# further.
+estimate_parasitics -placement
+set ::env(XAE_SKEW_STAGE) "clock tree"
+set ::env(XAE_SKEW_REPORT) $::env(REPORTS_DIR)/skew_cts.rpt
+set ::env(XAE_SKEW_ENFORCE) 1
+source $::env(XAE_FLOW)/common/report_skew.tcl

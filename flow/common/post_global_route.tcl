@@ -57,3 +57,9 @@ estimate_parasitics -global_routing
 puts "Design rules repaired again: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Skew parts again on the global routes, reported only
+set ::env(XAE_SKEW_STAGE) "global route"
+set ::env(XAE_SKEW_REPORT) $::env(REPORTS_DIR)/skew_grt.rpt
+set ::env(XAE_SKEW_ENFORCE) 0
+source $::env(XAE_FLOW)/common/report_skew.tcl

@@ -50,6 +50,32 @@ dict for {clock pins} [::clock_arrival::latencies] {
 set file [open $views/${level}_${corner}.latency w]
 puts $file "$corner [expr {$sum / $count}]"
 close $file
+
+# Window of the registers' clocks, flip-flops and memories, in ps: early
+# least and greatest, late least and greatest. The level above checks its
+# own registers against it (report_skew.tcl).
+set early {}
+set late {}
+foreach pin [sta::all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::clock_arrival::active_edge $vertex]
+  if {$edge eq ""} {
+    continue
+  }
+  foreach side {min max} {
+    dict for {key time} [::clock_arrival::edges $vertex $edge $side] {
+      if {[lindex $key 0] eq "clk"} {
+        lappend [expr {$side eq "min" ? "early" : "late"}] [expr {$time * 1e12}]
+      }
+    }
+  }
+}
+if {$::clock_tree_built && [llength $early] && [llength $late]} {
+  set file [open $views/${level}_${corner}.window w]
+  puts $file [format "%s %.1f %.1f %.1f %.1f" $corner [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] \
+                [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+  close $file
+}
 if {$corner == "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/${level}.lef
 }

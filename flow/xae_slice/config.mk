@@ -145,6 +145,12 @@ export XAE_MEMORY_SKEW         = 1
 # run trial-cebcff9, without one, the state memories' input setup of 13.8
 # and 20.8 ps there came to -22.8 and -17.4 ps at sign-off.
 export XAE_MEMORY_SETUP_MARGIN = 40
+
+# Skew budget of the partition, flip-flops and memories together, in ps
+# (specification, clock skew budget), checked at the tree stage and after
+# global routing. Memory taps keep inside it less a margin for routing.
+export XAE_SKEW_LEVEL          = 70
+export XAE_MEMORY_SKEW_MARGIN  = 15
 export XAE_SCAN_TREE_ORDER     = 1
 
 # ============================================================================

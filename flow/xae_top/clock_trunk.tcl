@@ -108,10 +108,56 @@ set core [$block getCoreArea]
 set root_y [expr {min($port_y, [$core yMax] / double($::xae_dbu) - 2.0)}]
 set centre_x [expr {([lindex $column_x 0] + [lindex $column_x end]) / 2.0}]
 
+# Rows of the runs along the central channel. The grid's supply straps on
+# the lower trunk layer cross the channel in pairs, and in run
+# clean-1aacbcd the column run east of the centre shared its routing row
+# with the east strip's run beside a pair, left the layer 17 times and
+# clocked the east columns 25 ps late. The column tree runs in the middle
+# of the free band above the channel's centre and the strip runs in the
+# band below it.
+set trunk_layer [[ord::get_db_tech] findLayer [lindex $::env(XAE_CLOCK_TRUNK_LAYERS) 0]]
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] != $trunk_layer} {
+        continue
+      }
+      if {[$box xMin] <= [um $centre_x] && [$box xMax] >= [um $centre_x]} {
+        lappend straps [list [expr {[$box yMin] / $::xae_dbu}] [expr {[$box yMax] / $::xae_dbu}]]
+      }
+    }
+  }
+}
+set above ""
+set below ""
+set straps [lsort -real -index 0 $straps]
+foreach lower [lrange $straps 0 end-1] upper [lrange $straps 1 end] {
+  set low [lindex $lower 1]
+  set high [lindex $upper 0]
+  if {$high - $low < 1.0} {
+    continue
+  }
+  set middle [expr {($low + $high) / 2.0}]
+  if {$middle >= $channel_y && $above eq ""} {
+    set above $middle
+  }
+  if {$middle < $channel_y} {
+    set below $middle
+  }
+}
+if {$above eq "" || $below eq ""} {
+  utl::error FLW 1017 "Clock trunk: no free band on [$trunk_layer getName] above and below the channel centre"
+}
+puts [format "Clock trunk: column tree at y = %.2f um, strip runs at y = %.2f um" $above $below]
+
 set root [trunk_buffer clktrunk_root $port_x $root_y $port_net]
 set centre [trunk_run clktrunk_drop $port_x $root_y $centre_x $channel_y $root]
 set ::xae_trunk_centre [$centre getName]
-trunk_tree clktrunk_c $centre_x $channel_y $centre $column_x
+trunk_tree clktrunk_c $centre_x $above $centre $column_x
 dict for {x net} $::xae_column_taps {
   dict set ::xae_column_taps $x [$net getName]
 }
@@ -137,7 +183,7 @@ foreach side [lsort [dict keys $strips]] {
     set sum [expr {$sum + [lindex $sink 1]}]
   }
   set tap_x [expr {$sum / [llength $sinks]}]
-  set tap [trunk_run clktrunk_$side $centre_x $channel_y $tap_x $channel_y $centre]
+  set tap [trunk_run clktrunk_$side $centre_x $channel_y $tap_x $below $centre]
   foreach sink $sinks {
     [lindex $sink 0] connect $tap
   }

@@ -160,6 +160,13 @@ export PRE_GLOBAL_ROUTE_TCL    = $(XAE_FLOW)/common/pre_global_route.tcl
 export XAE_SCAN_TREE_ORDER     = 1
 export XAE_SCAN_REGIONS        = 1
 
+# Skew budget parts of the top, in ps (specification, clock skew budget):
+# the spread of the partitions' clock pins, and how far the top's own
+# registers may stand outside the window of the partitions' registers
+export XAE_SKEW_COLUMNS        = 10
+export XAE_SKEW_OUTSIDE        = 0
+export XAE_SKEW_WINDOW         = $(XAE_SLICE_VIEWS)/xae_slice_slow.window $(XAE_SLICE_VIEWS)/xae_slice_fast.window
+
 # ============================================================================
 # Routing
 # ============================================================================
