@@ -123,6 +123,26 @@ registers answer with no wait state. Registers and memory in the ``clk``
 domain answer after the synchronizing handshake, in about 10 ``pclk``
 cycles.
 
+The release of ``presetn`` passes a two-stage synchronizer, so the APB
+logic stays in reset at the first two ``pclk`` edges at which ``presetn`` is
+sampled high, and acts from the third. An access whose setup phase is
+sampled at the first or second of these edges starts at the third, and its
+access phase takes the wait states of the following table. Answers in
+``pclk`` are those of ``ID``, ``APB_STATUS``, unmapped addresses and
+accesses refused while the core is in reset. The other accesses pass the
+``clk`` handshake.
+
+.. table:: First access after presetn
+
+   ===============================  ==================  ==========================
+   Setup phase sampled at the edge  Answer in pclk      Answer through clk
+   ===============================  ==================  ==========================
+   First with presetn high          2 wait states       2 wait states more than
+                                                        an undisturbed access
+   Second with presetn high         1 wait state        1 wait state more
+   Third or later                   No wait state       As an undisturbed access
+   ===============================  ==================  ==========================
+
 .. table:: Register map
 
    ===========  ============  ======  =====  =================================
@@ -218,7 +238,8 @@ as follows.
 Each reset must be held low for its minimum length, with both clocks
 running: ``rst_n`` for 32 ``clk`` cycles and at least 40 ns, ``presetn`` for
 4 ``pclk`` cycles. The first access may be made in the first cycle after the
-reset ends. A port whose logic is in reset accepts nothing.
+reset ends. After ``presetn`` it takes the wait states given in section 3.
+A port whose logic is in reset accepts nothing.
 
 .. table:: Effect of one reset alone
 

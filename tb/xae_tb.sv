@@ -1370,6 +1370,58 @@ module xae_tb;
     end
   endtask
 
+  // Read after presetn, its setup phase sampled at the pclk edge given,
+  // counted from the first edge with presetn high (0). The two-stage
+  // synchronizer holds the pclk logic in reset through edges 0 and 1, so
+  // the access starts at edge 2 at the earliest.
+  task automatic read_after_apb_reset(input int late, input logic [11:0] address, output logic [31:0] data,
+                                      output bit error, output int waits);
+    bit abandoned;
+    apb_acquire();
+    apb_reset();
+    pclk_cycles(late);
+    apb_transfer(1'b0, address, '0, data, error, waits, abandoned);
+    apb_busy = 1'b0;
+    if (abandoned) begin
+      fail($sformatf("read of %h at edge %0d after presetn abandoned", address, late));
+    end
+  endtask
+
+  // Wait states of the first access after presetn, by the edge of its setup
+  // phase: ID, APB_STATUS and refusals end after 2, 1 and 0 wait states, and
+  // a clk register takes 2, 1 and 0 more than an undisturbed access.
+  task automatic check_first_access_waits();
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    int          length;
+    for (int late = 0; late < 3; late++) begin
+      read_after_apb_reset(late, AddrId, data, error, waits);
+      $display("ID read at edge %0d after presetn: %0d wait states", late, waits);
+      if (data != IdValue || error || waits != 2 - late) begin
+        fail($sformatf("ID read at edge %0d after presetn: %h, pslverr %0d, %0d wait states, %0d expected", late,
+                       data, error, waits, 2 - late));
+      end
+      read_after_apb_reset(late, AddrApbStatus, data, error, waits);
+      if (data != 32'd0 || error || waits != 2 - late) begin
+        fail($sformatf("APB_STATUS read at edge %0d after presetn: %h, pslverr %0d, %0d wait states, %0d expected",
+                       late, data, error, waits, 2 - late));
+      end
+      read_after_apb_reset(late, 12'h008, data, error, waits);
+      if (data != 32'd0 || !error || waits != 2 - late) begin
+        fail($sformatf("unmapped read at edge %0d after presetn: %h, pslverr %0d, %0d wait states, %0d expected",
+                       late, data, error, waits, 2 - late));
+      end
+      measure_access(length);
+      read_after_apb_reset(late, AddrCtrl, data, error, waits);
+      $display("CTRL read at edge %0d after presetn: %0d wait states, %0d undisturbed", late, waits, length - 2);
+      if (data != CtrlReset || error || waits != length - 2 + 2 - late) begin
+        fail($sformatf("CTRL read at edge %0d after presetn: %h, pslverr %0d, %0d wait states, %0d expected", late,
+                       data, error, waits, length - late));
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Tests
   // ==========================================================================
@@ -1530,13 +1582,13 @@ module xae_tb;
 
     // APB from the first pclk edge after presetn, the core still in reset.
     // The release passes the two-stage synchronizer, so this first access
-    // may wait two cycles.
+    // waits two cycles.
     pclk_cycles(1);
     apb_busy = 1'b1;
     presetn  = 1'b1;
     apb_transfer(1'b0, AddrId, '0, data, error, waits, abandoned);
     $display("ID read in the first pclk cycle after presetn: %0d wait states", waits);
-    if (data != IdValue || error || waits > 2 || abandoned) begin
+    if (data != IdValue || error || waits != 2 || abandoned) begin
       fail($sformatf("ID in the first cycle after presetn reads %h, pslverr %0d, %0d wait states", data, error,
                      waits));
     end
@@ -1903,6 +1955,9 @@ module xae_tb;
     apb_expect(AddrCtrl, CtrlReset, "CTRL after core reset");
     apb_expect(AddrStatus, 32'd0, "STATUS after core reset");
     apb_expect(AddrFrameCount, 32'd0, "FRAME_COUNT after core reset");
+
+    // wait states of the first access after presetn
+    check_first_access_waits();
   endtask
 
   // ==========================================================================
