@@ -54,6 +54,17 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
 # ============================================================================
+# Bench of the partition alone
+# ============================================================================
+
+# Broadcast, credit and row chain at the partition's own ports, which the
+# top-level bench reaches only as the neighbours drive them
+[[extra_bench]]
+top      = "xae_slice_tb"
+files    = ["tb/xae_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +stalls=1", "+seed=3 +stalls=1"]
+
+# ============================================================================
 # Memories and scan
 # ============================================================================
 
