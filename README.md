@@ -76,15 +76,24 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 These are open and listed so that nobody takes them as covered.
 
-- The RTL's assertions may run in no simulation. The four-state reset test
-  drops the concurrent ones under Icarus, and whether the sign-off
-  command's bench compiles them in was not confirmed.
-- After `presetn` is released, the first APB access takes two wait states,
-  which the interface specification does not state.
+- The RTL's assertions run in the sign-off command's bench, which Verilator
+  builds with assertions on: `tests/assertions`, in `make test`, finds all
+  18 in the models of both levels, and none failed in the 12 runs of
+  either. The mutant runs read the RTL without assertions, so none catches
+  a mutant there, and the four-state reset test still drops the concurrent
+  ones under Icarus (`runs/mutants.rst`).
+- After `presetn` is released, the first APB access takes two wait states.
+  The interface specification (section 3) now states it by the edge of the
+  setup phase, and the bench's `apb` and `poweron` runs check it at both
+  levels' sign-off.
 - The top's LEF abstract blocks M6 and M7 whole, so the reserved tracks are
   not open to the SoC in that view, although the layout keeps them free.
-- Mutants 98 and 105 change only what is seen at the partition's own ports,
-  and no bench drives a partition alone (`runs/mutants.rst`).
+- Mutant survivors: a bench of the partition alone (`tb/xae_slice_tb.sv`,
+  an extra bench of the partition's sign-off) catches 92, 98 and 105, but
+  counts only outside a release. Mutant 100 is proved to change no output
+  under stated reset conditions (`tests/prefetch_reset_proof`), and still
+  counts as a survivor. The top's survivors 1, 27 and 102 change nothing
+  at the top's ports and stay (`runs/mutants.rst`, section 1).
 - The tip-to-tip rule on M5 at the partition's south pins has not been
   judged by a run of its own.
 
@@ -152,8 +161,8 @@ buffers and rerouting was tried and stopped (`runs/eco-trials.rst`).
 | `rtl/` | SystemVerilog of both levels, one module a file |
 | `sim/` | Simulation models of the memory macros |
 | `model/` | Bit-exact reference model and the case generator |
-| `tb/` | Self-checking top-level testbench |
-| `tests/` | Generated cases, row latency, four-state reset and scan shift tests |
+| `tb/` | Self-checking testbenches of the top level and of the partition alone |
+| `tests/` | Generated cases, row latency, four-state reset, scan shift and assertion tests, proof of a mutant |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS settings and hooks, platform rules, floorplan check, own sign-off scripts |
 | `signoff/` | Sign-off configurations, locked limits, open items |
