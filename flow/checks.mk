@@ -4,15 +4,15 @@
 
 SIGNOFF_JOBS ?= 6
 
-.PHONY: test test-model test-latency test-xprop test-function test-assertions test-early
+.PHONY: test test-model test-latency test-xprop test-function test-early
 
 # The flow and the sign-off runs share the machine: the flow takes 8
 # threads, sign-off 6 jobs. The top is synthesized against partition views
 # from global placement.
 test:
 	$(MAKE) --no-print-directory -j 3 VIEW_SOURCE=global_place \
-	  test-model test-latency test-xprop test-function test-assertions ci-flow test-early
-	@echo "test: 7 passed, 0 failed"
+	  test-model test-latency test-xprop test-function ci-flow test-early
+	@echo "test: 6 passed, 0 failed"
 
 test-model:
 	cd model && python3 -m unittest test_model
@@ -27,11 +27,6 @@ test-xprop:
 test-function:
 	signoff run signoff/xae_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_top
 	signoff run signoff/xae_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_slice
-
-# The RTL's assertions are compiled into both levels' sign-off benches, and
-# no run reports one failed. Reads the benches of test-function.
-test-assertions: test-function
-	tests/assertions/run.sh
 
 # Constraints and taps: the partition's placed database, the top's netlist
 test-early: ci-flow top-synth

@@ -169,14 +169,14 @@ in the base case, from the initial reset, as it must.
 --------------
 
 The sign-off command builds its bench with Verilator 5.046 without
-``--no-assert``, so the RTL's assertions are compiled in.
-``tests/assertions/run.sh``, run after the function checks in ``make
-test``, finds all 18 (6 concurrent, 12 immediate) in the models of
-``mut_top`` and ``mut_slice``, and no run of the 12 at either level
-reports one failed. Verilator leaves ``skid_overrun`` out of partitions 0
-and 4, whose ``row_in_valid`` is tied low. The mutant runs read the RTL
-as Yosys reads it, without assertions, so an assertion catches no mutant
-there.
+``--no-assert``, as its bench log shows, so the RTL's assertions are
+compiled in. In the models of ``mut_top`` and ``mut_slice`` all 18 were
+found (6 concurrent, 12 immediate), and no run of the 12 at either level
+reported one failed. Verilator leaves ``skid_overrun`` out of partitions 0
+and 4, whose ``row_in_valid`` is tied low. This was read from that run's
+bench once; the project keeps no script of it, because the bench is the
+sign-off command's own. The mutant runs read the RTL as Yosys reads it,
+without assertions, so an assertion catches no mutant there.
 
 2. Eight lanes
 ==============

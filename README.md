@@ -77,9 +77,8 @@ Later RTL changes need a reason from a report, a review or a failing test.
 These are open and listed so that nobody takes them as covered.
 
 - The RTL's assertions run in the sign-off command's bench, which Verilator
-  builds with assertions on: `tests/assertions`, in `make test`, finds all
-  18 in the models of both levels, and none failed in the 12 runs of
-  either. The mutant runs read the RTL without assertions, so none catches
+  builds with assertions on: all 18 were found in the models of both levels
+  of one run, and none failed in the 12 runs of either. The mutant runs read the RTL without assertions, so none catches
   a mutant there, and the four-state reset test still drops the concurrent
   ones under Icarus (`runs/mutants.rst`).
 - After `presetn` is released, the first APB access takes two wait states.
@@ -162,7 +161,7 @@ buffers and rerouting was tried and stopped (`runs/eco-trials.rst`).
 | `sim/` | Simulation models of the memory macros |
 | `model/` | Bit-exact reference model and the case generator |
 | `tb/` | Self-checking testbenches of the top level and of the partition alone |
-| `tests/` | Generated cases, row latency, four-state reset, scan shift and assertion tests, proof of a mutant |
+| `tests/` | Generated cases, row latency, four-state reset and scan shift tests, proof of a mutant |
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS settings and hooks, platform rules, floorplan check, own sign-off scripts |
 | `signoff/` | Sign-off configurations, locked limits, open items |
