@@ -2,30 +2,10 @@
 // xae_slice_tb.sv  Self-checking testbench of one xae_slice at its own ports
 // ----------------------------------------------------------------------------
 
-// The partition stands alone. The bench plays the top's broadcast head and
-// ingress on the west broadcast port, the west neighbour on the row input
-// and the east neighbour on the row output and the credit input. It checks
-// what the block specification gives at the partition's ports:
-//
-// - Broadcast (section 2): each beat leaves east in the cycle after it
-//   arrives, with its fields, and no other beat leaves.
-// - Tile credit (section 4.2): credit_out is registered, follows credit_in
-//   while a buffer is free, is low while both buffers are claimed, and is
-//   low from the claim of a frame's last tile until its last own row has
-//   left, and high in the cycle after.
-// - Rows (section 4.3): own rows leave in index order, each as two halves,
-//   elements 0 to 15 first, equal to the reference arithmetic of section 3.
-//   West halves leave unchanged and in order. A row leaves whole from one
-//   source. A row held without ready stays unchanged. A west half offered
-//   to an idle partition is taken at once and leaves in the next cycle.
-// - Row order at the drain: a frame is run twice with the same broadcast
-//   timing, first with no west rows and then with west rows waiting, and
-//   the partition's first own row must leave in the same cycle. The stage
-//   counts its own rows as waiting from the drain start, so rows from the
-//   west never delay the first own row of a drain.
-//
-// Options: +seed=N, +stalls=1 (random row_out_ready and west gaps; the
-// drain comparison is then skipped).
+// The bench plays the top's broadcast head on the west, the west neighbour
+// on the row input and the east neighbour on the row output and credit.
+// With +stalls=1 the drain-order comparison is skipped, because random
+// ready and west gaps change the timing that it compares.
 
 `timescale 1ns/1ps
 
