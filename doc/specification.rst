@@ -467,8 +467,8 @@ FF, the derates included, as the flat timing measures the whole.
    ===========================================  ==========  =========
    Flip-flops and memories of one partition     70          xae_slice
    Clock pins of the eight partitions           10          xae_top
-   Top registers outside the partitions' span   0           xae_top
-   Margin for extraction and routing            20
+   Top registers outside the partitions' span   10          xae_top
+   Margin for extraction and routing            10
    ===========================================  ==========  =========
 
 Each level measures its parts at the clock tree stage and again on the

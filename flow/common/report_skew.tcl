@@ -8,6 +8,12 @@
 # registers inside the window that the partitions' registers span. Each part
 # is the larger of its early and its late spread (greatest less least), at
 # every corner loaded, as the flat timing measures the whole.
+# The stages after the tree read the flow's written SDC, which no longer
+# sources the clock arrival procedures that the project's constraints use
+if {[info commands ::clock_arrival::macros] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+
 set skew_report $::env(XAE_SKEW_REPORT)
 set skew_stage  $::env(XAE_SKEW_STAGE)
 file mkdir [file dirname $skew_report]

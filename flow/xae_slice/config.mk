@@ -175,6 +175,7 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_it
 export POST_GLOBAL_ROUTE_TCL   = $(XAE_FLOW)/common/post_global_route.tcl
 export XAE_GRT_SLEW_MARGIN     = 35
 export XAE_PORT_BUFFER         = BUFx4_ASAP7_75t_R
+export XAE_HOLD_BUFFER         = BUFx2_ASAP7_75t_R
 
 # The router's overflow iterations leave some segments of the clock nets
 # above the leaves below the clock layers, though its first pass keeps

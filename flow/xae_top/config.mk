@@ -164,7 +164,7 @@ export XAE_SCAN_REGIONS        = 1
 # the spread of the partitions' clock pins, and how far the top's own
 # registers may stand outside the window of the partitions' registers
 export XAE_SKEW_COLUMNS        = 10
-export XAE_SKEW_OUTSIDE        = 0
+export XAE_SKEW_OUTSIDE        = 10
 export XAE_SKEW_WINDOW         = $(XAE_SLICE_VIEWS)/xae_slice_slow.window $(XAE_SLICE_VIEWS)/xae_slice_fast.window
 
 # ============================================================================
@@ -183,6 +183,7 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_it
 export POST_GLOBAL_ROUTE_TCL   = $(XAE_FLOW)/common/post_global_route.tcl
 export XAE_GRT_SLEW_MARGIN     = 35
 export XAE_PORT_BUFFER         = BUFx4_ASAP7_75t_R
+export XAE_HOLD_BUFFER         = BUFx2_ASAP7_75t_R
 
 # The router's overflow iterations leave some segments of the clock nets
 # above the leaves below the clock layers, though its first pass keeps
