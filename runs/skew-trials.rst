@@ -1,0 +1,147 @@
+.. ----------------------------------------------------------------------------
+.. skew-trials.rst  Skew budget, memory taps and the global route hook
+.. ----------------------------------------------------------------------------
+
+====================================================
+Runs s1 and t1: skew parts, memory taps, hold, slew
+====================================================
+
+1. Runs
+=======
+
+Run s1 took the partition from the placed database of run clean-1aacbcd
+(the placement inputs are unchanged since commit a7d223e) through the
+clock tree and global route, three times at the tree stage as the memory
+taps changed. Run t1 took the top from the placed database of run
+clean-1aacbcd, on that run's partition views, through the clock tree,
+global route and detailed route. Both ran at 8 (s1) and 4 (t1) threads in
+build folders of their own, with the files of commit 9644a44 except where
+a section says otherwise.
+
+2. Skew parts at the tree stage
+===============================
+
+The skew report (``skew_cts.rpt``) gives the larger of the early and late
+spread of each part at SS and FF. In the first tree of s1, with the leaf
+cut of commit e3813b2 and the memory taps as in run clean-1aacbcd, the
+flip-flops spread over 39.4 ps at SS, but the memories over 318 to 450 ps:
+the value memory's tap clocked it 72 ps ahead of the flip-flops, and the
+first state memory, held on a low level by its input setup, 20 ps after
+them.
+
+.. code-block:: text
+
+   Group                      Pins Early min Early max  Late min  Late max   Spread
+   flip-flops                 4936     341.5     375.2     390.4     429.8     39.4
+   memories                      7     326.1     398.3     367.2     449.5     82.4
+
+The first state memory's input setup path starts at ``row_out_ready``
+(270 ps of input budget) and runs through the row stage and normalizer
+into the memory's address, so it needs the later clock. The taps now keep
+every memory between the latest flip-flop and 55 ps ahead of it (the
+partition's 70 ps less 15 ps), and fill in between tree levels with delay
+buffers: the first state memory sits one level higher with one delay
+buffer, at 394.0 ps with 53.7 ps of input setup.
+
+.. table:: Memory taps, s1, last tree
+
+   ==============  =====  ======  ========  ==============  ===========
+   Memory          Level  Delays  Clock     Input hold      Input setup
+   ==============  =====  ======  ========  ==============  ===========
+   key             3      1       361.6 ps  +4.1 ps         534.6 ps
+   max and sum     3      0       371.7 ps  +28.8 ps        135.6 ps
+   query           4      2       366.1 ps  +3.8 ps         563.4 ps
+   state 0         3      1       394.0 ps  -29.9 ps        53.7 ps
+   state 1         5      2       366.9 ps  -12.4 ps        118.5 ps
+   state 2         4      1       379.3 ps  -15.4 ps        45.3 ps
+   value           6      2       349.5 ps  +3.7 ps         750.0 ps
+   ==============  =====  ======  ========  ==============  ===========
+
+Clock figures are the taps' own, midway between early and late at SS.
+
+.. table:: Partition skew at the tree stage, s1
+
+   ==================  ================  ================
+   Figure              First tree        Last tree
+   ==================  ================  ================
+   Registers, SS       131.9 ps          60.5 ps
+   Registers, FF       88.9 ps           58.6 ps
+   Flip-flops, SS      39.2 ps           40.5 ps
+   Memories, SS        318.3 to 450.2    370.6 to 419.3
+   ==================  ================  ================
+
+At the top (t1) the eight partition clock pins spread over 2.0 ps at SS
+and 1.8 ps at FF, and the top's registers lay inside the partitions' span.
+
+3. Global route
+===============
+
+.. table:: Global route stage, s1 against run clean-1aacbcd
+
+   ==============================  ==================  ==================
+   Figure                          clean-1aacbcd       s1
+   ==============================  ==================  ==================
+   Extra iterations for overflow   27                  30 (of 30)
+   Wirelength                      563,060 um          565,149 um
+   Hold endpoints at the repair    1,465               1,629
+   Hold buffers                    176, stopped        637, margin met
+                                   at -37.0 ps
+   Timing repair time              25 min              35 min
+   Slew misses after the hook      1                   0
+   Setup after the hook            -129.1 ps           -103.9 ps
+   Hold after the hook             -37.7 ps            -2.0 ps
+   Skew, SS                        -                   93.0 ps
+   Skew, FF                        -                   96.7 ps
+   ==============================  ==================  ==================
+
+The bounded taps cost 461 more hold buffers, most of them on the state
+memories' write data. The overflow cleared at the last of the 30
+iterations that the stage allows, so the partition's routing margin is
+thin.
+
+The partition's part, met at the tree stage, is missed on the global
+routes: the flip-flops now spread over 68.7 ps at SS. The latest leaf,
+``clkbuf_leaf_2_clk_regs`` of the score band, hangs from a branch net of
+17 loads and 49.8 fF whose far end reaches a balancing buffer 120 ps after
+its driver on the global routes:
+
+.. code-block:: text
+
+   17   49.8   18.3   40.1  919.2 v clkbuf_2_2__f_clk_regs/Y (BUFx24_ASAP7_75t_L)
+    1    1.0   25.6  151.9 1071.1 v clkbal_clk_p2_11_016061/Y (BUFx4_ASAP7_75t_L)
+   20   17.4   20.5   34.2 1142.8 v clkbuf_leaf_2_clk_regs/Y (BUFx24_ASAP7_75t_L)
+
+The tree stage times such a net with the trunk layer's resistance over a
+placement estimate of its length, and the balancing trusted that figure.
+A long branch is the tree builder's, which was given no buffer distance.
+
+.. table:: Top global route, t1 against run clean-1aacbcd
+
+   ==============================  ==================  ==================
+   Figure                          clean-1aacbcd       t1
+   ==============================  ==================  ==================
+   Hold buffers, stage repair      174, stopped at     170, stopped at
+                                   -24.0 ps            -59.1 ps
+   Hold buffers, hook              -                   8 at 3 endpoints
+   bcast_index[8] SI hold          -24.0 ps            +24.8 ps
+   Slew misses after the hook      26                  0
+   Setup after the hook            -12.7 ps            +1.9 ps
+   Hold after the hook             -24.7 ps            0.0 ps
+   Partition clock pins, SS        -                   2.2 ps
+   ==============================  ==================  ==================
+
+The stage's hold repair stopped at ``u_bcast_north/bcast_index[8]`` SI
+again, whose input delay is referred to a register of the east strip and
+whose capture clock comes 65 ps later in the west strip. Three buffers at
+the pin, placed by the hook, met the margin there. The encoder net of 30
+loads over 70 um that missed slew in run clean-1aacbcd kept its route in
+t1 and met the limit after the hook's design repair.
+
+4. Not run or not read
+======================
+
+- A tree whose branch nets are cut by a buffer distance, so that the tree
+  stage's estimate holds on the global routes, was not tried.
+- Run t1 used the partition views of run clean-1aacbcd, whose span is
+  170 ps wide. Its figures for the top's registers against that span do
+  not carry over to a partition built with the bounded taps.
