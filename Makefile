@@ -329,20 +329,28 @@ top-final:   $(BUILD)/xae_top/final.done
 
 HANDOFF        = $(BUILD)/handoff
 HANDOFF_LEVELS = xae_slice xae_top
-HANDOFF_FILES  = .gds .lef .v _func.sdc _shift.sdc _common.sdc _manufacturability.txt \
+HANDOFF_FILES  = .gds .lef .v _physical.v _func.sdc _shift.sdc _common.sdc _manufacturability.txt \
                  $(foreach corner,slow fast typical,_$(corner).lib _$(corner).latency _$(corner).spef)
 
 # HANDOFF_FROM names the build folder of another checkout, such as a release
 # run. Its final databases and sign-off extraction are taken as they stand,
 # because this checkout's stamps can't vouch for them, so no stage runs and
-# only the content of the inputs stamps the views.
+# only the content of the inputs stamps the views. HANDOFF_RUN is the run's
+# name in the manifest.
 HANDOFF_FROM   ?=
 HANDOFF_SOURCE  = $(or $(HANDOFF_FROM),$(BUILD))
+HANDOFF_RUN    ?= $(notdir $(abspath $(HANDOFF_SOURCE)))
+HANDOFF_COMMIT  = $(shell git rev-parse HEAD)$(if $(shell git status --porcelain --untracked-files=no),-dirty)
 handoff_final   = $(HANDOFF_SOURCE)/$(1)/results/asap7/$(1)/base/6_final
 handoff_ready   = $(if $(HANDOFF_FROM),$(HANDOFF_FROM)/$(1)/final.done,$(BUILD)/$(1)/final.done)
 handoff_inputs  = $(addprefix $(call handoff_final,$(1)),.odb .gds .v) $(XAE_SDC_$(1)) \
                   $(foreach mode,func shift common,constraints/$(1)_$(mode).sdc) \
-                  flow/common/write_views.tcl flow/common/handoff_parasitics.py flow/signoff/manufacturability.py
+                  flow/common/write_views.tcl flow/common/handoff_parasitics.py flow/signoff/manufacturability.py \
+                  flow/common/handoff_abstract.py flow/signoff/check_abstract.py
+
+# Layers whose reserved tracks the level's abstract leaves open
+HANDOFF_RESERVED_xae_slice = M6
+HANDOFF_RESERVED_xae_top   = M6 M7
 
 # Libraries by level and corner. The top reads the partition's hand-off views.
 HANDOFF_LIBS_xae_slice_slow    = $$($(call orfs_var,xae_slice,SLOW_LIB_FILES))
@@ -360,13 +368,23 @@ handoff_view = XAE_LEVEL=$(1) XAE_CORNER=$(2) XAE_ODB=$(call handoff_final,$(1))
 	XAE_VIEWS=$(HANDOFF)/$(1) PLATFORM_DIR=$(PLATFORM_COPY) XAE_LIBS="$(HANDOFF_LIBS_$(1)_$(2))" \
 	$(call openroad_run,handoff,flow/common/write_views.tcl,$(1)_$(2))
 
+CHECK_ABSTRACT = python3 flow/signoff/check_abstract.py --tech-lef $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
+	--tracks $(PLATFORM_COPY)/openRoad/make_tracks.tcl
+
 $(HANDOFF_LEVELS:%=$(HANDOFF)/stamps/%.sha): $(HANDOFF)/stamps/%.sha: FORCE
 	$(call stamp,$(call handoff_inputs,$*),$(HANDOFF_SOURCE))
+
+# The abstract check on its open and blocked cases, before it judges a level
+$(HANDOFF)/check_abstract.done: flow/signoff/check_abstract.py tests/abstract/run.sh \
+                                $(wildcard tests/cases/abstract/*) $(BUILD)/platform/platform.done
+	mkdir -p $(HANDOFF)/run
+	tests/abstract/run.sh $(PLATFORM_COPY) | tee $(HANDOFF)/run/check_abstract_cases.log
+	touch $@
 
 $(HANDOFF)/xae_slice.done: $(call handoff_ready,xae_slice)
 $(HANDOFF)/xae_top.done:   $(call handoff_ready,xae_top) $(HANDOFF)/xae_slice.done
 
-$(HANDOFF_LEVELS:%=$(HANDOFF)/%.done): $(HANDOFF)/%.done: $(HANDOFF)/stamps/%.sha $(BUILD)/platform/platform.done
+$(HANDOFF_LEVELS:%=$(HANDOFF)/%.done): $(HANDOFF)/%.done: $(HANDOFF)/stamps/%.sha $(HANDOFF)/check_abstract.done
 	rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$* $(HANDOFF)/run
 	@for file in $(call handoff_inputs,$*); do \
 	  [ -s $$file ] || { echo "Hand-off: $$file missing or empty"; exit 1; }; done
@@ -378,10 +396,26 @@ $(HANDOFF_LEVELS:%=$(HANDOFF)/%.done): $(HANDOFF)/%.done: $(HANDOFF)/stamps/%.sh
 	cp $(call handoff_final,$*).v $(HANDOFF)/$*/$*.v
 	cp $(foreach mode,func shift common,constraints/$*_$(mode).sdc) $(HANDOFF)/$*/
 
+# Netlist with the physical cells (taps, fillers, decaps) and supply pins.
+# The flow's netlist leaves both out.
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit \
+	  <(echo "read_db $(call handoff_final,$*).odb"; echo "write_verilog -include_pwr_gnd $(HANDOFF)/$*/$*_physical.v") \
+	  2>&1 | tee $(HANDOFF)/run/$*_physical_netlist.log
+
 # Liberty views and abstract
 	$(call handoff_view,$*,slow)
 	$(call handoff_view,$*,fast)
 	$(call handoff_view,$*,typical)
+
+# The flow's abstract obstructs its layers whole. The hand-off abstract
+# opens the reserved tracks on them, from the database's own track grid.
+	mv $(HANDOFF)/$*/$*.lef $(HANDOFF)/run/$*_bloated.lef
+	openroad -python -no_splash -exit flow/signoff/manufacturability.py --level $* \
+	  --odb $(call handoff_final,$*).odb --tracks-json $(HANDOFF)/run/$*_reserved_tracks.json
+	flow/common/handoff_abstract.py --lef $(HANDOFF)/run/$*_bloated.lef \
+	  --tracks $(HANDOFF)/run/$*_reserved_tracks.json --out $(HANDOFF)/$*/$*.lef
+	$(CHECK_ABSTRACT) --layers $(HANDOFF_RESERVED_$*) --lef $(HANDOFF)/$*/$*.lef \
+	  | tee $(HANDOFF)/run/$*_check_abstract.log
 
 # Manufacturability counts. A failing count still writes the report, which
 # is handed over as it stands, so only a missing report stops the target.
@@ -402,11 +436,24 @@ $(HANDOFF_LEVELS:%=$(HANDOFF)/%.done): $(HANDOFF)/%.done: $(HANDOFF)/stamps/%.sh
 	  top = layout.top_cell(); print("GDS:", top.name, top.dbbox()); sys.exit(top.name != sys.argv[2] or top.bbox().empty())' \
 	  $(HANDOFF)/$*/$*.gds $*
 
-	cd $(HANDOFF)/$* && sha256sum $(addprefix $*,$(HANDOFF_FILES)) > SHA256SUMS
+	echo "$*  $(HANDOFF_COMMIT)" > $(HANDOFF)/run/$*_commit.txt
 	touch $@
 
+# Manifest: the commit that wrote each level's views, the run they come
+# from and the checksum of every file
 .PHONY: handoff
 handoff: $(HANDOFF_LEVELS:%=$(HANDOFF)/%.done)
+	@for level in $(HANDOFF_LEVELS); do for suffix in $(HANDOFF_FILES); do \
+	  [ -s $(HANDOFF)/$$level/$$level$$suffix ] || { echo "Hand-off: $$level$$suffix missing or empty"; exit 1; }; \
+	  done; done
+	{ echo "Arnprior-XAE hand-off views"; echo; \
+	  printf '%-10s %s\n' Run "$(HANDOFF_RUN)" Source "$(abspath $(HANDOFF_SOURCE))"; \
+	  while read level commit; do printf '%-10s %s (%s)\n' Commit $$commit $$level; done \
+	    < <(cat $(HANDOFF_LEVELS:%=$(HANDOFF)/run/%_commit.txt)); \
+	  echo; cd $(HANDOFF) && sha256sum $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/$(level),$(HANDOFF_FILES))); \
+	} > $(HANDOFF)/MANIFEST.new
+	mv $(HANDOFF)/MANIFEST.new $(HANDOFF)/MANIFEST
+	@cat $(HANDOFF)/MANIFEST | head -6
 	@cd $(HANDOFF) && ls -l $(HANDOFF_LEVELS)
 
 # ============================================================================
