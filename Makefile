@@ -456,6 +456,18 @@ handoff: $(HANDOFF_LEVELS:%=$(HANDOFF)/%.done)
 	@cat $(HANDOFF)/MANIFEST | head -6
 	@cd $(HANDOFF) && ls -l $(HANDOFF_LEVELS)
 
+# Router trial on the hand-off abstracts: two nets across each level on each
+# reserved layer, clean on the hand-off abstract and not on the flow's. It
+# takes minutes a layer, so it is a target of its own.
+HANDOFF_ROUTES = xae_slice:M6 xae_top:M6 xae_top:M7
+
+.PHONY: handoff-route
+handoff-route: $(HANDOFF_LEVELS:%=$(HANDOFF)/%.done)
+	@for route in $(HANDOFF_ROUTES); do level=$${route%:*}; layer=$${route#*:}; \
+	  tests/abstract/route.sh $$level $$layer $(HANDOFF)/$$level/$$level.lef $(HANDOFF)/run/$${level}_bloated.lef \
+	    $(HANDOFF)/run/route_$${level}_$$layer $(PLATFORM_COPY) || exit 1; \
+	done 2>&1 | tee $(HANDOFF)/run/route.log
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
