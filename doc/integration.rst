@@ -116,6 +116,29 @@ whole block. On the abstracts of run ``clean-1aacbcd`` it reads:
    M7  reserved 0.016 + 0.320 k um; 2214 obstructions, rule width 0.032 um, 0.032 um spacing
        reserved tracks 2214, open 2214; other tracks 8856, obstructed 8856
 
+A router trial, ``make handoff-route``, places each abstract alone in a die
+that reaches 3.2 um beyond it on the two edges that two nets join, and
+routes the nets with OpenROAD on M2 up to the reserved layer, so that every
+way across runs over the macro. The next table gives the trial on the
+abstracts of run ``clean-1aacbcd``, with the flow's abstract as the
+obstructed case.
+
+.. table:: Router trial, run clean-1aacbcd
+
+   =========  =====  ==============================  ==============================
+   Macro      Layer  Hand-off abstract               Flow's abstract
+   =========  =====  ==============================  ==============================
+   xae_slice  M6     both nets across, 0 violations  56 violations
+   xae_top    M6     both nets across, 0 violations  2 shorts across the macro
+   xae_top    M7     both nets across, 0 violations  2 shorts across the macro
+   =========  =====  ==============================  ==============================
+
+OpenROAD's global router counts no capacity on the reserved layer over the
+macro. It left an overflow of 774 on the partition's M6 for the two nets,
+the same on both abstracts. Its detailed router follows the overflowing
+guides and finds the open tracks. An SoC flow whose global router derates
+capacity in the same way will see the block as full on M6 and M7.
+
 4. Clocks
 =========
 
@@ -372,7 +395,9 @@ tracks of the database's own track grid. The flow's abstract is kept as
 ``build/handoff/run/<level>_bloated.lef``. The abstract check reads the
 reserved tracks from the platform's track script instead, and runs first
 on an open and a blocked case (``tests/abstract/run.sh``), which it must
-pass and fail.
+pass and fail. ``make handoff-route`` runs the router trial of section 3
+on the views in ``build/handoff/`` and takes about 40 minutes at 2
+threads.
 
 The SPEF files are sign-off's extraction, taken from the sign-off run whose
 report names the final database's own hash (``build/signoff/<level>``, else
