@@ -396,7 +396,7 @@ tracks of the database's own track grid. The flow's abstract is kept as
 reserved tracks from the platform's track script instead, and runs first
 on an open and a blocked case (``tests/abstract/run.sh``), which it must
 pass and fail. ``make handoff-route`` runs the router trial of section 3
-on the views in ``build/handoff/`` and takes about 40 minutes at 2
+on the views in ``build/handoff/`` and takes 30 to 40 minutes at 2
 threads.
 
 The SPEF files are sign-off's extraction, taken from the sign-off run whose
