@@ -253,7 +253,7 @@ The reset pipeline sits in the middle of the central channel (y = 151.20
 um in run ``clean-1aacbcd``), and each partition registers its reset once
 more. Minimum reset lengths are 32 ``clk`` cycles and 40 ns for ``rst_n``
 and 4 ``pclk`` cycles for ``presetn`` (Arnprior-XAE specification, section
-6.2). What each reset does alone is given in the Arnprior-XAE interface
+6.3). What each reset does alone is given in the Arnprior-XAE interface
 specification, section 5.
 
 7. Scan
