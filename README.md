@@ -78,23 +78,33 @@ These are open and listed so that nobody takes them as covered.
 
 - The RTL's assertions run in the sign-off command's bench, which Verilator
   builds with assertions on: all 18 were found in the models of both levels
-  of one run, and none failed in the 12 runs of either. The mutant runs read the RTL without assertions, so none catches
-  a mutant there, and the four-state reset test still drops the concurrent
-  ones under Icarus (`runs/mutants.rst`).
+  of one run, and none failed in the 12 runs of either. The mutant runs
+  read the RTL without assertions, so none catches a mutant there, and the
+  four-state reset test still drops the concurrent ones under Icarus
+  (`runs/mutants.rst`).
 - After `presetn` is released, the first APB access takes two wait states.
   The interface specification (section 3) now states it by the edge of the
   setup phase, and the bench's `apb` and `poweron` runs check it at both
   levels' sign-off.
-- The top's LEF abstract blocks M6 and M7 whole, so the reserved tracks are
-  not open to the SoC in that view, although the layout keeps them free.
+- OpenROAD's global router counts no M6 or M7 capacity over the hand-off
+  abstracts, whose reserved tracks are open; only its detailed router finds
+  them (`make handoff-route`). An SoC flow that derives capacity the same
+  way will see the block as full.
 - Mutant survivors: a bench of the partition alone (`tb/xae_slice_tb.sv`,
   an extra bench of the partition's sign-off) catches 92, 98 and 105, but
   counts only outside a release. Mutant 100 is proved to change no output
   under stated reset conditions (`tests/prefetch_reset_proof`), and still
   counts as a survivor. The top's survivors 1, 27 and 102 change nothing
   at the top's ports and stay (`runs/mutants.rst`, section 1).
-- The tip-to-tip rule on M5 at the partition's south pins has not been
-  judged by a run of its own.
+- The partition's south pins keep the M5 beside them clear only through
+  how both levels were routed (nothing within 1.125 um in run
+  `clean-1aacbcd`, `runs/south-pins.rst`), and the kit deck's M5.S.3 and
+  M5.S.4, grown along the tracks, cannot flag such a pair.
+- The partitions' pins are in the GDS on the pin datatype only, so in drawn
+  metal the top's and the partition's wires into every pin end 0.080 to
+  0.144 um apart (`runs/south-pins.rst`). Sign-off's DRC reads drawn metal
+  and its LVS traces to the abstract's pins, so neither sees the gap.
+  Drawn metal must close it before tape-out.
 
 ## Use
 
@@ -108,8 +118,20 @@ make test            # the checks that CI runs
 make slice-final     # partition to GDS
 make top-final       # top level to GDS, after the partition's views
 make signoff         # both levels to GDS, signoff at both levels, own checks
-make handoff         # hand-off views of both levels into build/handoff
+make handoff         # hand-off views of both levels into build/handoff, with a manifest
+make handoff-route   # router trial across the hand-off abstracts (30 to 40 min)
 ```
+
+`make handoff` takes both levels' final databases and sign-off's
+extraction of them (`HANDOFF_FROM=<build folder> HANDOFF_RUN=<run>` for
+another build). For each level it writes GDS, the netlist with and without
+physical cells, a LEF abstract whose M6 and M7 obstructions leave every
+reserved track open, Liberty and SPEF at SS, FF and TT, SDC by mode, the
+clock insertion and the manufacturability report.
+`flow/signoff/check_abstract.py` checks the abstract, and must first fail
+on the blocked case in `tests/cases/abstract`. `build/handoff/MANIFEST`
+names the run, the commit and every file's checksum. The abstract that the
+top's flow reads is unchanged.
 
 `build/` holds every result and is not committed.
 
