@@ -21,5 +21,13 @@ python3 "$here/reserve_tracks.py" \
   --period 5 \
   "$kit/openRoad/make_tracks.tcl" > "$target.tmp/openRoad/make_tracks.tcl"
 
+# Block pins in drawn metal as well as on the pin datatype. The DEF reader
+# wrote them on the pin datatype alone, so in drawn metal every wire into a
+# partition pin stopped 0.08 to 0.14 um short of the partition's own wire
+# (run clean-1aacbcd).
+sed -i -E "s/'(M[1-9])\.PIN : ([0-9]+)\/251'/'\1.PIN : \2\/251';'+\1.PIN : \2\/0'/g" \
+  "$target.tmp/KLayout/asap7.lyt"
+grep -q "'+M5.PIN : 50/0'" "$target.tmp/KLayout/asap7.lyt"
+
 rm -rf "$target"
 mv "$target.tmp" "$target"

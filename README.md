@@ -100,11 +100,13 @@ These are open and listed so that nobody takes them as covered.
   how both levels were routed (nothing within 1.125 um in run
   `clean-1aacbcd`, `runs/south-pins.rst`), and the kit deck's M5.S.3 and
   M5.S.4, grown along the tracks, cannot flag such a pair.
-- The partitions' pins are in the GDS on the pin datatype only, so in drawn
-  metal the top's and the partition's wires into every pin end 0.080 to
-  0.144 um apart (`runs/south-pins.rst`). Sign-off's DRC reads drawn metal
-  and its LVS traces to the abstract's pins, so neither sees the gap.
-  Drawn metal must close it before tape-out.
+- In run `clean-1aacbcd` the partitions' pins are in the GDS on the pin
+  datatype only, so in drawn metal the top's and the partition's wires into
+  every pin end 0.080 to 0.144 um apart (`runs/south-pins.rst`). Sign-off's
+  DRC reads drawn metal and its LVS traces to the abstract's pins, so
+  neither sees the gap. The platform copy now maps block pins to drawn
+  metal too (read back from that run's partition DEF, the `clk` pin joins
+  its wire), but no full run has been made with it.
 
 ## Use
 
