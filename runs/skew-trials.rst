@@ -137,11 +137,39 @@ the pin, placed by the hook, met the margin there. The encoder net of 30
 loads over 70 um that missed slew in run clean-1aacbcd kept its route in
 t1 and met the limit after the hook's design repair.
 
-4. Not run or not read
+4. Shorter branches, run s2
+===========================
+
+Run s2 repeated the tree of s1 with the tree builder's buffer distance at
+60 um (``CTS_BUF_DISTANCE``). An earlier attempt with
+``repair_clock_nets -max_wire_length 60`` after the tree was stopped: it
+also buffered leaf nets, whose registers then fell outside the balancing
+(registers from 352.0 ps against leaves from 396.8 ps). With the buffer
+distance, the flip-flops spread over 32.5 ps at SS at the tree stage, but
+two state memories ended after them, at 441.8 and 456.0 ps: their input
+setup kept them low in the tree, and the delay buffers that fill between
+levels overshot. The skew check stopped the run at the tree stage (85.6 ps
+at SS against 70 ps), as it should.
+
+The same global route, run alone on the tree of s1 (without the stage's
+repairs), read 91.6 ps at SS against the flow's 93.0 ps, so the figure
+does not come from the repairs. Its latest registers were the east edge's
+row and broadcast registers, behind the buffers of the leaf cut:
+
+.. code-block:: text
+
+   3   25.8   22.0   39.2 1017.5 v clkbuf_leaf_13_u_row_stage/out_clk/Y (BUFx24_ASAP7_75t_L)
+   1    0.7   14.9   61.0 1078.6 v clkbal_clk_p1_20_016018/Y (BUFx4_ASAP7_75t_L)
+   1    0.6   12.7   31.0 1109.6 v clksplit_1015804/Y (BUFx4_ASAP7_75t_L)
+
+Both cases are nets of the tree that the balancing timed on a placement
+estimate and that came out slower on the global routes. Balancing on the
+global routes' own parasitics, before the stage's repairs, is the next
+step.
+
+5. Not run or not read
 ======================
 
-- A tree whose branch nets are cut by a buffer distance, so that the tree
-  stage's estimate holds on the global routes, was not tried.
 - Run t1 used the partition views of run clean-1aacbcd, whose span is
   170 ps wide. Its figures for the top's registers against that span do
   not carry over to a partition built with the bounded taps.
