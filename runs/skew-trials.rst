@@ -137,6 +137,28 @@ the pin, placed by the hook, met the margin there. The encoder net of 30
 loads over 70 um that missed slew in run clean-1aacbcd kept its route in
 t1 and met the limit after the hook's design repair.
 
+Run t1 then went through detailed routing (4 threads, 0 violations). The
+column tree and the strip runs, in rows of their own, stayed on M6 where
+the column run east of the centre had left it 17 times:
+
+.. table:: Top trunk after detailed routing, t1 against run clean-1aacbcd
+
+   ===================================  ==================  ==================
+   Figure                               clean-1aacbcd       t1
+   ===================================  ==================  ==================
+   clktrunk_ce_1_net, M6 / M2 to M5     46.1 / 35.7 um      78.1 / 0.7 um
+   clktrunk_ce_1_net, vias              82                  10
+   clktrunk_ce_2_net, vias              38                  16
+   Partition clock pins, SS (routed)    1,037.8 to 1,067.9  931.3 at all eight
+   Trunk wire off its layers            220.3 um            157.1 um
+   ===================================  ==================  ==================
+
+The arrivals are those of the falling edge at the pins, each on the flow's
+own extraction (of the routed database in t1, of the final database in
+``clean-1aacbcd``). The trunk wire that remains off its layers
+lies in short M3 to M5 jogs of the strips' gated trees, such as
+``clknet_0_u_row_merge/out_clk`` (6.8 um of M5).
+
 4. Shorter branches, run s2
 ===========================
 
