@@ -185,11 +185,29 @@ row and broadcast registers, behind the buffers of the leaf cut:
    1    0.6   12.7   31.0 1109.6 v clksplit_1015804/Y (BUFx4_ASAP7_75t_L)
 
 Both cases are nets of the tree that the balancing timed on a placement
-estimate and that came out slower on the global routes. Balancing on the
-global routes' own parasitics, before the stage's repairs, is the next
-step.
+estimate and that came out slower on the global routes.
 
-5. Not run or not read
+5. Balancing on the global routes, run s3
+=========================================
+
+Run s3 took the tree of s1, routed it globally without repairs, and ran
+the balancing again on the global routes' parasitics, with its delay
+buffers routed incrementally. The balancing read its leaves from 442.2 to
+469.5 ps, but once its 196 buffers were routed the spread was wider than
+before it:
+
+.. code-block:: text
+
+   Group                      Pins Early min Early max  Late min  Late max   Spread
+   flip-flops                 4936     415.2     499.2     477.8     570.7     92.9
+   registers slow                         98.5  budget   70.0  OVER
+   registers fast                        109.9  budget   70.0  OVER
+
+The incremental route of the new buffers moved other clock wires, and the
+insertion rose by about 70 ps with it. Balancing after routing is not the
+fix on its own; the tree has to be built so that the estimate holds.
+
+6. Not run or not read
 ======================
 
 - Run t1 used the partition views of run clean-1aacbcd, whose span is
