@@ -586,16 +586,16 @@ The width follows from the synthesized cell area, counted with scan
 flip-flops, grown by the allowance for taps, repair, the clock tree and hold
 buffers, divided by the 54% utilization, plus the 9,424 um2 of memories, all
 over the core height. The allowance is the growth from synthesis to the
-final layout of the last routed partition, run ``trial-cebcff9`` (5,358.1
-um2 at synthesis, 6,068.8 um2 on the final layout, 1.13). That run was laid
-out in the outline that the allowance of 1.18 gave (152.496 um), from run
-``trial-bb3d7a4``, and came to 51.9%. Run ``clean-a594483`` came to 57.3%
-in the same outline, before its hold repair was fixed (run ``slice-hold``).
-The height is chosen so that the top comes out at 2.4:1 (8.2), and is a
-whole number of reserved-track periods plus one tenth of a period, so the
+final layout of the last routed partition, run ``s1`` (5,358.1 um2 at
+synthesis, 6,222.6 um2 on the final layout with 637 hold buffers, 1.16).
+That run was laid out in the outline that the allowance of 1.13 gave
+(149.040 um, from run ``trial-cebcff9``), came to 55.4%, and its global
+route cleared its overflow only in the last of its 30 iterations. The
+height is chosen so that the top comes out at 2.4:1 (8.2), and is a whole
+number of reserved-track periods plus one tenth of a period, so the
 partition keeps the reserved M6 tracks in both the R0 and the MX copy. The
 outline below is derived from the eight-lane synthesis, run
-``synth-2f7cdd8``.
+``synth-2f7cdd8``. No routed run has used it yet.
 
 .. table:: Partition outline
 
@@ -604,13 +604,13 @@ outline below is derived from the eight-lane synthesis, run
    =========================  ====================
    Cell area at synthesis     5,358 um2
    Memory area                9,424 um2
-   Area allowance             1.13
-   Outline                    149.040 x 142.752 um
-   Die area                   21,276 um2
+   Area allowance             1.16
+   Outline                    151.200 x 142.752 um
+   Die area                   21,584 um2
    =========================  ====================
 
-The sixteen-lane partition was 167.616 x 151.392 um, from 6,845 um2 of
-cells with an allowance of 1.20.
+The die area is at most 21,830 um2. The sixteen-lane partition was
+167.616 x 151.392 um, from 6,845 um2 of cells with an allowance of 1.20.
 
 8.2 Top
 -------
@@ -639,17 +639,19 @@ channels and the strips give, and is the top's outline goal.
    =========================  ====================
    Item                       Value
    =========================  ====================
-   Partition                  149.040 x 142.752 um
+   Partition                  151.200 x 142.752 um
    West strip                 39.744 um
    East strip                 36.288 um
-   Outline                    708.480 x 302.080 um
-   Die area                   214,018 um2
-   Aspect                     2.35
+   Outline                    717.120 x 302.080 um
+   Die area                   216,627 um2
+   Aspect                     2.37
    Channels                   10 um
    =========================  ====================
 
-The partition of 152.496 um gave 725.760 x 302.080 um (2.40:1) in run
-``clean-a594483``. The sixteen-lane block was 794.880 x 319.360 um
+The die area is at most 219,000 um2 and the aspect lies between 2.3 and
+2.5. The partition of 149.040 um gave 708.480 x 302.080 um (2.35:1) in run
+``clean-1aacbcd``, and that of 152.496 um gave 725.760 x 302.080 um
+(2.40:1) in run ``clean-a594483``. The sixteen-lane block was 794.880 x 319.360 um
 (2.49:1).
 
 9. Sizing

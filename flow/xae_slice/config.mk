@@ -43,13 +43,13 @@ export FAST_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(SLICE_MACRO_LIBS)
 
 # Outline from the synthesized area. The growth covers taps, scan, repair,
 # the tree and hold buffers from synthesis to the final layout, as measured
-# on the last routed partition (trial-cebcff9: 5,358.1 um2 at synthesis,
-# 6,068.8 um2 final, 1.13, at 51.9% utilization in the outline that 1.18
-# gave). The height gives the top its 2.4:1 aspect and is a whole number of
-# reserved-track periods (0.32) plus a tenth of one (0.032), so R0 and MX
-# copies keep the pattern.
+# on the last routed partition (run s1: 5,358.1 um2 at synthesis, 6,222.6
+# um2 final with 637 hold buffers, 1.16, at 55.4% utilization in the
+# outline that 1.13 gave). The height gives the top its 2.4:1 aspect and is
+# a whole number of reserved-track periods (0.32) plus a tenth of one
+# (0.032), so R0 and MX copies keep the pattern.
 export XAE_UTILIZATION         = 0.54
-export XAE_AREA_GROWTH         = 1.13
+export XAE_AREA_GROWTH         = 1.16
 export XAE_DIE_HEIGHT          = 142.752
 export XAE_CORE_MARGIN         = 1.08
 export PRE_FLOORPLAN_TCL       = $(XAE_FLOW)/xae_slice/outline.tcl
