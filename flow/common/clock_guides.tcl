@@ -107,3 +107,9 @@ foreach net [$block getNets] {
 }
 puts [format "Clock guides: %d guides of %d trunk nets moved onto the clock layers, %.1f um" \
   $moved_guides $moved_nets [expr {double($moved_length) / [$block getDefUnits]}]]
+
+# Trunk wired ahead of the other nets, where the level asks for it
+if {[info exists ::env(XAE_TRUNK_WIRES)] && $::env(XAE_TRUNK_WIRES)} {
+  set ::xae_trunk_guided 1
+  source $::env(XAE_FLOW)/common/trunk_route.tcl
+}

@@ -190,6 +190,14 @@ export PRE_DETAIL_ROUTE_TCL    = $(XAE_FLOW)/common/clock_guides.tcl
 # trunk is timed there (run trunk-layers).
 export XAE_TRUNK_ROUTE         = 0
 
+# The trunk can also be detailed-routed alone after global routing, whose
+# repairs then time it on its global routes, from the guide hook. The
+# detailed router reads the database once in a session, so the stage's own
+# route then took the held nets for special nets and stopped (DRT-0218).
+# It stays off until the trunk's route has a session of its own (run
+# trunk-sinks).
+export XAE_TRUNK_WIRES         = 0
+
 # ============================================================================
 # Finishing
 # ============================================================================
