@@ -1,0 +1,110 @@
+.. ----------------------------------------------------------------------------
+.. resume-9644a44.rst  make signoff of commit 9644a44 from placed databases
+.. ----------------------------------------------------------------------------
+
+==================================================================
+Run resume-9644a44: ``make signoff`` with the skew budget and hooks
+==================================================================
+
+1. Run
+======
+
+``make -j 4 signoff NUM_CORES=10 SIGNOFF_JOBS=4 SIGNOFF_JOBS_xae_top=8``
+ran at commit 9644a44 in a checkout of its own, on a build folder that
+held the partition's synthesis, floorplan and placement of run
+clean-1aacbcd. Those stages' inputs are unchanged since commit a7d223e, so
+their stamps held and only the later stages ran. The partition's tree and
+global route are those of run s1 (``runs/skew-trials.rst``), made from the
+files of 9644a44 except that the tree stage's ``report_skew.tcl`` lacked
+the five lines that load the clock arrival procedures after the tree,
+where the project's own constraints load them anyway. The top was built
+from synthesis on the partition's new views.
+
+The partition's detailed route was killed once by the kernel when memory
+ran out (two trial routes of other runs shared the machine) and was
+started again from its global route. The checkout's ``../shared`` does
+not exist, so the sign-off command's lock check had nothing to compare
+(N/A); the limits files of the commit are the lock's.
+
+2. Partition
+============
+
+.. table:: Partition stages
+
+   ================  =========  ================================================
+   Stage             Time       Result
+   ================  =========  ================================================
+   Clock tree        7 min      skew parts 60.5 ps (SS) and 58.6 ps (FF)
+                                against 70 ps; memories 349.5 to 394.0 ps
+   Global route      57 min     overflow gone after 30 extra iterations; 637
+                                hold buffers, margin met; 0 slew misses after
+                                the hook; setup -103.9 ps, hold -2.0 ps; skew
+                                93.0 ps (SS), 96.7 ps (FF)
+   Detailed route    41 min     0 violations, 23.9 GB
+   ECO               3 min      269 swaps, setup -115.1 to -5.4 ps on the
+                                flow's extraction; 24 slew misses, 1 driver
+                                to SLVT
+   Finish, views     6 min      46,378 cells; span 325.8 to 422.3 ps late at
+                                SS in the slow view
+   ================  =========  ================================================
+
+Cells are counted without fillers, taps and memories, as in run
+clean-1aacbcd (46,168 final there): 42,384 placed, 43,259 after the tree,
+46,378 after global routing and at the end.
+
+.. figure:: resume-9644a44/xae_slice_final.png
+
+   Partition, final layout, clock nets highlighted
+
+3. Partition sign-off
+=====================
+
+``signoff run signoff/xae_slice.toml -j 4`` ended SIGNOFF FAIL: the
+clocks check passed every item, and failed only because the pending row
+``xae_slice:clocks`` still stood. Clock-pin slew and port-register skew,
+open in run clean-1aacbcd, pass with the leaf cut by length.
+
+.. code-block:: text
+
+   fail slew/func/SS: 24 pins over; worst u_row_stage/skid_data[234]$_DFF_P_/SE 0.3441 ns (at most 0.32)
+   fail output_setup/func/SS: -0.02219 ns (at least 0), u_bcast_stage/out_data[202]$_DFF_P_/QN to
+        bcast_out_data[202]; 23 of 546 endpoints miss, by 0.1665 ns in all
+   fail setup/func/SS: -0.005372 ns (at least 0), u_score/quarter[0]$_DFF_P_/QN to
+        u_score/pair_sum[33]$_DFF_P_/D; 1 of 11507 endpoints miss
+
+.. table:: Partition sign-off, two runs
+
+   ============================  ===================  ===================
+   Figure                        clean-1aacbcd        resume-9644a44
+   ============================  ===================  ===================
+   Setup at SS, registers        met                  -5.4 ps, 1 endpoint
+   Setup at SS, outputs          -9.8 ps, 1 of 546    -22.2 ps, 23 of 546
+   Hold at FF                    -14.5 ps, 1 ep.      +7.7 ps, met
+   Slew over 320 ps              1 pin, 320.6 ps      24 pins, 344.1 ps
+   Clock-pin slew, port skew     fail                 pass
+   Skew, flip-flops and          -                    92.9 ps (SS),
+   memories (flow's extraction)                       93.6 ps (FF)
+   Trunk wire off its layers     117.0 um             114.9 um
+   Cells, final                  46,168               46,378
+   ============================  ===================  ===================
+
+The 24 slew misses are the scan enable pins of the row stage's skid
+registers and of a few normalizer registers, loads of one BUFx10 net of 74
+pins over 14 x 11 um and 84 um of wire, which met the limit on the global
+routes. The output misses are broadcast registers of the east edge. The
+worst is launched 3.7 ps before the register that the port budgets refer
+to, and its path carries two hold buffers (85 ps) that the global route
+stage added for the port's hold at FF, with its 15 ps margin:
+
+.. code-block:: text
+
+   0.4147 ^ u_bcast_stage/out_data[202]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   0.5231 v hold17099/Y (BUFx2_ASAP7_75t_R)
+   0.5657 v u_bcast_stage/hold18549/Y (BUFx2_ASAP7_75t_R)
+   0.6526 ^ bcast_out_data[202] (out)
+   1.6684 ^ u_state_io/prefetch_output[703]$_DFF_P_/CLK (reference, next cycle)
+
+DRC, LVS, IR drop, equivalence, crossings, routing, power, bench and
+coverage passed. The scan shift simulation passed on all eight chains, the
+reserved-track DRC passed, and the manufacturability count left 114.9 um
+of trunk wire off M5-M6 in 172 segments.
