@@ -241,6 +241,24 @@ top-picture: $(BUILD)/xae_top/place.done
 	QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -no_splash -exit flow/common/picture.tcl 2>&1 | tee $(BUILD)/xae_top/run/picture.log
 
+# Routed picture with the clock nets, and the global route's congestion of
+# the tree-stage database, routed again in the picture's own session
+# $(call level_pictures,LEVEL,SIGNAL_LAYERS,CLOCK_LAYERS)
+level_pictures = \
+	XAE_PICTURE=clock XAE_ODB=$(BUILD)/$(1)/results/asap7/$(1)/base/6_final.odb \
+	XAE_IMAGE=$(BUILD)/$(1)/reports/asap7/$(1)/base/$(1)_clock.png QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/common/picture.tcl 2>&1 | tee $(BUILD)/$(1)/run/picture_clock.log && \
+	XAE_PICTURE=congestion XAE_ODB=$(BUILD)/$(1)/results/asap7/$(1)/base/4_cts.odb \
+	XAE_SIGNAL_LAYERS=$(2) XAE_CLOCK_LAYERS=$(3) PLATFORM_DIR=$(PLATFORM_COPY) \
+	XAE_GRT_LAYER_ADJUSTMENTS="$$($(call orfs_var,$(1),XAE_GRT_LAYER_ADJUSTMENTS))" \
+	XAE_IMAGE=$(BUILD)/$(1)/reports/asap7/$(1)/base/$(1)_congestion.png QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/common/picture.tcl 2>&1 | tee $(BUILD)/$(1)/run/picture_congestion.log
+
+.PHONY: pictures
+pictures: $(BUILD)/xae_slice/final.done $(BUILD)/xae_top/final.done
+	$(call level_pictures,xae_slice,M2-M6,M5-M6)
+	$(call level_pictures,xae_top,M2-M7,M6-M7)
+
 # ============================================================================
 # Clock tree, routing and finishing, the same stages at both levels
 # ============================================================================
@@ -500,6 +518,7 @@ help:
 	@echo "Targets by level and stage:"
 	@echo "  slice-synth slice-floorplan slice-place slice-views slice-picture"
 	@echo "  top-synth top-floorplan top-place top-picture"
+	@echo "  pictures (routed level with its clock nets, and global route congestion, both levels)"
 	@echo "  handoff (views of both final databases into build/handoff; HANDOFF_FROM=FOLDER takes another build's)"
 	@echo "  ci-flow (partition through placement, with the floorplan check)"
 

@@ -54,7 +54,12 @@ clean-1aacbcd (46,168 final there): 42,384 placed, 43,259 after the tree,
 
 .. figure:: resume-9644a44/xae_slice_final.png
 
-   Partition, final layout, clock nets highlighted
+   Partition, final layout, clock nets alone over the cells
+
+.. figure:: resume-9644a44/xae_slice_congestion.png
+
+   Partition, global route congestion of the tree-stage database (red is
+   full). Over the memories only M6 is left, less its reserved tracks.
 
 3. Partition sign-off
 =====================
