@@ -113,3 +113,45 @@ DRC, LVS, IR drop, equivalence, crossings, routing, power, bench and
 coverage passed. The scan shift simulation passed on all eight chains, the
 reserved-track DRC passed, and the manufacturability count left 114.9 um
 of trunk wire off M5-M6 in 172 segments.
+
+4. Top
+======
+
+The top was built from synthesis on the partition's views of this run, at
+10 threads beside the partition's checks, in 1 h 5 min.
+
+.. table:: Top stages
+
+   ================  =========  ================================================
+   Stage             Time       Result
+   ================  =========  ================================================
+   Synthesis         1 min      31,524 cells
+   Floorplan, place  11 min     708.480 x 302.080 um; 34,280 cells placed
+   Clock tree        5 min      column tree at y = 152.00 um and strip runs at
+                                149.50 um; partition clock pins 2.1 ps apart
+                                at SS; top registers 685.8 to 715.9 ps, inside
+                                the partitions' 652.3 to 750.9 ps
+   Global route      13 min     overflow gone after 14 extra iterations; 2,025
+                                hold buffers; 0 slew misses after the hook;
+                                setup -3.9 ps, hold -7.9 ps; partition clock
+                                pins 1.2 ps apart
+   Detailed route    35 min     0 violations, 16.9 GB
+   ECO               1 min      23 swaps, setup -23.2 to +15.1 ps on the
+                                flow's extraction, hold -9.2 ps
+   Finish            6 min      37,082 cells
+   ================  =========  ================================================
+
+The hook's hold buffers found no endpoint short of hold after the stage's
+own repair, which met its margin this time. The design repair that
+follows took one hop of the reset pipeline to -7.9 ps, and nothing
+repaired hold after it.
+
+.. figure:: resume-9644a44/xae_top_final.png
+
+   Top, final layout, clock nets alone: the drop from the clock port, the
+   column tree in the central channel and the strips' trees
+
+.. figure:: resume-9644a44/xae_top_congestion.png
+
+   Top, global route congestion of the tree-stage database. The partitions
+   are abstracts and count as full.

@@ -46,9 +46,12 @@ proc draw_picture {} {
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   }
 
-  # One pixel to 0.2 um keeps single cells visible
+  # One pixel to 0.2 um keeps single cells visible, and the top is kept to
+  # 1,200 pixels across
+  set die [[ord::get_db_block] getDieArea]
+  set resolution [expr {max(0.2, [ord::dbu_to_microns [$die dx]] / 1200.0)}]
   gui::fit
-  save_image -resolution 0.2 $::env(XAE_IMAGE)
+  save_image -resolution $resolution $::env(XAE_IMAGE)
 }
 
 gui::show draw_picture false
