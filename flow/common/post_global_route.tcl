@@ -16,38 +16,6 @@ puts "Design rules after hold repair: [sta::max_slew_violation_count] slew, [sta
 # repair at the flow's 20% margin), so this repair keeps a margin of its own
 set ::env(SLEW_MARGIN) $::env(XAE_GRT_SLEW_MARGIN)
 global_route -start_incremental
-
-# The stage's hold repair stops (RSZ-0064) with one or two scan inputs short
-# of hold: in run clean-1aacbcd it added nothing for hundreds of passes at
-# scan_in[18] into u_bcast_north/bcast_index[8] SI, 24.0 ps short. Each
-# endpoint it left gets hold buffers of its own at the pin, one at a time,
-# while its setup slack lasts.
-set hold_buffer $::env(XAE_HOLD_BUFFER)
-set hold_margin $::env(HOLD_SLACK_MARGIN)
-set added 0
-set short {}
-foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
-  lappend short [get_property $path endpoint]
-}
-foreach pin $short {
-  for {set k 0} {$k < 8} {incr k} {
-    if {[get_property $pin slack_min] >= $hold_margin || [get_property $pin slack_max] < 100} {
-      break
-    }
-    if {[$pin is_top_level_port]} {
-      break
-    }
-    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
-    insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name hold_pin_$added -net_name hold_pin_net_$added
-    incr added
-    estimate_parasitics -global_routing
-  }
-  puts [format "Hold: %s at %.1f ps" [get_full_name $pin] [get_property $pin slack_min]]
-}
-puts "Hold: $added buffers at [llength $short] endpoints that the repair left"
-
 repair_design_helper
 
 # Timing repair can take a port's own buffer away: it took the one on the
@@ -104,6 +72,45 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -global_routing
   puts "Design rules, pass $pass on the new routes: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
 }
+
+# The stage's hold repair stops (RSZ-0064) with one or two scan inputs short
+# of hold: in run clean-1aacbcd it added nothing for hundreds of passes at
+# scan_in[18] into u_bcast_north/bcast_index[8] SI, 24.0 ps short. And the
+# design repairs above move cells after it: in run resume-9644a44 they left
+# a hop of the top's reset pipeline at -7.9 ps. Each endpoint short of hold
+# after them gets hold buffers of its own at the pin, one at a time, while
+# its setup slack lasts.
+global_route -start_incremental
+set hold_buffer $::env(XAE_HOLD_BUFFER)
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set added 0
+set short {}
+foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+  lappend short [get_property $path endpoint]
+}
+foreach pin $short {
+  for {set k 0} {$k < 8} {incr k} {
+    if {[get_property $pin slack_min] >= $hold_margin || [get_property $pin slack_max] < 100} {
+      break
+    }
+    if {[$pin is_top_level_port]} {
+      break
+    }
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    insert_buffer -buffer_cell $hold_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name hold_pin_$added -net_name hold_pin_net_$added
+    incr added
+    estimate_parasitics -global_routing
+  }
+  puts [format "Hold: %s at %.1f ps" [get_full_name $pin] [get_property $pin slack_min]]
+}
+puts "Hold: $added buffers at [llength $short] endpoints left short of hold"
+
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_pins.rpt
+estimate_parasitics -global_routing
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
