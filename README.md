@@ -12,30 +12,31 @@ hardened partitions (`xae_slice`, 64 queries each) sit under a top level
 (`xae_top`) that holds the position encoder, the APB registers and the stream
 ports. The block is built on ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 
-![Partition, final layout](runs/clean-1aacbcd/xae_slice_final.png)
+![Partition, final layout with its clock nets](runs/resume-9644a44/xae_slice_final.png)
 
-The block is **not signed off**. The latest `make signoff` from a clean
-checkout is run `clean-1aacbcd` (`runs/clean-1aacbcd.rst`), which carries
-the fixes read from run `clean-a594483`: memory clocks and scan chains
-along the tree, strip taps on the top's trunk, the reset pipeline in the
-central channel, leaf cuts and a design repair after the hold repair.
+The block is **not signed off**. The latest `make signoff` is run
+`resume-9644a44` (`runs/resume-9644a44.rst`), of commit 9644a44, which
+started from the placed partition of run `clean-1aacbcd` and built every
+later stage, and the whole top, afresh. It carries a skew budget by level
+with checks at the tree stage and on the global routes, memory clocks
+bounded inside the partition's part, the top's column tree in a routing
+row of its own, and hold and slew repair on the global routes' final state.
 
-The partition's sign-off left four items on one to eight pins each: an
-output 9.8 ps short of setup, one scan hop 14.5 ps short of hold at FF,
-one pin 0.6 ps over the slew limit, and clock-pin slew and port skew on
-the east edge's row registers. The last three come from a fault of the
-leaf cut, which commit e3813b2 fixes after the run. Register setup, IR
-drop, DRC, LVS, equivalence, gate simulation, coverage and mutants passed.
+Skew across the levels now meets its 100 ps: 99.9 ps at SS and 98.4 ps
+at FF in the flat timing, against 196.2 ps in run `clean-1aacbcd`. The
+eight partition clock pins arrive together, and every clock check of both
+levels passes. The partition's own spread (92.9 ps) is over its 70 ps
+part, so the margin is 0.1 ps (`runs/skew-trials.rst`).
 
-At the top, setup, clocks, IR drop, DRC, LVS, gate simulation, mutants
-and the scan shift simulation passed. One scan input's first flop misses
-hold by 21.1 ps at FF, and one encoder net is 97 ps over the slew limit.
-Flat timing met setup at both corners and every hop between the levels.
-Skew across the levels is 196.2 ps against 100 ps, made of the
-partitions' own spread, the columns' offset and the partition memories'
-early clocks. The clock trunk still leaves its layers in short jogs
-(`runs/trunk-layers.rst`). Every open item stands in `signoff/pending`
-with its figure.
+The partition's sign-off left setup on 23 of 546 outputs (-22.2 ps, hold
+buffers on the broadcast outputs) and on one register (-5.4 ps), and 24
+scan enable pins over the slew limit (344.1 ps). Hold at FF is met. At the
+top, setup is met, and one hop of the reset pipeline misses hold by 9.2 ps
+at FF. The clock trunk still leaves its layers in short jogs (114.9 um in
+the partition and 160.5 um at the top, `runs/trunk-sinks.rst`). Each
+level's sign-off ends FAIL because a pending row of an item that now
+passes still stood in the run's commit. Every open item stands in
+`signoff/pending` with its figure.
 
 RTL freeze: commit `379e5af`, the eight-lane design. Each partition has
 eight INT8 lanes, one score every four cycles and 8,192 cycles a tile, and
@@ -50,24 +51,24 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 800 MHz (1.25 ns) | sign-off setup at SS met on registers, -9.8 ps on 1 of 546 outputs; hold -14.5 ps at FF on 1 endpoint | `clean-1aacbcd` |
-| Core clock, top | 800 MHz (1.25 ns) | sign-off setup at SS met; hold -21.1 ps at FF on 4 endpoints (scan_in[18] into its chain's first flop) | `clean-1aacbcd` |
-| Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | sign-off bench, `clean-1aacbcd` |
-| Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-1aacbcd` |
-| Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 42,384 placed, 46,168 final | `clean-1aacbcd` |
-| Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis, 34,151 placed, 37,018 final | `clean-1aacbcd` |
-| Outline | about 2.4:1 | 708.48 x 302.08 um, 2.35:1, 214,018 um2 | `clean-1aacbcd` |
-| Partition utilization | 54% | 55.4%, within the script's band of 52 to 56% | `clean-1aacbcd` |
-| Channels | at most 12 um | 10.21 to 10.37 um | `clean-1aacbcd` |
-| SLVT share | at most 32% of cells | 2.7% of 406,362 cells, every copy counted | `clean-1aacbcd` |
-| Skew across levels | 100 ps | 196.2 ps at SS, 153.0 ps at FF (flat timing; flip-flops alone 120.6 ps at SS) | `clean-1aacbcd` |
-| Flat timing | no violation | setup met at SS and FF; hold -14.5 ps at FF on 9 scan inputs; every hop between the levels met | `clean-1aacbcd` |
-| Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 117.0 um (partition) and 220.3 um (top) | `clean-1aacbcd` |
+| Core clock, partition | 800 MHz (1.25 ns) | sign-off setup at SS -5.4 ps on 1 register and -22.2 ps on 23 of 546 outputs; hold met at FF (+7.7 ps) | `resume-9644a44` |
+| Core clock, top | 800 MHz (1.25 ns) | sign-off setup at SS met; hold -9.2 ps at FF on 1 endpoint (a hop of the reset pipeline) | `resume-9644a44` |
+| Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | sign-off bench, `resume-9644a44` |
+| Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `resume-9644a44` |
+| Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 42,384 placed, 46,378 final | `resume-9644a44` |
+| Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis, 34,280 placed, 37,082 final | `resume-9644a44` |
+| Outline | about 2.4:1; at most 21,830 um2 (partition) and 219,000 um2 (top) | 708.48 x 302.08 um, 2.35:1, 214,018 um2; partition 149.04 x 142.752 um, 21,276 um2 | `resume-9644a44` |
+| Partition utilization | 54% | 55.6%, within the script's band of 52 to 56% | `resume-9644a44` |
+| Channels | at most 12 um | 10.21 to 10.37 um | `resume-9644a44` |
+| SLVT share | at most 32% of cells | 2.7% of 408,106 cells, every copy counted | `resume-9644a44` |
+| Skew across levels | 100 ps | 99.9 ps at SS, 98.4 ps at FF (flat timing); partition alone 92.9 ps against its 70 ps part | `resume-9644a44` |
+| Flat timing | no violation | setup -5.4 ps at SS on 8 endpoints (the partition register, in each copy); hold -9.2 ps at FF on 1 (the top's reset pipeline); every hop between the levels met | `resume-9644a44` |
+| Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 114.9 um (partition) and 160.5 um (top) | `resume-9644a44` |
 | Reserved-track DRC | no marker | passes at both levels (447 and 3,158 dummy wires) | `clean-1aacbcd` |
-| Scan shift | every chain | passes, 8 chains of 617 (partition) and 21 chains (top) | `clean-1aacbcd` |
+| Scan shift | every chain | passes, 8 chains (partition) and 21 chains (top) | `resume-9644a44` |
 | DRC, LVS | no error | pass at both levels | `clean-1aacbcd` |
 | IR drop | 1% partition, 2% top | passes at both levels | `clean-1aacbcd` |
-| Power | | 42.9 mW for one partition (workload, TT) | `clean-1aacbcd` |
+| Power | | 43.0 mW for one partition (workload, TT) | `resume-9644a44` |
 | Gate simulation | every run | passes at both levels (24 runs each) | `clean-1aacbcd` |
 | Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `clean-a594483`, `make test` |
 | Coverage | 90% lines and branches | partition 99.76% and 99.41%, top 99.89% and 99.75% | `make test` at 79c4e32 |
