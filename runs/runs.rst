@@ -64,6 +64,12 @@ count. A dash marks a figure that the stage does not give.
    top-reset-grt    xae_top    Global rt.  -5.6     -           -         0         -    reset pipeline in the channel
    clean-1aacbcd    xae_slice  Sign-off    -9.8     -9.8        -14.5     0         0    46,168 cells, utilization 0.554
    clean-1aacbcd    xae_top    Sign-off    +31.4    0.0         -21.1     0         0    37,018 cells, 708.48 x 302.08 um
+   s1               xae_slice  Global rt.  -103.9   -           -2.0      0         -    skew 93.0 ps, 637 hold buffers
+   s2               xae_slice  Clock tree  -        -           -         -         -    buffer distance 60 um, skew 85.6 ps
+   s3               xae_slice  Global rt.  -        -           -         -         -    balanced on the routes, skew 98.5 ps
+   t1               xae_top    Detailed    +1.9     -           0.0       0         0    trunk off layers 157.1 um
+   resume-9644a44   xae_slice  Sign-off    -22.2    -           +7.7      0         0    46,378 cells, skew 92.9 ps
+   resume-9644a44   xae_top    Sign-off    met      0.0         -9.2      0         0    37,082 cells, flat skew 99.9 ps
    ===============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
@@ -77,8 +83,10 @@ The records of the runs that decided something are ``slice-place.rst``,
 ``slice-trials.rst``, ``clean-1175498.rst``, ``top-reads.rst``,
 ``grt-bands.rst``, ``slice-hold.rst``, ``trunk-layers.rst``,
 ``top-clock.rst``, ``clean-a594483.rst``, ``trial-cebcff9.rst``,
-``top-scan.rst`` and ``clean-1aacbcd.rst``. Figures of the ``first-pass``, ``eco-trials``,
-``clean-*`` and ``trial-cebcff9`` sign-off rows are sign-off's (SS setup,
+``top-scan.rst``, ``clean-1aacbcd.rst``, ``skew-trials.rst`` (runs ``s1`` to
+``s3`` and ``t1``), ``trunk-sinks.rst`` and ``resume-9644a44.rst``. Figures
+of the ``first-pass``, ``eco-trials``, ``clean-*``, ``resume-*`` and
+``trial-cebcff9`` sign-off rows are sign-off's (SS setup,
 FF hold, extracted); the other ``trial-*`` rows give the flow's own
 setup after the global route's repair, and the
 ``top-trunk`` overflow is after 15 iterations.
@@ -90,7 +98,10 @@ except ``grt-bands``, ``slice-hold``, ``grt-cebcff9``, ``grt-leaves``,
 ``top-scan-grt``, ``top-regions-grt`` and ``top-reset-grt``, whose setup is at the end of the
 global route stage, and ``topclock-0`` to ``topclock-2``, whose
 figures are after a global route with the stage's settings but before its
-repairs, timed again with the flow SDC.
+repairs, timed again with the flow SDC. Runs ``s1`` and ``t1`` give
+setup and hold at the end of the global route stage on its own parasitics
+(``t1``'s detailed route was not timed), and ``s2`` and ``s3`` were judged
+by the skew report alone.
 Run ``topclock-grt`` is the global route stage on the tree of
 ``topclock-2``, with setup at the end of its setup repair and hold where its
 hold repair was stopped, as its log gives them.
