@@ -673,38 +673,55 @@ named.
    xae_slice, 16 lanes       52,526      53,505                  27,000   54,000
    xae_slice, 8 lanes        39,689      42,512      52,960      27,000   54,000
    xae_slice, 8 lanes        39,689      42,384      46,168      27,000   54,000
+   xae_slice, 8 lanes        39,689      42,384      46,378      27,000   54,000
    xae_top (own), batch 4    34,271      38,809                  16,000   32,000
    xae_top (own), batch 2    31,524      34,094      45,346      16,000   32,000
    xae_top (own), batch 2    31,524      34,151      37,018      16,000   32,000
+   xae_top (own), batch 2    31,524      34,280      37,082      16,000   32,000
    ========================  ==========  ==========  ==========  =======  =======
 
-The sixteen-lane and four-key rows are from run ``place-0534a8b``. Of
-each pair of eight-lane and two-key rows, the first is from run
-``clean-a594483`` and the second from run ``clean-1aacbcd``, both a ``make
-signoff`` from a clean checkout, which give the same synthesis counts as
-runs ``synth-2f7cdd8`` and ``synth-cadba4a``. The second partition has the
-hold repair's fix and the narrower outline of section 8.1. On the final
-layouts of run ``clean-1aacbcd`` the block has 406,362 cells, against
-469,026 in run ``clean-a594483``. Placement counts
+The sixteen-lane and four-key rows are from run ``place-0534a8b``. The
+eight-lane and two-key rows are, in order, from runs ``clean-a594483``,
+``clean-1aacbcd`` and ``resume-9644a44``. The first two are a ``make
+signoff`` from a clean checkout, and the third took the placed partition
+of ``clean-1aacbcd`` and built the rest afresh. All give the synthesis
+counts of runs ``synth-2f7cdd8`` and ``synth-cadba4a``. Placement counts
 include the placement stage's repair buffers, and final counts the clock
 tree, the hold buffers and every later repair. Taps, fillers and macros
 are not counted. In the eight-lane partition the accumulator lanes with
 their multipliers are about 14,400 cells at synthesis and the normalizer
-about 12,000. Of the 10,448 cells that the partition gains after placement,
-about 6,500 are hold buffers of the global-route stage, most of them on
-memory write data and scan hops (run ``slice-hold`` reads their cause).
-The top gains 11,252 cells after placement, 4,891 of them hold buffers
-(run ``top-clock`` reads the register clock spread behind its hold
-repair).
-On the final layouts the block has 469,026 cells, against about 374,200
-at placement.
+about 12,000.
+
+The following table gives the block's totals and what each level gains
+after placement in the three runs.
+
+.. table:: Block totals and growth after placement
+
+   ==================================  ==============  ==============  ==============
+   Figure                              clean-a594483   clean-1aacbcd   resume-9644a44
+   ==================================  ==============  ==============  ==============
+   Block, placed                       374,190         373,223         373,352
+   Block, final                        469,026         406,362         408,106
+   Partition, gain after placement     10,448          3,784           3,994
+   Partition, hold buffers (global     about 6,500     176             637
+   route stage)
+   Top, gain after placement           11,252          2,867           2,802
+   Top, hold buffers (global route)    4,891           174             2,025
+   ==================================  ==============  ==============  ==============
+
+Run ``slice-hold`` reads the cause of the hold buffers of run
+``clean-a594483``, most of them on memory write data and scan hops, and
+run ``top-clock`` the register clock spread behind the top's. The bounded
+memory clocks of run ``resume-9644a44`` (section 6.2) cost the partition
+461 more hold buffers than run ``clean-1aacbcd``.
 
 With eight lanes the partition is 57% over its planned size at placement
-and within its ceiling. The top's own logic is 1.5% under its ceiling at
+(run ``clean-a594483``) and within its ceiling. The top's own logic is 1.5% under its ceiling at
 synthesis and 6.5% over it at placement, which adds 2,570 cells. Eight lanes is the end of the sizing parameter's
 range, so the planned sizes are corrected here to the measured placement
-counts: 42,500 cells a partition and 34,100 at the top, about 374,200
-placed cells in the block, against about 232,000 first planned. The
+counts of run ``clean-a594483``: 42,500 cells a partition and 34,100 at
+the top, about 374,200 placed cells in the block, against about 232,000
+first planned. The
 design is neither padded nor cut to meet the first estimate. With sixteen
 lanes the block came to about 467,000 placed cells.
 
