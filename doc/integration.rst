@@ -177,25 +177,27 @@ tables give the mean arrivals and the latency of each group of registers.
    pclk   100.0     73.3      58.4
    =====  ========  ========  ========
 
-.. table:: Register clock latency of clk through the hierarchy, run clean-1aacbcd
+.. table:: Register clock latency of clk through the hierarchy, run resume-9644a44
 
    ============================  ======  ==============  ==============  ==============  ==============
    Group                         Pins    SS early, ps    SS late, ps     FF early, ps    FF late, ps
    ============================  ======  ==============  ==============  ==============  ==============
-   Top flip-flops                4,489   644.2 to 696.2  736.2 to 786.0  395.7 to 433.8  449.6 to 488.3
-   Partitions, west column       9,872   645.0 to 724.6  735.2 to 827.5  396.1 to 464.7  452.4 to 528.1
-   Partitions, east column       9,872   670.1 to 749.7  763.6 to 855.8  417.3 to 485.8  476.2 to 551.9
-   Memories                      57      583.7 to 698.9  659.6 to 790.4  353.4 to 432.6  398.9 to 488.6
-   All registers                 44,034  583.7 to 749.7  659.6 to 855.8  353.4 to 485.8  398.9 to 551.9
+   Top flip-flops                4,489   552.9 to 599.1  626.7 to 681.5  340.6 to 378.8  385.0 to 429.7
+   Partitions, west column       9,872   560.4 to 623.2  645.0 to 717.6  347.0 to 411.8  396.5 to 470.1
+   Partitions, east column       9,872   557.5 to 620.2  641.8 to 714.4  344.7 to 409.5  393.9 to 467.5
+   Memories                      57      547.8 to 593.1  619.9 to 671.9  330.7 to 364.4  373.5 to 413.1
+   All registers                 44,034  547.8 to 625.2  619.9 to 719.8  330.7 to 413.5  373.5 to 471.9
    ============================  ======  ==============  ==============  ==============  ==============
 
 The partition rows count flip-flops only. The west column is ``u_slice0``
 and ``u_slice4``, the east column ``u_slice3`` and ``u_slice7``. Each
-partition's flip-flops spread over 92.2 ps at SS (75.6 ps at FF), and the
-two east columns are clocked about 25 ps after the two west columns. The spread over all registers is 196.2 ps at SS and
-153.0 ps at FF, against the 100 ps of the specification, section 6.1. This
-is an open item of run ``clean-1aacbcd`` and its parts are read in that
-run's record. ``pclk`` reaches its 86 registers between 91.6 and 108.6 ps
+partition's flip-flops spread over 72.3 ps at SS (73.3 ps at FF), and the
+columns are clocked within 6 ps of each other. The spread over all
+registers is 99.9 ps at SS and 98.4 ps at FF, against the 100 ps of the
+specification, section 6.1, with the budget of its section 6.2. In run
+``clean-1aacbcd`` it was 196.2 ps at SS, with the east columns 25 ps late
+and the partition memories clocked early.
+``pclk`` reaches its 86 registers between 91.6 and 108.6 ps
 at SS, a spread of 2.3 ps.
 
 5. Port budgets
