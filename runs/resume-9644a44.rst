@@ -155,3 +155,71 @@ repaired hold after it.
 
    Top, global route congestion of the tree-stage database. The partitions
    are abstracts and count as full.
+
+5. Top sign-off, flat timing and the project's checks
+=====================================================
+
+``signoff run signoff/xae_top.toml -j 8`` started once the top was
+finished. Setup at SS met, every clock check passed, and the design rules
+met their limits, so the pending row ``xae_top:electrical`` stood unused
+and failed the electrical check on its own. The one open timing item:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.009209 ns (at least 0), u_reset_ctrl/reset_pipe[2]$_DFF_P_/QN to
+        u_reset_ctrl/reset_pipe[3]$_DFF_P_/D; 1 of 12989 endpoints miss
+
+Equivalence, LVS, IR drop, crossings, routing, power, gate simulation,
+bench, coverage and mutants passed.
+
+Flat timing read both levels' sign-off netlists and extraction. Skew
+across the levels met its limit at both corners, in both modes:
+
+.. code-block:: text
+
+   Group                    Pins  Early min Early max   Late min  Late max    Spread
+   all registers           44034      547.8     625.2      619.9     719.8      99.9
+   flip-flops              43977      552.9     625.2      626.7     719.8      93.1
+   memories                   57      547.8     593.1      619.9     671.9      52.0
+   flip-flops top           4489      552.9     599.1      626.7     681.5      54.8
+   flip-flops u_slice0      4936      560.4     622.9      645.0     717.2      72.3
+   flip-flops u_slice3      4936      557.5     619.9      641.8     714.0      72.3
+
+.. table:: Flat timing, func mode
+
+   ===========================  ==================  ==================
+   Figure                       SS                  FF
+   ===========================  ==================  ==================
+   Setup                        -5.4 ps, 8 ep.      +227.5 ps
+   Hold                         +10.9 ps            -9.2 ps, 1 ep.
+   Worst crossing, setup        +110.5 ps           +364.7 ps
+   Worst crossing, hold         +47.6 ps            +17.5 ps
+   Register clock spread        99.9 ps             98.4 ps
+   ===========================  ==================  ==================
+
+The eight setup misses are ``u_score/pair_sum[33]`` in each partition and
+the hold miss the top's reset pipeline hop, both as the levels' own
+sign-off reads them. The partitions' flip-flops spread over 72.3 ps, the
+columns lie within 6 ps, and the top's flip-flops start 15 ps before the
+partitions' (their part is 10 ps), so the whole sits 0.1 ps inside the
+limit.
+
+``check_final`` passed: partition utilization 55.6%, channels 10.21 to
+10.37 um, outline 708.480 x 302.080 um (2.35:1), SLVT 2.7% of 408,106
+cells. The scan shift simulation passed on all 21 chains of the top, and
+the manufacturability count left 160.5 um of the top's trunk off M6-M7 in
+136 segments, against 220.3 um in run clean-1aacbcd.
+
+6. Not run or not read
+======================
+
+- The hook's hold buffers after the design repairs (commit b98f968) came
+  after this run and have not been run.
+- The partition outline from the growth of 1.16 (commit bec44ff) and
+  block pins in drawn metal (commit 6ef864e) came after this run.
+- The cause of the scan enable net's routed slew (344.1 ps, within the
+  limit on the global routes) was not read beyond its load and length.
+- The partition's output budgets were not changed. Their hold side (0 ps
+  at each end of a hop between partitions) is met twice, once by each
+  partition, and the hold buffers that the driving partition adds cost the
+  output setup misses.
