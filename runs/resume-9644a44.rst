@@ -199,10 +199,11 @@ across the levels met its limit at both corners, in both modes:
 
 The eight setup misses are ``u_score/pair_sum[33]`` in each partition and
 the hold miss the top's reset pipeline hop, both as the levels' own
-sign-off reads them. The partitions' flip-flops spread over 72.3 ps, the
-columns lie within 6 ps, and the top's flip-flops start 15 ps before the
-partitions' (their part is 10 ps), so the whole sits 0.1 ps inside the
-limit.
+sign-off reads them. The spread is the partitions' own: their value
+memories open it at 619.9 ps and their latest flip-flops close it at
+719.8 ps, with the columns within 6 ps of each other, and the top's
+registers lie inside it. The partition's own part is over its 70 ps, and
+the whole sits 0.1 ps inside the limit.
 
 ``check_final`` passed: partition utilization 55.6%, channels 10.21 to
 10.37 um, outline 708.480 x 302.080 um (2.35:1), SLVT 2.7% of 408,106
