@@ -170,7 +170,9 @@ and failed the electrical check on its own. The one open timing item:
         u_reset_ctrl/reset_pipe[3]$_DFF_P_/D; 1 of 12989 endpoints miss
 
 Equivalence, LVS, IR drop, crossings, routing, power, gate simulation,
-bench, coverage and mutants passed.
+bench, coverage and mutants passed. The top's DRC and its reserved-track
+DRC were still running when this record was written, so neither has a
+verdict here.
 
 Flat timing read both levels' sign-off netlists and extraction. Skew
 across the levels met its limit at both corners, in both modes:
