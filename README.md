@@ -70,7 +70,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | IR drop | 1% partition, 2% top | passes at both levels | `resume-9644a44` |
 | Power | | 43.0 mW for one partition (workload, TT) | `resume-9644a44` |
 | Gate simulation | every run | passes at both levels (24 runs each) | `resume-9644a44` |
-| Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `clean-a594483`, `make test` |
+| Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `resume-9644a44` |
 | Coverage | 90% lines and branches | partition 99.76% and 99.41%, top 99.89% and 99.75% | `make test` at 79c4e32 |
 
 ## Known weaknesses
