@@ -170,9 +170,10 @@ and failed the electrical check on its own. The one open timing item:
         u_reset_ctrl/reset_pipe[3]$_DFF_P_/D; 1 of 12989 endpoints miss
 
 Equivalence, LVS, IR drop, crossings, routing, power, gate simulation,
-bench, coverage and mutants passed. The top's DRC and its reserved-track
-DRC were still running when this record was written, so neither has a
-verdict here.
+bench, coverage, mutants and DRC passed (DRC in 49 min at 8 jobs). The
+run ended SIGNOFF FAIL (electrical, the stale row) and OPEN (slack, levels,
+record). The top's reserved-track DRC was still running when this record
+was written.
 
 Flat timing read both levels' sign-off netlists and extraction. Skew
 across the levels met its limit at both corners, in both modes:

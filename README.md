@@ -66,7 +66,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 114.9 um (partition) and 160.5 um (top) | `resume-9644a44` |
 | Reserved-track DRC | no marker | partition passes (`resume-9644a44`); top passes in `clean-1aacbcd` (3,158 dummy wires), not yet read in `resume-9644a44` | `resume-9644a44`, `clean-1aacbcd` |
 | Scan shift | every chain | passes, 8 chains (partition) and 21 chains (top) | `resume-9644a44` |
-| DRC, LVS | no error | partition DRC and LVS pass, top LVS passes (`resume-9644a44`); top DRC passes in `clean-1aacbcd`, not yet read in `resume-9644a44` | `resume-9644a44`, `clean-1aacbcd` |
+| DRC, LVS | no error | pass at both levels | `resume-9644a44` |
 | IR drop | 1% partition, 2% top | passes at both levels | `resume-9644a44` |
 | Power | | 43.0 mW for one partition (workload, TT) | `resume-9644a44` |
 | Gate simulation | every run | passes at both levels (24 runs each) | `resume-9644a44` |
