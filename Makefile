@@ -457,8 +457,8 @@ $(HANDOFF_LEVELS:%=$(HANDOFF)/%.done): $(HANDOFF)/%.done: $(HANDOFF)/stamps/%.sh
 	echo "$*  $(HANDOFF_COMMIT)" > $(HANDOFF)/run/$*_commit.txt
 	touch $@
 
-# Manifest: the commit that wrote each level's views, the run they come
-# from and the checksum of every file
+# Manifest: the run and its commit (as make signoff recorded it), the
+# commit that wrote each level's views, and the checksum of every file
 .PHONY: handoff
 handoff: $(HANDOFF_LEVELS:%=$(HANDOFF)/%.done)
 	@for level in $(HANDOFF_LEVELS); do for suffix in $(HANDOFF_FILES); do \
@@ -466,6 +466,7 @@ handoff: $(HANDOFF_LEVELS:%=$(HANDOFF)/%.done)
 	  done; done
 	{ echo "Arnprior-XAE hand-off views"; echo; \
 	  printf '%-10s %s\n' Run "$(HANDOFF_RUN)" Source "$(abspath $(HANDOFF_SOURCE))"; \
+	  printf '%-10s %s\n' "Run commit" "$$(cat $(HANDOFF_SOURCE)/signoff/commit.txt 2>/dev/null || echo 'not recorded')"; \
 	  while read level commit; do printf '%-10s %s (%s)\n' Commit $$commit $$level; done \
 	    < <(cat $(HANDOFF_LEVELS:%=$(HANDOFF)/run/%_commit.txt)); \
 	  echo; cd $(HANDOFF) && sha256sum $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/$(level),$(HANDOFF_FILES))); \

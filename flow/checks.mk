@@ -116,6 +116,7 @@ $(eval $(call verdict_rule,row_latency,))
 
 .PHONY: signoff
 signoff: $(addprefix $(VERDICT_DIR)/,$(SIGNOFF_CHECKS))
+	@git rev-parse HEAD > $(BUILD)/signoff/commit.txt
 	@cat $^ > $(VERDICTS)
 	@echo "Verdicts (build/signoff/verdicts.txt):"
 	@cat $(VERDICTS)
