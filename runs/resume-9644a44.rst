@@ -172,8 +172,7 @@ and failed the electrical check on its own. The one open timing item:
 Equivalence, LVS, IR drop, crossings, routing, power, gate simulation,
 bench, coverage, mutants and DRC passed (DRC in 49 min at 8 jobs). The
 run ended SIGNOFF FAIL (electrical, the stale row) and OPEN (slack, levels,
-record). The top's reserved-track DRC was still running when this record
-was written.
+record).
 
 Flat timing read both levels' sign-off netlists and extraction. Skew
 across the levels met its limit at both corners, in both modes:
@@ -214,7 +213,37 @@ cells. The scan shift simulation passed on all 21 chains of the top, and
 the manufacturability count left 160.5 um of the top's trunk off M6-M7 in
 136 segments, against 220.3 um in run clean-1aacbcd.
 
-6. Not run or not read
+``make handoff`` built the views of both levels from this run's build
+(``HANDOFF_FROM``), and the abstract check passed on both hand-off
+abstracts: every reserved M6 and M7 track open, every other track
+obstructed.
+
+6. Verdicts
+===========
+
+.. table:: Verdicts of ``make signoff`` (``build/signoff/verdicts.txt``)
+
+   ==============================  =================================================
+   Check                           Verdict
+   ==============================  =================================================
+   reset_xprop                     PASS
+   row_latency                     PASS, 11 cycles at worst
+   scan_shift_xae_slice            PASS, 8 chains
+   track_drc_xae_slice             PASS
+   manufacturability_xae_slice     FAIL, trunk off its layers 114.9 um
+   signoff_xae_slice               FAIL (clocks, a stale pending row), OPEN
+                                   (slack, electrical, record)
+   scan_shift_xae_top              PASS, 21 chains
+   check_final                     PASS
+   manufacturability_xae_top       FAIL, trunk off its layers 160.5 um
+   flat_timing                     FAIL, setup -5.4 ps at SS on 8 endpoints,
+                                   hold -9.2 ps at FF on 1; skew 99.9 ps passes
+   signoff_xae_top                 FAIL (electrical, a stale pending row), OPEN
+                                   (slack, levels, record)
+   track_drc_xae_top               PASS, 3,158 dummy wires
+   ==============================  =================================================
+
+7. Not run or not read
 ======================
 
 - The hook's hold buffers after the design repairs (commit b98f968) came

@@ -64,7 +64,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Skew across levels | 100 ps | 99.9 ps at SS, 98.4 ps at FF (flat timing); partition alone 92.9 ps against its 70 ps part | `resume-9644a44` |
 | Flat timing | no violation | setup -5.4 ps at SS on 8 endpoints (the partition register, in each copy); hold -9.2 ps at FF on 1 (the top's reset pipeline); every hop between the levels met | `resume-9644a44` |
 | Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 114.9 um (partition) and 160.5 um (top) | `resume-9644a44` |
-| Reserved-track DRC | no marker | partition passes (`resume-9644a44`); top passes in `clean-1aacbcd` (3,158 dummy wires), not yet read in `resume-9644a44` | `resume-9644a44`, `clean-1aacbcd` |
+| Reserved-track DRC | no marker | passes at both levels (3,158 dummy wires at the top) | `resume-9644a44` |
 | Scan shift | every chain | passes, 8 chains (partition) and 21 chains (top) | `resume-9644a44` |
 | DRC, LVS | no error | pass at both levels | `resume-9644a44` |
 | IR drop | 1% partition, 2% top | passes at both levels | `resume-9644a44` |
