@@ -123,6 +123,7 @@ make top-final       # top level to GDS, after the partition's views
 make signoff         # both levels to GDS, signoff at both levels, own checks
 make handoff         # hand-off views of both levels into build/handoff, with a manifest
 make handoff-route   # router trial across the hand-off abstracts (30 to 40 min)
+make pictures        # routed levels with their clock nets, and global route congestion
 ```
 
 `make handoff` takes both levels' final databases and sign-off's
