@@ -207,7 +207,99 @@ The incremental route of the new buffers moved other clock wires, and the
 insertion rose by about 70 ps with it. Balancing after routing is not the
 fix on its own; the tree has to be built so that the estimate holds.
 
-6. Not run or not read
+6. Long branch nets, runs s4 and s5
+===================================
+
+Runs s4 and s5 took the placed partition of run clean-d2ad4ae through the
+clock tree and global route at 6 threads, in a build folder of their own,
+with the changes below. Run clean-d2ad4ae itself met the partition's part
+at the tree stage (63.2 ps at SS) and missed it widely on the global
+routes (124.9 ps). Its latest registers were ``u_norm/first_query``, whose
+clock crosses one branch net of the normalizer's gated tree, 10 leaf
+buffers over 83 x 59 um. On that run's final database (its own extraction,
+SS, late arrival from the driver to the latest load of each clock net)
+only this net differs much from the tree stage's estimate:
+
+.. code-block:: text
+
+   Net                                     Loads  Span, um  Estimate  Routed
+   clknet_1_1__leaf_u_norm/first_clk          10     144.6   22.8 ps  53.9 ps
+   clknet_1_0__leaf_u_tile_loader/hold_clk     9     129.1   12.3 ps  27.4 ps
+   clknet_1_0__leaf_u_norm/third_clk          10     152.8   32.9 ps  46.4 ps
+   Nets of a span under 40 um (628, mean)      -         -    1.1 ps   1.6 ps
+
+Its registers' mean latencies on the final database run from 341.3 ps
+(the first state memory) to 434.5 ps (``u_norm/first_query[5]``), and all
+but 1% of them lie between 363.0 and 397.6 ps.
+
+.. table:: Changes of runs s4 and s5
+
+   ===================================================  ====  ====
+   Change                                               s4    s5
+   ===================================================  ====  ====
+   Tree builder's buffer distance 60 um                 yes   no
+   Memories never after the latest flip-flop            yes   yes
+   Branch nets over 60 um (width plus height) cut, one  no    yes
+   BUFx24 for each part, ahead of the balancing
+   Stage's repairs keep 20 ps of setup on the global    yes   yes
+   routes (hold repair included)
+   Fanout of every net at most 32 after the hold        yes   no
+   repair
+   Scan enable nets cut into groups of at most 32       no    yes
+   loads after the hold repair
+   ===================================================  ====  ====
+
+In the first tree of s4 every memory's tap, on its lowest level, came 19
+to 70 ps after the latest flip-flop, and the tree stage stopped the run at
+79.5 ps. The memories now go up the tree while they are late, and a
+memory that a delay buffer makes late takes it off again.
+
+.. table:: Partition skew, registers (flip-flops and memories), in ps
+
+   ==================  =============  =====  =====
+   Stage, corner       clean-d2ad4ae  s4     s5
+   ==================  =============  =====  =====
+   Tree stage, SS      63.2           64.2   62.5
+   Tree stage, FF      55.4           58.5   46.0
+   Global route, SS    124.9          126.4  81.2
+   Global route, FF    106.3          106.4  59.2
+   Flip-flops, GR, SS  98.2           96.0   56.9
+   ==================  =============  =====  =====
+
+The buffer distance left the normalizer's branch as it was, and s4's
+latest registers were again ``u_norm/first_query`` (493.2 ps). Cutting
+the branch nets took 76 buffers on 26 nets in s5. Its latest registers
+on the global routes are still behind the normalizer's gate
+(``u_norm/g_lane[3].first_lead``, 498.0 ps at SS), and its earliest the
+value memory (416.8 ps), so the part is still missed at SS by 11.2 ps
+there.
+
+The bound on every net's fanout in s4 put chains of BUFx2 buffers, each
+driving 32 loads at 170 ps of slew, on a select net of the normalizer:
+
+.. code-block:: text
+
+   26   44.1   54.2  114.8  675.0 ^ u_norm/place15232/Y (BUFx10_ASAP7_75t_L)
+   30   26.9  170.1   89.3  858.3 ^ fanout19092/Y (BUFx2_ASAP7_75t_L)
+   32   27.9  178.1  124.8  983.1 ^ fanout19091/Y (BUFx2_ASAP7_75t_L)
+   32   26.5  167.7  111.4 1094.4 ^ u_norm/fanout19090/Y (BUFx2_ASAP7_75t_L)
+
+and setup fell to -321.9 ps after the hook. Run s5 groups only the scan
+enable's nets instead (167 buffers), which hold still in the functional
+mode.
+
+.. table:: Global route stage
+
+   ================================  =============  =========  ========
+   Figure                            clean-d2ad4ae  s4         s5
+   ================================  =============  =========  ========
+   Extra iterations for overflow     11 of 30       10 of 30   12 of 30
+   Hold buffers, stage repair        407            64         2,583
+   Setup after the hook              -6.4 ps        -321.9 ps  -19.7 ps
+   Hold after the hook               0.0 ps         -2.2 ps    +0.5 ps
+   ================================  =============  =========  ========
+
+7. Not run or not read
 ======================
 
 - Run t1 used the partition views of run clean-1aacbcd, whose span is

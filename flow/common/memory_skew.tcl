@@ -191,19 +191,39 @@ proc remove_delays {iterm delays} {
 # breaks a bound (setup, read hold, or a clock ahead of the window) gets a
 # delay buffer, up to four, then goes down one level; either way it stays
 # there. One that breaks it on the lowest level goes back onto its leaf.
+# A memory clocked after the window's end takes its last delay buffer off
+# and stays there, or else goes up a level: in run s2 the delay buffers that
+# its input setup asked for put two state memories 40 to 55 ps after the
+# latest flip-flop. Setup that this leaves goes to the timing repair.
 set max_delays 4
 for {set pass 1} {$pass <= $skew_passes + $max_delays} {incr pass} {
   estimate_parasitics -placement
   set moved 0
   set updated {}
   foreach memory $memories {
-    lassign $memory name iterm tap levels level settled delays
+    lassign $memory name iterm tap levels level settled delays final
+    if {$final ne "" && $final} {
+      lappend updated $memory
+      continue
+    }
     lassign [memory_slacks $name] hold setup read_hold
     set arrival [memory_arrival $name/clk slow]
     puts [format "Memory %s pass %d: level %d and %d delays, clock %.1f ps, input hold %.1f setup %.1f, read hold %.1f" \
       $name $pass [expr {$level + 1}] [llength $delays] $arrival $hold $setup $read_hold]
+    set late [expr {$arrival > $memory_high}]
     set broken [expr {$setup < $setup_margin || $read_hold < $hold_margin || $arrival < $memory_low}]
-    if {$broken && [llength $delays] < $max_delays} {
+    set final 0
+    if {$late && [llength $delays] > 0} {
+      remove_delays $iterm [list [lindex $delays end]]
+      set delays [lrange $delays 0 end-1]
+      set final 1
+    } elseif {$late && $level < [llength $levels] - 1} {
+      incr level
+      hang_tap $tap [lindex $levels $level]
+    } elseif {$late} {
+      lappend updated [list $name $iterm $tap $levels $level $settled $delays 1]
+      continue
+    } elseif {$broken && [llength $delays] < $max_delays} {
       lappend delays [add_delay $name $iterm $tap [llength $delays]]
       set settled 1
     } elseif {$broken && $level == 0} {
@@ -230,7 +250,7 @@ for {set pass 1} {$pass <= $skew_passes + $max_delays} {incr pass} {
       lappend updated $memory
       continue
     }
-    lappend updated [list $name $iterm $tap $levels $level $settled $delays]
+    lappend updated [list $name $iterm $tap $levels $level $settled $delays $final]
     incr moved
   }
   set memories $updated

@@ -154,6 +154,84 @@ foreach net [$block getNets] {
 }
 puts "Clock: $lone registers on branch nets moved onto leaf buffers of their own"
 
+# A branch net of the tree whose loads lie far apart comes out much slower
+# once routed than the tree stage's estimate: in run clean-d2ad4ae one of
+# 10 leaf buffers over 83 x 59 um (245 um of M5 and M6) reached its far
+# load 42.9 ps after its driver on the estimate and 95.9 ps once routed,
+# and its registers were the partition's latest. The loads of each branch
+# net whose span (width plus height) passes XAE_BRANCH_SPAN um are split in
+# halves across their longer side until each part is within it, and each
+# part gets a buffer of its own at its centre, ahead of the balancing.
+proc branch_parts {loads limit} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $limit || [llength $loads] < 2} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [branch_parts [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [branch_parts [lrange $sorted $half end] $limit]]
+}
+set branch_cuts 0
+if {[info exists ::env(XAE_BRANCH_SPAN)] && $::env(XAE_BRANCH_SPAN) > 0} {
+  set branch_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    set branch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [string match clkload* [$inst getName]]} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+        set branch 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    if {$branch && [llength $loads] > 1} {
+      lappend branch_nets [list $net $loads]
+    }
+  }
+  foreach entry $branch_nets {
+    lassign $entry net loads
+    set parts [branch_parts $loads $::env(XAE_BRANCH_SPAN)]
+    if {[llength $parts] < 2} {
+      continue
+    }
+    set sta_pins {}
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+    }
+    foreach part $parts {
+      set x 0.0
+      set y 0.0
+      set pins {}
+      foreach load $part {
+        lassign $load iterm load_x load_y
+        set x [expr {$x + $load_x / [llength $part]}]
+        set y [expr {$y + $load_y / [llength $part]}]
+        lappend pins [dict get $sta_pins $iterm]
+      }
+      insert_buffer -buffer_cell $::env(XAE_BRANCH_BUFFER) -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list $x $y] -buffer_name clkbranch_$branch_cuts -net_name clkbranch_net_$branch_cuts
+      [[lindex [lindex $part 0] 0] getNet] setSigType CLOCK
+      incr branch_cuts
+    }
+    puts [format "Clock: branch %s of %d loads cut in %d" [$net getName] [llength $loads] [llength $parts]]
+  }
+}
+puts "Clock: $branch_cuts buffers on cut branches"
+
 # The partition's chain registers stand in a column at its east edge, and
 # the tree builder gave 20 of them one leaf 55 um tall. Its far registers
 # saw 138 ps of clock slew at TT in run clean-a594483, against 60 ps. A

@@ -16,6 +16,62 @@ puts "Design rules after hold repair: [sta::max_slew_violation_count] slew, [sta
 # repair at the flow's 20% margin), so this repair keeps a margin of its own
 set ::env(SLEW_MARGIN) $::env(XAE_GRT_SLEW_MARGIN)
 global_route -start_incremental
+
+# A scan enable net of many loads came out much slower once routed than on
+# the global routes (74 loads, 203.6 to 344.1 ps, run resume-9644a44). The
+# nets of the scan enable's buffer tree are cut into groups of at most
+# XAE_SCAN_ENABLE_FANOUT loads by location, each on a buffer of its own,
+# ahead of the design repair. The enable holds still in the functional mode.
+proc scan_enable_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [scan_enable_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [scan_enable_groups [lrange $sorted $half end] $limit]]
+}
+set enable_nets [get_nets [[[[ord::get_db_block] findBTerm scan_en] getNet] getName]]
+set enable_buffers 0
+while {[llength $enable_nets] > 0} {
+  set net [lindex $enable_nets 0]
+  set enable_nets [lrange $enable_nets 1 end]
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_property [$pin instance] liberty_cell]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+        lappend enable_nets [get_nets -of_objects $output]
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      lassign [$inst getLocation] x y
+      lappend loads [list $pin [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+  }
+  set groups [scan_enable_groups $loads $::env(XAE_SCAN_ENABLE_FANOUT)]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  foreach group $groups {
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+      set x [expr {$x + [lindex $load 1] / [llength $group]}]
+      set y [expr {$y + [lindex $load 2] / [llength $group]}]
+    }
+    insert_buffer -buffer_cell $::env(XAE_PORT_BUFFER) -net $net -load_pins [lmap load $group {lindex $load 0}] \
+      -location [list $x $y] -buffer_name scan_enable_$enable_buffers -net_name scan_enable_net_$enable_buffers
+    incr enable_buffers
+  }
+  puts "Scan enable: [get_full_name $net] of [llength $loads] loads cut in [llength $groups]"
+}
+puts "Scan enable: $enable_buffers buffers"
+
 repair_design_helper
 
 # Timing repair can take a port's own buffer away: it took the one on the

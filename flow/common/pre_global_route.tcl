@@ -16,6 +16,9 @@ if { [info exists ::env(XAE_GRT_LAYER_ADJUSTMENTS)] } {
   }
 }
 
+# The stage's timing repair keeps a setup margin for detailed routing
+set ::env(SETUP_SLACK_MARGIN) $::env(XAE_GRT_SETUP_MARGIN)
+
 # Trunk routed ahead of the other nets, where the level asks for it
 if {[info exists ::env(XAE_TRUNK_ROUTE)] && $::env(XAE_TRUNK_ROUTE)} {
   source $::env(XAE_FLOW)/common/trunk_route.tcl

@@ -130,6 +130,10 @@ export SKIP_CTS_REPAIR_TIMING  = 1
 # first-pass, against 60 ps: smaller clusters give shorter leaf nets.
 export CTS_CLUSTER_SIZE        = 20
 export CTS_CLUSTER_DIAMETER    = 30
+# Widest branch net of the tree, width plus height of its loads in um,
+# before it is cut (post_cts.tcl), and the buffer of each part
+export XAE_BRANCH_SPAN         = 60
+export XAE_BRANCH_BUFFER       = BUFx24_ASAP7_75t_L
 # Longest leaf, width plus height in um, before it is cut (post_cts.tcl)
 export XAE_LEAF_SPAN           = 40
 export PRE_GLOBAL_ROUTE_TCL    = $(XAE_FLOW)/common/pre_global_route.tcl
@@ -176,6 +180,20 @@ export POST_GLOBAL_ROUTE_TCL   = $(XAE_FLOW)/common/post_global_route.tcl
 export XAE_GRT_SLEW_MARGIN     = 35
 export XAE_PORT_BUFFER         = BUFx4_ASAP7_75t_R
 export XAE_HOLD_BUFFER         = BUFx2_ASAP7_75t_R
+
+# Setup slack that the stage's repairs keep on the global routes, in ps.
+# Hold repair there may use a path's setup slack down to this margin, and
+# detailed routing took up to 22 ps more: in run resume-9644a44 two hold
+# buffers on a broadcast register's net left bcast_out_data[202] at
+# -22.2 ps once routed.
+export XAE_GRT_SETUP_MARGIN    = 20
+
+# Loads of one scan enable net after global routing. One of 74 loads met
+# the slew limit on the global routes (203.6 ps) and came to 344.1 ps once
+# routed (run resume-9644a44). A bound on every net's fanout instead (run
+# s4) put chains of small buffers on a select net of the normalizer, and
+# setup fell to -321.9 ps on the global routes.
+export XAE_SCAN_ENABLE_FANOUT  = 32
 
 # The router's overflow iterations leave some segments of the clock nets
 # above the leaves below the clock layers, though its first pass keeps

@@ -185,6 +185,11 @@ export XAE_GRT_SLEW_MARGIN     = 35
 export XAE_PORT_BUFFER         = BUFx4_ASAP7_75t_R
 export XAE_HOLD_BUFFER         = BUFx2_ASAP7_75t_R
 
+# Setup margin of the stage's repairs and loads of one scan enable net, as
+# in the partition
+export XAE_GRT_SETUP_MARGIN    = 20
+export XAE_SCAN_ENABLE_FANOUT  = 32
+
 # The router's overflow iterations leave some segments of the clock nets
 # above the leaves below the clock layers, though its first pass keeps
 # them there. They are moved back onto those layers before detailed
