@@ -295,6 +295,7 @@ mode.
    ================================  =============  =========  ========
    Extra iterations for overflow     11 of 30       10 of 30   12 of 30
    Hold buffers, stage repair        407            64         2,583
+   Hold buffers in the database      2,618          -          3,260
    Setup after the hook              -6.4 ps        -321.9 ps  -19.7 ps
    Hold after the hook               0.0 ps         -2.2 ps    +0.5 ps
    ================================  =============  =========  ========
