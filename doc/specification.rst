@@ -479,8 +479,16 @@ its timing views, and the top places its own registers inside it.
 A memory clocked ahead of the registers that write it needs fewer hold
 buffers on its inputs, because the memory's hold time is 50 ps. Its clock
 may lead the partition's latest flip-flop by at most the partition's part
-less 15 ps, and trail its earliest flip-flop by no more. Input hold that
-this bound leaves is repaired by hold buffers at global routing.
+less 15 ps, and never comes after it. Input hold that this bound leaves is
+repaired by hold buffers at global routing, and input setup by timing
+repair.
+
+The tree stage times the tree on a placement estimate. A branch net whose
+loads lie far apart came out more than twice as slow once routed (22.8 ps
+estimated, 53.9 ps routed, over 83 x 59 um in run ``clean-d2ad4ae``), so
+every branch net wider than 60 um (width plus height of its loads) is cut
+into parts within it, each on a buffer of its own, before the tree is
+balanced.
 
 6.3 Resets
 ----------
