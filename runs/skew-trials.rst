@@ -300,6 +300,28 @@ mode.
    Hold after the hook               0.0 ps         -2.2 ps    +0.5 ps
    ================================  =============  =========  ========
 
+Run s5 then went through detailed routing (5 threads, 0 violations), the
+ECO (78 swaps, setup +6.2 ps and hold 0.0 ps on the flow's extraction)
+and the finish. On its final database and extraction, at the same
+measure as run clean-d2ad4ae's:
+
+.. table:: Partition skew on the final database, in ps
+
+   ==================  =============  =====
+   Figure              clean-d2ad4ae  s5
+   ==================  =============  =====
+   Registers, SS       105.0          75.0
+   Registers, FF       89.2           55.7
+   Flip-flops, SS      81.1           62.3
+   Memories, SS        16.0           23.8
+   ==================  =============  =====
+
+The part is met at FF and missed by 5.0 ps at SS. The latest registers
+are still behind the normalizer's gate (``u_norm/g_lane[3].first_lead``,
+481.0 ps late at SS) and the earliest the value memory (406.0 ps). With
+the 13 ps that the top added in run clean-d2ad4ae, the skew across the
+levels would come to about 88 ps at SS; no flat timing of s5 was run.
+
 7. Not run or not read
 ======================
 
