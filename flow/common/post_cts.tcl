@@ -237,7 +237,10 @@ puts "Clock: $branch_cuts buffers on cut branches"
 # saw 138 ps of clock slew at TT in run clean-a594483, against 60 ps. A
 # leaf whose registers span more than XAE_LEAF_SPAN (um, width plus
 # height) is cut along its long side into parts within it, each on a leaf
-# buffer of its own.
+# buffer of its own. The driver counts in the span too: at the top of run
+# clean-d2ad4ae a leaf driver stood 50 um from its eight encoder registers,
+# whose clock pins saw 128.4 ps of slew at TT. Such a leaf gets a buffer
+# among its registers even where they lie close together.
 set span_limit $::env(XAE_LEAF_SPAN)
 set split 0
 foreach net [$block getNets] {
@@ -268,13 +271,18 @@ foreach net [$block getNets] {
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $span_limit} {
+  lassign [$driver getLocation] driver_x driver_y
+  set reach_xs [concat $xs [ord::dbu_to_microns $driver_x]]
+  set reach_ys [concat $ys [ord::dbu_to_microns $driver_y]]
+  set reach [expr {[tcl::mathfunc::max {*}$reach_xs] - [tcl::mathfunc::min {*}$reach_xs] \
+                   + [tcl::mathfunc::max {*}$reach_ys] - [tcl::mathfunc::min {*}$reach_ys]}]
+  if {$reach <= $span_limit} {
     continue
   }
-  set parts [expr {int(ceil(($width + $height) / $span_limit))}]
+  set parts [expr {max(1, int(ceil(($width + $height) / $span_limit)))}]
   set axis [expr {$height > $width ? 2 : 1}]
   set low [tcl::mathfunc::min {*}[expr {$axis == 2 ? $ys : $xs}]]
-  set step [expr {max($width, $height) / $parts}]
+  set step [expr {max($width, $height, 0.001) / $parts}]
   set sta_pins {}
   foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
     dict set sta_pins [sta::sta_to_db_pin $pin] $pin
@@ -308,7 +316,8 @@ foreach net [$block getNets] {
     [[lindex [lindex $members 0] 0] getNet] setSigType CLOCK
     incr split
   }
-  puts [format "Clock: leaf %s of %d registers over %.1f x %.1f um cut in %d" [$net getName] $count $width $height $parts]
+  puts [format "Clock: leaf %s of %d registers over %.1f x %.1f um, %.1f um with its driver, cut in %d" \
+    [$net getName] $count $width $height $reach $parts]
 }
 puts "Clock: $split leaf buffers on cut leaves"
 
