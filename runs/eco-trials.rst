@@ -96,3 +96,46 @@ report, GDS) in a folder of its own, then ``signoff run`` on it:
 The last setup path is the one that the swaps could not reach, from
 ``row_out_ready`` to ``u_state_mem1`` ``addr_in[3]``.
 
+
+5. Hold repair on the routed top, run h1
+========================================
+
+The top of run clean-d2ad4ae met the global route stage's hold margin
+(15 ps) on the reset pipeline hop from ``u_reset_ctrl/reset_pipe[2]`` to
+``reset_pipe[3]`` and came to -3.7 ps at FF once routed, in the flow's
+extraction as in sign-off's. ``flow/common/hold_eco.tcl`` repairs such
+endpoints on the routed database: one BUFx2 for each 12 ps short of an
+8 ps margin at the endpoint's pin, while its setup slack covers 40 ps a
+buffer, then the new cells alone placed, the wires of the changed nets
+taken off, an incremental global route and a detailed route, fill again,
+and a check that fails on any unrouted net, routing violation, or worse
+setup, slew or hold.
+
+Run h1 ran it at 4 threads on a copy of that run's routed top. It chose one
+buffer for the one endpoint:
+
+.. code-block:: text
+
+   Hold ECO: u_reset_ctrl/reset_pipe[3]$_DFF_P_/D hold -3.7 ps, setup 961.7 ps, 1 buffers
+
+.. table:: Attempts of run h1
+
+   =======  ================================================  ====================================
+   Attempt  Result                                            Change after it
+   =======  ================================================  ====================================
+   1        Detailed route refused ``-bottom_routing_layer``  Routing layers set by
+            (``DRT-0509``)                                    ``set_routing_layers``
+   2        Full global route first, as the threshold-        Incremental global route alone
+            voltage ECO does: 877,377 violations at 30% of
+            the detailed route's first pass
+   3        268,674 violations at 10% of the first pass       Guides taken off every net but
+                                                              the three changed ones
+   4        Three guides, still 268,674 violations at 10%     Stopped
+   =======  ================================================  ====================================
+
+The stage's own detailed route of the same top found 992 violations at 10%
+of its first pass, routing every net from nothing, and ended at 0. The
+router here reads the database with its wires in place, and the markers
+lie on those wires, whose cause was not found. The stage stays off
+(``XAE_HOLD_ECO=0``) until it routes the changed nets alone; the report of
+the markers' types (``-output_drc`` after one iteration) was not read.

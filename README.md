@@ -12,31 +12,34 @@ hardened partitions (`xae_slice`, 64 queries each) sit under a top level
 (`xae_top`) that holds the position encoder, the APB registers and the stream
 ports. The block is built on ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 
-![Partition, final layout with its clock nets](runs/resume-9644a44/xae_slice_final.png)
+![Partition, final layout with its clock nets](runs/clean-d2ad4ae/xae_slice_clock.png)
 
 The block is **not signed off**. The latest `make signoff` is run
-`resume-9644a44` (`runs/resume-9644a44.rst`), of commit 9644a44, which
-started from the placed partition of run `clean-1aacbcd` and built every
-later stage, and the whole top, afresh. It carries a skew budget by level
-with checks at the tree stage and on the global routes, memory clocks
-bounded inside the partition's part, the top's column tree in a routing
-row of its own, and hold and slew repair on the global routes' final state.
+`clean-d2ad4ae` (`runs/clean-d2ad4ae.rst`): commit d2ad4ae built from a
+clean clone on an empty build folder, resumed once from its own stamps
+after the session that started it ended during the partition's global
+route. It is the first run in the outline of the measured growth (53.9%
+partition utilization) and with block pins in drawn metal.
 
-Skew across the levels now meets its 100 ps: 99.9 ps at SS and 98.4 ps
-at FF in the flat timing, against 196.2 ps in run `clean-1aacbcd`. The
-eight partition clock pins arrive together, and every clock check of both
-levels passes. The partition's own spread (92.9 ps) is over its 70 ps
-part, so the margin is 0.1 ps (`runs/skew-trials.rst`).
+The partition's sign-off leaves setup 2.4 ps short on one register path,
+and fails only on a pending row whose item now passes (the scan enable
+slew). Its outputs, hold and every electrical limit are met. At the top,
+setup is met, one hop of the reset pipeline misses hold by 3.7 ps at FF,
+and 21 encoder clock pins see 128.4 ps of slew at TT against 60 ps. Skew
+across the levels is 118.4 ps at SS against 100 ps, from the partition's
+own spread behind one branch net of the normalizer's gated tree. The clock
+trunk still leaves its layers in short jogs (81.9 um in the partition and
+117.0 um at the top). Every open item stands in `signoff/pending` with its
+figure.
 
-The partition's sign-off left setup on 23 of 546 outputs (-22.2 ps, hold
-buffers on the broadcast outputs) and on one register (-5.4 ps), and 24
-scan enable pins over the slew limit (344.1 ps). Hold at FF is met. At the
-top, setup is met, and one hop of the reset pipeline misses hold by 9.2 ps
-at FF. The clock trunk still leaves its layers in short jogs (114.9 um in
-the partition and 160.5 um at the top, `runs/trunk-sinks.rst`). Each
-level's sign-off ends FAIL because a pending row of an item that now
-passes still stood in the run's commit. Every open item stands in
-`signoff/pending` with its figure.
+Later commits take up each of these, each judged on a trial: branch nets
+of the partition's tree cut before the balancing (run s5: the partition's
+routed spread from 105.0 to 75.0 ps at SS, `runs/skew-trials.rst`), a
+leaf's driver counted in its span (the encoder leaves), 20 ps of setup
+kept by the global route stage's repairs, and the scan enable's nets in
+groups of 32. No full run has used them yet. A hold ECO on the routed
+database is written but stays off, because its detailed route does not
+yet keep to the changed nets (`runs/eco-trials.rst`).
 
 RTL freeze: commit `379e5af`, the eight-lane design. Each partition has
 eight INT8 lanes, one score every four cycles and 8,192 cycles a tile, and
@@ -51,27 +54,28 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 800 MHz (1.25 ns) | sign-off setup at SS -5.4 ps on 1 register and -22.2 ps on 23 of 546 outputs; hold met at FF (+7.7 ps) | `resume-9644a44` |
-| Core clock, top | 800 MHz (1.25 ns) | sign-off setup at SS met; hold -9.2 ps at FF on 1 endpoint (a hop of the reset pipeline) | `resume-9644a44` |
-| Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | sign-off bench, `resume-9644a44` |
-| Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `resume-9644a44` |
-| Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 42,384 placed, 46,378 final | `resume-9644a44` |
-| Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis, 34,280 placed, 37,082 final | `resume-9644a44` |
-| Outline | about 2.4:1; at most 21,830 um2 (partition) and 219,000 um2 (top) | 708.48 x 302.08 um, 2.35:1, 214,018 um2; partition 149.04 x 142.752 um, 21,276 um2 | `resume-9644a44` |
-| Partition utilization | 54% | 55.6%, within the script's band of 52 to 56% | `resume-9644a44` |
-| Channels | at most 12 um | 10.21 to 10.37 um | `resume-9644a44` |
-| SLVT share | at most 32% of cells | 2.7% of 408,106 cells, every copy counted | `resume-9644a44` |
-| Skew across levels | 100 ps | 99.9 ps at SS, 98.4 ps at FF (flat timing); partition alone 92.9 ps against its 70 ps part | `resume-9644a44` |
-| Flat timing | no violation | setup -5.4 ps at SS on 8 endpoints (the partition register, in each copy); hold -9.2 ps at FF on 1 (the top's reset pipeline); every hop between the levels met | `resume-9644a44` |
-| Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 114.9 um (partition) and 160.5 um (top) | `resume-9644a44` |
-| Reserved-track DRC | no marker | passes at both levels (3,158 dummy wires at the top) | `resume-9644a44` |
-| Scan shift | every chain | passes, 8 chains (partition) and 21 chains (top) | `resume-9644a44` |
-| DRC, LVS | no error | pass at both levels | `resume-9644a44` |
-| IR drop | 1% partition, 2% top | passes at both levels | `resume-9644a44` |
-| Power | | 43.0 mW for one partition (workload, TT) | `resume-9644a44` |
-| Gate simulation | every run | passes at both levels (24 runs each) | `resume-9644a44` |
-| Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `resume-9644a44` |
-| Coverage | 90% lines and branches | partition 99.76% and 99.41%, top 99.89% and 99.75% | `make test` at 79c4e32 |
+| Core clock, partition | 800 MHz (1.25 ns) | sign-off setup at SS -2.4 ps on 1 register path, outputs met; hold met at FF (+5.0 ps) | `clean-d2ad4ae` |
+| Core clock, top | 800 MHz (1.25 ns) | sign-off setup at SS met (+34.3 ps); hold -3.7 ps at FF on 1 endpoint (a hop of the reset pipeline) | `clean-d2ad4ae` |
+| Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | sign-off bench, `clean-d2ad4ae` |
+| Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-d2ad4ae` |
+| Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 43,005 placed, 46,075 final | `clean-d2ad4ae` |
+| Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis, 34,191 placed, 37,058 final | `clean-d2ad4ae` |
+| Outline | about 2.4:1; at most 21,830 um2 (partition) and 219,000 um2 (top) | 717.12 x 302.08 um, 2.37:1, 216,628 um2; partition 151.20 x 142.752 um, 21,584 um2 | `clean-d2ad4ae` |
+| Partition utilization | 54% | 53.9%, within the script's band of 52 to 56% | `clean-d2ad4ae` |
+| Channels | at most 12 um | 10.21 to 10.37 um | `clean-d2ad4ae` |
+| SLVT share | at most 32% of cells | 2.3% of 405,658 cells, every copy counted | `clean-d2ad4ae` |
+| Skew across levels | 100 ps | 118.4 ps at SS, 94.6 ps at FF (flat timing); partition alone 105.0 ps against its 70 ps part | `clean-d2ad4ae` |
+| Clock-pin slew at TT | 60 ps | partition met; top 128.4 ps on 21 encoder pins | `clean-d2ad4ae` |
+| Flat timing | no violation | setup met at SS (+9.6 ps); hold -3.7 ps at FF on 1 (the top's reset pipeline); every hop between the levels met | `clean-d2ad4ae` |
+| Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 81.9 um (partition) and 117.0 um (top) | `clean-d2ad4ae` |
+| Reserved-track DRC | no marker | passes on the partition (447 dummy wires) | `clean-d2ad4ae` |
+| Scan shift | every chain | passes, 8 chains (partition) and 21 chains (top) | `clean-d2ad4ae` |
+| DRC, LVS | no error | pass at both levels | `clean-d2ad4ae` |
+| IR drop | 1% partition, 2% top | passes at both levels | `clean-d2ad4ae` |
+| Power | | 42.9 mW for one partition (workload, TT) | `clean-d2ad4ae` |
+| Gate simulation | every run | passes at both levels (24 runs each) | `clean-d2ad4ae` |
+| Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `clean-d2ad4ae` |
+| Coverage | 90% lines and branches | partition 99.8% and 99.4%, top 99.89% and 99.75% | `clean-d2ad4ae` |
 
 ## Known weaknesses
 
@@ -106,8 +110,8 @@ These are open and listed so that nobody takes them as covered.
   every pin end 0.080 to 0.144 um apart (`runs/south-pins.rst`). Sign-off's
   DRC reads drawn metal and its LVS traces to the abstract's pins, so
   neither sees the gap. The platform copy now maps block pins to drawn
-  metal too (read back from that run's partition DEF, the `clk` pin joins
-  its wire), but no full run has been made with it.
+  metal too, and run `clean-d2ad4ae` is the first built with it, but the
+  joins in its GDS have not been read.
 
 ## Use
 
