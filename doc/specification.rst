@@ -603,7 +603,8 @@ height is chosen so that the top comes out at 2.4:1 (8.2), and is a whole
 number of reserved-track periods plus one tenth of a period, so the
 partition keeps the reserved M6 tracks in both the R0 and the MX copy. The
 outline below is derived from the eight-lane synthesis, run
-``synth-2f7cdd8``. No routed run has used it yet.
+``synth-2f7cdd8``. Run ``clean-d2ad4ae`` laid the partition out in it at
+53.9%, and its global route cleared the overflow in 11 of 30 iterations.
 
 .. table:: Partition outline
 
@@ -682,17 +683,20 @@ named.
    xae_slice, 8 lanes        39,689      42,512      52,960      27,000   54,000
    xae_slice, 8 lanes        39,689      42,384      46,168      27,000   54,000
    xae_slice, 8 lanes        39,689      42,384      46,378      27,000   54,000
+   xae_slice, 8 lanes        39,689      43,005      46,075      27,000   54,000
    xae_top (own), batch 4    34,271      38,809                  16,000   32,000
    xae_top (own), batch 2    31,524      34,094      45,346      16,000   32,000
    xae_top (own), batch 2    31,524      34,151      37,018      16,000   32,000
    xae_top (own), batch 2    31,524      34,280      37,082      16,000   32,000
+   xae_top (own), batch 2    31,524      34,191      37,058      16,000   32,000
    ========================  ==========  ==========  ==========  =======  =======
 
 The sixteen-lane and four-key rows are from run ``place-0534a8b``. The
 eight-lane and two-key rows are, in order, from runs ``clean-a594483``,
-``clean-1aacbcd`` and ``resume-9644a44``. The first two are a ``make
-signoff`` from a clean checkout, and the third took the placed partition
-of ``clean-1aacbcd`` and built the rest afresh. All give the synthesis
+``clean-1aacbcd``, ``resume-9644a44`` and ``clean-d2ad4ae``. All but the
+third are a ``make signoff`` from a clean checkout, and the third took the
+placed partition of ``clean-1aacbcd`` and built the rest afresh. Run
+``clean-d2ad4ae`` has the wider partition outline of section 8.1. All give the synthesis
 counts of runs ``synth-2f7cdd8`` and ``synth-cadba4a``. Placement counts
 include the placement stage's repair buffers, and final counts the clock
 tree, the hold buffers and every later repair. Taps, fillers and macros
@@ -701,21 +705,21 @@ their multipliers are about 14,400 cells at synthesis and the normalizer
 about 12,000.
 
 The following table gives the block's totals and what each level gains
-after placement in the three runs.
+after placement in the last four runs.
 
 .. table:: Block totals and growth after placement
 
-   ==================================  ==============  ==============  ==============
-   Figure                              clean-a594483   clean-1aacbcd   resume-9644a44
-   ==================================  ==============  ==============  ==============
-   Block, placed                       374,190         373,223         373,352
-   Block, final                        469,026         406,362         408,106
-   Partition, gain after placement     10,448          3,784           3,994
-   Partition, hold buffers (global     about 6,500     176             637
+   ==================================  ==============  ==============  ==============  ==============
+   Figure                              clean-a594483   clean-1aacbcd   resume-9644a44  clean-d2ad4ae
+   ==================================  ==============  ==============  ==============  ==============
+   Block, placed                       374,190         373,223         373,352         378,231
+   Block, final                        469,026         406,362         408,106         405,658
+   Partition, gain after placement     10,448          3,784           3,994           3,070
+   Partition, hold buffers (global     about 6,500     176             637             407
    route stage)
-   Top, gain after placement           11,252          2,867           2,802
-   Top, hold buffers (global route)    4,891           174             2,025
-   ==================================  ==============  ==============  ==============
+   Top, gain after placement           11,252          2,867           2,802           2,867
+   Top, hold buffers (global route)    4,891           174             2,025           2,012
+   ==================================  ==============  ==============  ==============  ==============
 
 Run ``slice-hold`` reads the cause of the hold buffers of run
 ``clean-a594483``, most of them on memory write data and scan hops, and

@@ -32,7 +32,8 @@ trunk still leaves its layers in short jogs (81.9 um in the partition and
 117.0 um at the top). Every open item stands in `signoff/pending` with its
 figure.
 
-Later commits take up each of these, each judged on a trial: branch nets
+Later commits take up the skew, the encoder slew and the setup margin,
+each judged on a trial: branch nets
 of the partition's tree cut before the balancing (run s5: the partition's
 routed spread from 105.0 to 75.0 ps at SS, `runs/skew-trials.rst`), a
 leaf's driver counted in its span (the encoder leaves), 20 ps of setup
