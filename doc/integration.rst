@@ -24,17 +24,17 @@ The macro is placed R0, with its long axis west to east. Inside it the
 partitions stand in two rows of four, the north row R0 and the south row
 MX, with the encoder strip to the west and the row merge strip to the east
 (Arnprior-XAE specification, section 8.2). The outline of run
-``clean-1aacbcd`` is as follows.
+``clean-d2ad4ae`` is as follows.
 
-.. table:: Outline, run clean-1aacbcd
+.. table:: Outline, run clean-d2ad4ae
 
    =========================  =====================
    Item                       Value
    =========================  =====================
-   Outline                    708.480 x 302.080 um
-   Die area                   214,018 um2
-   Aspect                     2.35:1
-   Partition outline          149.040 x 142.752 um
+   Outline                    717.120 x 302.080 um
+   Die area                   216,628 um2
+   Aspect                     2.37:1
+   Partition outline          151.200 x 142.752 um
    Channels                   10.21 to 10.37 um
    Routing layers             M2 to M7
    Supply layers              M8, M9 (pins on M9)
@@ -46,11 +46,11 @@ MX, with the encoder strip to the west and the row merge strip to the east
 Signal pins are on the west, east and north edges. West and east pins are
 on M6, 0.192 um deep and 0.032 um wide, each centred on an M6 track of the
 block. North pins are on M5, 0.192 um deep and 0.024 um wide. No pin lies
-on a reserved track. The next table gives the pins of run ``clean-1aacbcd``
+on a reserved track. The next table gives the pins of run ``clean-d2ad4ae``
 by edge, with the span of their centres along the edge (y on the west and
 east edges, x on the north edge).
 
-.. table:: Pins by edge, run clean-1aacbcd
+.. table:: Pins by edge, run clean-d2ad4ae
 
    ======  =====  ===================================  ====  ==================
    Edge    Layer  Ports                                Pins  Span, um
@@ -68,8 +68,8 @@ east edges, x on the north edge).
    North   M5     ``rst_n``, ``test_mode``,            3     32.028 to 32.748
                   ``scan_en``
    North   M5     ``scan_in``                          21    33.084 to 40.284
-   North   M5     ``scan_out``                         21    40.668 to 705.612
-   North   M5     ``clk``                              1     353.916
+   North   M5     ``scan_out``                         21    40.668 to 714.252
+   North   M5     ``clk``                              1     358.236
    ======  =====  ===================================  ====  ==================
 
 The exact position of every pin is in the hand-off abstract (section 9).
