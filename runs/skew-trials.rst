@@ -322,6 +322,19 @@ are still behind the normalizer's gate (``u_norm/g_lane[3].first_lead``,
 the 13 ps that the top added in run clean-d2ad4ae, the skew across the
 levels would come to about 88 ps at SS; no flat timing of s5 was run.
 
+Runs t2 and t3 took the placed top of run clean-d2ad4ae, on that run's
+partition views, through the tree stage (t2 and t3) and the global route
+(t2) at 4 threads. Run t2 has the files of commit a7d75bb: the scan enable
+grouping cut the top's enable nets with 150 buffers, and after the hook
+setup was +4.5 ps and hold +2.7 ps (+1.1 and +2.7 ps in run
+clean-d2ad4ae). Run t3 adds the leaf cut that counts a leaf's driver (commit
+69c21c7). It cut the three encoder leaves whose buffers stood 61 to 68 um
+from their registers (with the registers, width plus height), each on one
+buffer among them, and left the partition clock pins 2.0 ps apart at SS.
+On the placement estimate at SS the worst encoder clock-pin slew fell from
+55.3 ps (``u_penc/inputs[4][1]``, 128.4 ps at TT once routed in run
+clean-d2ad4ae) to 35.0 ps. Neither was routed.
+
 7. Not run or not read
 ======================
 
