@@ -70,6 +70,13 @@ count. A dash marks a figure that the stage does not give.
    t1               xae_top    Detailed    +1.9     -           0.0       0         0    trunk off layers 157.1 um
    resume-9644a44   xae_slice  Sign-off    -22.2    -           +7.7      0         0    46,378 cells, skew 92.9 ps
    resume-9644a44   xae_top    Sign-off    met      0.0         -9.2      0         0    37,082 cells, flat skew 99.9 ps
+   clean-d2ad4ae    xae_slice  Sign-off    -2.4     -           +5.0      0         0    46,075 cells, skew 105.0 ps
+   clean-d2ad4ae    xae_top    Sign-off    +34.3    0.0         -3.7      0         0    37,058 cells, flat skew 118.4 ps
+   s4               xae_slice  Global rt.  -321.9   -           -2.2      0         -    fanout bound; skew 126.4 ps
+   s5               xae_slice  Detailed    +6.2     -           0.0       0         0    branch cut; skew 81.2 ps (GR), 75.0 ps
+   t2               xae_top    Global rt.  +4.5     -           +2.7      0         -    scan enable groups, 150 buffers
+   t3               xae_top    Clock tree  -        -           -         -         -    leaf cut with its driver
+   h1               xae_top    ECO         -        -           -3.7      -         -    hold ECO stopped in detailed route
    ===============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
@@ -84,7 +91,9 @@ The records of the runs that decided something are ``slice-place.rst``,
 ``grt-bands.rst``, ``slice-hold.rst``, ``trunk-layers.rst``,
 ``top-clock.rst``, ``clean-a594483.rst``, ``trial-cebcff9.rst``,
 ``top-scan.rst``, ``clean-1aacbcd.rst``, ``skew-trials.rst`` (runs ``s1`` to
-``s3`` and ``t1``), ``trunk-sinks.rst`` and ``resume-9644a44.rst``. Figures
+``s3``, ``t1``, ``s4``, ``s5``, ``t2`` and ``t3``), ``trunk-sinks.rst``,
+``resume-9644a44.rst``, ``clean-d2ad4ae.rst`` and ``eco-trials.rst`` (run
+``h1``). Figures
 of the ``first-pass``, ``eco-trials``, ``clean-*``, ``resume-*`` and
 ``trial-cebcff9`` sign-off rows are sign-off's (SS setup,
 FF hold, extracted); the other ``trial-*`` rows give the flow's own
@@ -101,7 +110,10 @@ figures are after a global route with the stage's settings but before its
 repairs, timed again with the flow SDC. Runs ``s1`` and ``t1`` give
 setup and hold at the end of the global route stage on its own parasitics
 (``t1``'s detailed route was not timed), and ``s2`` and ``s3`` were judged
-by the skew report alone.
+by the skew report alone. Runs ``s4`` and ``t2`` give setup and hold at
+the end of the global route stage, and ``s5`` after its ECO on the flow's
+own extraction, with the skew on the global routes and on its final
+database.
 Run ``topclock-grt`` is the global route stage on the tree of
 ``topclock-2``, with setup at the end of its setup repair and hold where its
 hold repair was stopped, as its log gives them.
