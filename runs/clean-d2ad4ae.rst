@@ -21,7 +21,8 @@ was running, after synthesis, floorplan, placement and the clock tree
 (11:31 to 11:49). The same command was given again in the same clone and
 build folder the next day. The stamps of those four stages held, so the run
 went on from the global route and built everything after it, the whole top
-included, without other restarts. The clone has no ``../shared``, so the
+included, without other restarts (12:29 to 17:08, the top's reserved-track
+DRC last). The clone has no ``../shared``, so the
 sign-off command's lock check had nothing to compare (N/A).
 
 2. Partition
@@ -197,6 +198,7 @@ sets, plus about 13 ps between the partitions and the top.
    scan_shift, top                 PASS     21 chains (16 of 2,468, 4 of 1,121 to 1,123,
                                             1 of 86)
    track_drc, partition            PASS     447 dummy wires
+   track_drc, top                  PASS     3,185 dummy wires
    ==============================  =======  =================================================
 
 7. What followed

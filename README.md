@@ -69,7 +69,7 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Clock-pin slew at TT | 60 ps | partition met; top 128.4 ps on 21 encoder pins | `clean-d2ad4ae` |
 | Flat timing | no violation | setup met at SS (+9.6 ps); hold -3.7 ps at FF on 1 (the top's reset pipeline); every hop between the levels met | `clean-d2ad4ae` |
 | Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 81.9 um (partition) and 117.0 um (top) | `clean-d2ad4ae` |
-| Reserved-track DRC | no marker | passes on the partition (447 dummy wires) | `clean-d2ad4ae` |
+| Reserved-track DRC | no marker | passes at both levels (447 and 3,185 dummy wires) | `clean-d2ad4ae` |
 | Scan shift | every chain | passes, 8 chains (partition) and 21 chains (top) | `clean-d2ad4ae` |
 | DRC, LVS | no error | pass at both levels | `clean-d2ad4ae` |
 | IR drop | 1% partition, 2% top | passes at both levels | `clean-d2ad4ae` |
