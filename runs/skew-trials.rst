@@ -322,6 +322,17 @@ are still behind the normalizer's gate (``u_norm/g_lane[3].first_lead``,
 the 13 ps that the top added in run clean-d2ad4ae, the skew across the
 levels would come to about 88 ps at SS; no flat timing of s5 was run.
 
+The partition sign-off's slack, clocks and electrical checks alone
+(``--only``) on s5's final database: clocks pass, electrical passes but
+for the stale pending row of its commit, hold is met (+8.0 ps at FF), and
+setup misses by 18.9 ps on 8 endpoints, all on the path from
+``row_out_ready`` into ``u_state_mem0`` ``addr_in`` (-2.4 ps on 1 in run
+clean-d2ad4ae). That memory's tap stands 65 ps ahead of the latest
+flip-flop, and its input setup was +48.9 ps on the tree stage's estimate.
+The ECO's own extraction read +6.2 ps after its swaps, so the flow and
+sign-off differ by about 25 ps on this input path, which was not read
+further.
+
 Runs t2 and t3 took the placed top of run clean-d2ad4ae, on that run's
 partition views, through the tree stage (t2 and t3) and the global route
 (t2) at 4 threads. Run t2 has the files of commit a7d75bb: the scan enable
