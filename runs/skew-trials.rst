@@ -328,10 +328,11 @@ for the stale pending row of its commit, hold is met (+8.0 ps at FF), and
 setup misses by 18.9 ps on 8 endpoints, all on the path from
 ``row_out_ready`` into ``u_state_mem0`` ``addr_in`` (-2.4 ps on 1 in run
 clean-d2ad4ae). That memory's tap stands 65 ps ahead of the latest
-flip-flop, and its input setup was +48.9 ps on the tree stage's estimate.
-The ECO's own extraction read +6.2 ps after its swaps, so the flow and
-sign-off differ by about 25 ps on this input path, which was not read
-further.
+flip-flop on the final database. In run clean-d2ad4ae its input setup
+read +48.9 ps at the tree stage; s5's tree-stage log was lost to a stopped
+rerun of the stage. The ECO's own extraction read +6.2 ps after its
+swaps, so the flow and sign-off differ by about 25 ps on this input path,
+which was not read further.
 
 Runs t2 and t3 took the placed top of run clean-d2ad4ae, on that run's
 partition views, through the tree stage (t2 and t3) and the global route
