@@ -331,8 +331,13 @@ clean-d2ad4ae). That memory's tap stands 65 ps ahead of the latest
 flip-flop on the final database. In run clean-d2ad4ae its input setup
 read +48.9 ps at the tree stage; s5's tree-stage log was lost to a stopped
 rerun of the stage. The ECO's own extraction read +6.2 ps after its
-swaps, so the flow and sign-off differ by about 25 ps on this input path,
-which was not read further.
+swaps, so the flow and sign-off differ by about 25 ps on this input path.
+The ECO again on s5's routed database with a margin of 30 ps in place of
+15 made 212 swaps in place of 78 and left the flow's worst setup at the
+same +6.2 ps, so a larger margin does not reach this path. In sign-off's
+report it runs through a BUFx10 driving 32.5 fF (126.9 ps in the next
+gate) and a BUFx2 driving 18.2 fF of wire to the memory's address pin
+(113.5 ps), which the swaps cannot change.
 
 Runs t2 and t3 took the placed top of run clean-d2ad4ae, on that run's
 partition views, through the tree stage (t2 and t3) and the global route
