@@ -89,7 +89,34 @@ manufactured as metal decides whether these are opens. If it is not, the
 partition's GDS must carry its pin shapes on datatype 0 as well, and the
 M5 and M6 rules must be run again with them.
 
-5. Not run
+5. Run clean-d2ad4ae
+====================
+
+Run clean-d2ad4ae is the first with block pins in drawn metal in the
+platform copy. The same script on its top GDS:
+
+.. code-block:: text
+
+   $PYTHON_EXE flow/signoff/pin_tips.py --gds <clean-d2ad4ae>/xae_top/results/asap7/xae_top/base/6_final.gds
+
+   Pins: 56 M5 pins on 8 partition copies
+     joined in drawn M5                              56
+     Nearest drawn M5 on a track beside a pin        1.135 um
+     Nearest M5 pin shapes on a track beside a pin   none within 2.0 um
+   M5 rules, drawn: 16 markers near the pins, 18 at clipped window borders
+     M5.S.5          16
+   FAIL: 32 M5 markers at the south pins
+
+Every wire into a south pin now joins it in drawn metal (56 apart in run
+clean-1aacbcd). The script fails on 16 markers of M5.S.5, the shortest
+parallel run (44 nm) of two M5 on adjacent tracks: one pair in each
+partition copy at the same pin, two shapes 24 nm apart that overlap by
+22 nm, at x = 114.9, 276.5, 438.0 and 599.6 um and y = 144.8 and 157.9 um.
+Sign-off's DRC of the same top lists 696 M5.S.5 markers in the windows
+that it ran and counts M5.S.5 among the rules that stock blocks break too,
+which it does not judge. Which two shapes form the pair was not read.
+
+6. Not run
 ==========
 
 The full kit deck was not run on the windows, only its M5 section and the

@@ -106,13 +106,14 @@ These are open and listed so that nobody takes them as covered.
   how both levels were routed (nothing within 1.125 um in run
   `clean-1aacbcd`, `runs/south-pins.rst`), and the kit deck's M5.S.3 and
   M5.S.4, grown along the tracks, cannot flag such a pair.
-- In run `clean-1aacbcd` the partitions' pins are in the GDS on the pin
-  datatype only, so in drawn metal the top's and the partition's wires into
-  every pin end 0.080 to 0.144 um apart (`runs/south-pins.rst`). Sign-off's
-  DRC reads drawn metal and its LVS traces to the abstract's pins, so
-  neither sees the gap. The platform copy now maps block pins to drawn
-  metal too, and run `clean-d2ad4ae` is the first built with it, but the
-  joins in its GDS have not been read.
+- The platform copy maps block pins to drawn metal, and in run
+  `clean-d2ad4ae` every wire into a partition's south pin joins it in
+  drawn M5 (in run `clean-1aacbcd` all 56 stopped 0.080 to 0.144 um short).
+  The pin script then finds 16 markers of M5.S.5 (two M5 on adjacent
+  tracks that run side by side for 22 nm), one pair at the same pin of
+  each copy. Sign-off counts M5.S.5 among the rules that stock blocks break
+  too and does not judge it; the pair's shapes were not read
+  (`runs/south-pins.rst`).
 
 ## Use
 
