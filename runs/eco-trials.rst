@@ -134,8 +134,12 @@ buffer for the one endpoint:
    =======  ================================================  ====================================
 
 The stage's own detailed route of the same top found 992 violations at 10%
-of its first pass, routing every net from nothing, and ended at 0. The
-router here reads the database with its wires in place, and the markers
-lie on those wires, whose cause was not found. The stage stays off
-(``XAE_HOLD_ECO=0``) until it routes the changed nets alone; the report of
-the markers' types (``-output_drc`` after one iteration) was not read.
+of its first pass, routing every net from nothing, and ended at 0. A
+detailed route of the same routed top in a session that changed nothing
+(the database read, the routing layers set, one pass) kept the stage's
+363,500 guides and found 89 violations at a fifth of its pass. The markers
+therefore come from the ECO session's own steps ahead of the detailed
+route (extraction, fillers taken out, cells locked, the incremental global
+route), not from reading the routed wires; which step was not found. The
+stage stays off (``XAE_HOLD_ECO=0``) until it routes the changed nets
+alone.
