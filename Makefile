@@ -269,7 +269,7 @@ BACK_END_CTS   = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/ba
 BACK_END_ROUTE = flow/common/pre_global_route.tcl flow/common/padding.tcl flow/common/trunk_route.tcl \
                  flow/common/clock_guides.tcl flow/common/post_global_route.tcl flow/common/report_skew.tcl
 BACK_END_FINAL = flow/common/pre_final_report.tcl
-BACK_END_ECO   = flow/common/eco.tcl flow/common/hold_eco.tcl
+BACK_END_ECO   = flow/common/eco.tcl flow/common/routed_eco.tcl
 
 # ECO setup margin in ps: on the first pass's routed partition, sign-off's
 # slow-corner setup read 9 ps worse than the flow's own extraction. Slew
@@ -277,7 +277,6 @@ BACK_END_ECO   = flow/common/eco.tcl flow/common/hold_eco.tcl
 # pipeline hop met the global route stage's 15 ps and came to -3.7 ps at FF
 # once routed (run clean-d2ad4ae).
 XAE_ECO_MARGINS = XAE_ECO_SETUP_MARGIN=15 XAE_ECO_SLEW_MARGIN=10 XAE_ECO_HOLD_MARGIN=8
-XAE_HOLD_ECO   ?= 0
 
 # $(call back_end,LEVEL) defines the stamps and stages after placement
 define back_end
@@ -288,7 +287,7 @@ $(BUILD)/$(1)/stamps/route.sha: FORCE
 $(BUILD)/$(1)/stamps/final.sha: FORCE
 	$$(call stamp,$(BACK_END_FINAL),,flow/$(1)/config.mk,Finishing)
 $(BUILD)/$(1)/stamps/eco.sha: FORCE
-	$$(call stamp,$(BACK_END_ECO),$$(XAE_SDC_$(1)) $(XAE_ECO_MARGINS) XAE_HOLD_ECO=$(XAE_HOLD_ECO))
+	$$(call stamp,$(BACK_END_ECO),$$(XAE_SDC_$(1)) $(XAE_ECO_MARGINS))
 
 $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/stamps/cts.sha $(BUILD)/$(1)/place.done
 	$$(call orfs,$(1),do-cts,cts)
@@ -303,14 +302,12 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/grt.done
 	$$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
 	touch $$@
 
-# Last setup repair on the routed database, by threshold-voltage swaps
-# alone, on extracted parasitics (flow/common/eco.tcl). The router's own
-# database is kept as 5_route_routed.odb, and each ECO starts from it.
-# Hold repair by buffers with an incremental route (flow/common/hold_eco.tcl)
-# follows with XAE_HOLD_ECO=1. It stays off: on the top of run
-# clean-d2ad4ae its detailed route found 268,674 violations a tenth of the
-# way through its first pass, over wires that the stage's own route had
-# left clean (runs/eco-trials.rst).
+# Last repairs on the routed database. Threshold-voltage swaps for setup
+# first, on extracted parasitics, which change no wire
+# (flow/common/eco.tcl). Then cell sizing for setup and delay buffers for
+# hold, with the changed nets alone routed again, on the same parasitics
+# (flow/common/routed_eco.tcl). The router's own database is kept as
+# 5_route_routed.odb, and each ECO starts from it.
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/stamps/eco.sha $(BUILD)/$(1)/route.done
 	cd $(BUILD)/$(1)/results/asap7/$(1)/base && \
 	  { [ 5_route_routed.odb -nt $(BUILD)/$(1)/route.done ] || cp 5_route.odb 5_route_routed.odb; }
@@ -319,11 +316,10 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/stamps/eco.sha $(BUILD)/$(1)/route.done
 	XAE_FAST_LIBS="$$$$($$(call orfs_var,$(1),FAST_LIB_FILES))" \
 	PRE_FINAL_REPORT_TCL="$$$$($$(call orfs_var,$(1),PRE_FINAL_REPORT_TCL))" \
 	XAE_ECO_IN=$(BUILD)/$(1)/results/asap7/$(1)/base/5_route_routed.odb \
-	XAE_ECO_OUT=$(BUILD)/$(1)/results/asap7/$(1)/base/$(if $(filter 1,$(XAE_HOLD_ECO)),5_route_vt.odb,5_route.odb) \
+	XAE_ECO_OUT=$(BUILD)/$(1)/results/asap7/$(1)/base/5_route_vt.odb \
 	XAE_ECO_WORK=$(BUILD)/$(1)/eco XAE_SDC=$$(XAE_SDC_$(1)) PLATFORM_DIR=$(PLATFORM_COPY) \
 	$(XAE_ECO_MARGINS) \
 	$$(call openroad_run,$(1),flow/common/eco.tcl,eco)
-	$(if $(filter 1,$(XAE_HOLD_ECO)),,echo "Hold ECO off (XAE_HOLD_ECO)"; exit 0;) \
 	XAE_SLOW_LIBS="$$$$($$(call orfs_var,$(1),SLOW_LIB_FILES))" \
 	XAE_FAST_LIBS="$$$$($$(call orfs_var,$(1),FAST_LIB_FILES))" \
 	PRE_FINAL_REPORT_TCL="$$$$($$(call orfs_var,$(1),PRE_FINAL_REPORT_TCL))" \
@@ -333,10 +329,11 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/stamps/eco.sha $(BUILD)/$(1)/route.done
 	MIN_CLK_ROUTING_LAYER="$$$$($$(call orfs_var,$(1),MIN_CLK_ROUTING_LAYER))" \
 	XAE_HOLD_BUFFER="$$$$($$(call orfs_var,$(1),XAE_HOLD_BUFFER))" \
 	XAE_ECO_IN=$(BUILD)/$(1)/results/asap7/$(1)/base/5_route_vt.odb \
+	XAE_ECO_SPEF=$(BUILD)/$(1)/eco/eco.spef \
 	XAE_ECO_OUT=$(BUILD)/$(1)/results/asap7/$(1)/base/5_route.odb \
 	XAE_ECO_WORK=$(BUILD)/$(1)/eco XAE_SDC=$$(XAE_SDC_$(1)) PLATFORM_DIR=$(PLATFORM_COPY) \
 	$(XAE_ECO_MARGINS) \
-	$$(call openroad_run,$(1),flow/common/hold_eco.tcl,hold_eco)
+	$$(call openroad_run,$(1),flow/common/routed_eco.tcl,routed_eco)
 	touch $$@
 
 # Density fill, extraction, final report and GDS

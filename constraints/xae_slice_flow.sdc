@@ -36,4 +36,11 @@ set_output_delay {*}$outside -min 0   [get_ports scan_out[*]]
 # clean-1175498, which ended at -11.9 ps at FF on 53 write-data pins after
 # the flow's 15 ps margin. The flow repairs the memory inputs to 20 ps more
 # uncertainty than sign-off's 8 ps.
-set_clock_uncertainty -hold 28 [get_pins */u_macro/clk]
+#
+# An uncertainty on a pin replaces the clock's own there for both checks, so
+# the setup value is set again. With the hold value alone the memory inputs
+# had no setup uncertainty in the flow, and in run clean-d2ad4ae a state
+# memory's address met by 35.6 ps in the flow and missed by 2.4 ps at
+# sign-off.
+set_clock_uncertainty -setup 38 [get_pins */u_macro/clk]
+set_clock_uncertainty -hold  28 [get_pins */u_macro/clk]

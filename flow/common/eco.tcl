@@ -19,9 +19,6 @@ foreach corner $corners {
 }
 read_db $::env(XAE_ECO_IN)
 
-set ::clock_tree_built 1
-read_sdc $::env(XAE_SDC)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(PRE_FINAL_REPORT_TCL)] && $::env(PRE_FINAL_REPORT_TCL) != ""} {
   source $::env(PRE_FINAL_REPORT_TCL)
@@ -37,6 +34,13 @@ write_spef $::env(XAE_ECO_WORK)/eco.spef
 foreach corner $corners {
   read_spef -corner $corner $::env(XAE_ECO_WORK)/eco.spef
 }
+
+# The port budgets refer to the register nearest the mean clock arrival,
+# which the constraints find when they are read, so they are read on the
+# routed parasitics, as sign-off reads them
+set ::clock_tree_built 1
+read_sdc $::env(XAE_SDC)
+set_propagated_clock [all_clocks]
 puts "ECO: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -1,0 +1,242 @@
+# ----------------------------------------------------------------------------
+# routed_eco.tcl  Setup sizing and hold buffers on the routed database
+# ----------------------------------------------------------------------------
+
+# Paths that the threshold-voltage swaps leave short of setup get larger
+# cells, and endpoints short of hold get delay buffers at their pins. Only
+# the resized and new cells are placed, only the nets whose pins changed
+# are routed again, and the stage fails if setup, slew, hold or routing
+# come out worse. Margins by XAE_ECO_SETUP_MARGIN and XAE_ECO_HOLD_MARGIN
+# (ps).
+
+set corners {slow fast}
+define_corners {*}$corners
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach corner $corners {
+  foreach lib $::env(XAE_[string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(XAE_ECO_IN)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(PRE_FINAL_REPORT_TCL)] && $::env(PRE_FINAL_REPORT_TCL) != ""} {
+  source $::env(PRE_FINAL_REPORT_TCL)
+}
+
+# Extraction rewrites the routed wires of the database that it runs on, and
+# a detailed route over them finds hundreds of thousands of violations
+# (268,723 a tenth of the way through the top of run clean-d2ad4ae, 89 on
+# the same database without it, runs/eco-trials.rst). The parasitics come
+# from the threshold-voltage ECO's extraction of the same wires, and this
+# session extracts only after its database is written.
+foreach corner $corners {
+  read_spef -corner $corner $::env(XAE_ECO_SPEF)
+}
+
+# The port budgets refer to the register nearest the mean clock arrival,
+# which the constraints find when they are read, so they are read on the
+# routed parasitics, as sign-off reads them
+set ::clock_tree_built 1
+read_sdc $::env(XAE_SDC)
+set_propagated_clock [all_clocks]
+set setup_margin $::env(XAE_ECO_SETUP_MARGIN)
+set hold_margin $::env(XAE_ECO_HOLD_MARGIN)
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_before [sta::max_slew_violation_count]
+puts "Routed ECO: before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+if {$setup_before >= $setup_margin && $hold_before >= $hold_margin} {
+  puts "Routed ECO: setup and hold within their margins, database unchanged"
+  file copy -force $::env(XAE_ECO_IN) $::env(XAE_ECO_OUT)
+  exit
+}
+
+# Every placed cell is held, and only the cells that this session resizes
+# or adds are let go before legalization. The global router keeps the
+# routed nets and routes only those whose pins change.
+set block [ord::get_db_block]
+remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# ============================================================================
+# Setup
+# ============================================================================
+
+# Delay cells and clock cells keep their size
+foreach inst [$block getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+if {$setup_before < $setup_margin} {
+  repair_timing -setup -sequence sizeup -setup_margin $setup_margin -repair_tns 100 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "Routed ECO: [llength $resized] cells resized for setup"
+
+# ============================================================================
+# Hold
+# ============================================================================
+
+# A BUFx2 adds about 12 ps at FF and 40 ps at SS on the routed design, so
+# each endpoint gets as many as its shortfall asks for while its setup
+# slack covers them with the same margin
+set fast_delay 12.0
+set slow_delay 40.0
+set short {}
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
+  set pin [get_property $path endpoint]
+  if {![$pin is_top_level_port]} {
+    lappend short $pin
+  }
+}
+set added 0
+foreach pin $short {
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  set count [expr {int(ceil(($hold_margin - $hold) / $fast_delay))}]
+  set room [expr {int(floor(($setup - $setup_margin) / $slow_delay))}]
+  set count [expr {min($count, $room)}]
+  puts [format "Routed ECO: %s hold %.1f ps, setup %.1f ps, %d buffers" [get_full_name $pin] $hold $setup $count]
+  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+  for {set k 0} {$k < $count} {incr k} {
+    insert_buffer -buffer_cell $::env(XAE_HOLD_BUFFER) -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name hold_eco_$added -net_name hold_eco_net_$added
+    incr added
+  }
+}
+puts "Routed ECO: $added hold buffers at [llength $short] endpoints"
+
+# ============================================================================
+# Placement and routing
+# ============================================================================
+
+source [file join [file dirname [info script]] padding.tcl]
+detailed_placement
+check_placement
+
+# The nets on the resized and new cells lose their wires and are routed
+# again
+set changed {}
+foreach inst $resized {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+      dict set changed [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match hold_eco_* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+        dict set changed [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# The detailed router routes every net that has guides, so only the nets
+# without wires keep the guides of this and the stage's global route
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL"} {
+    incr unwired
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+}
+puts "Routed ECO: [dict size $changed] nets changed, $unwired nets to route"
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(XAE_ECO_WORK)/routed_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(XAE_ECO_WORK)/routed_eco.odb
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+set violations 0
+if {[file exists $::env(XAE_ECO_WORK)/routed_eco_drc.rpt]} {
+  set file [open $::env(XAE_ECO_WORK)/routed_eco_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(XAE_ECO_WORK)/routed_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(XAE_ECO_WORK)/routed_eco.spef
+}
+puts "Routed ECO: after"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_after [sta::max_slew_violation_count]
+set failed {}
+if {$unrouted > 0} {
+  lappend failed "$unrouted nets without wires"
+}
+if {$violations > 0} {
+  lappend failed "$violations routing violations"
+}
+if {$setup_after < min($setup_before, 0.0)} {
+  lappend failed [format "setup from %.1f to %.1f ps" $setup_before $setup_after]
+}
+if {$hold_after < min($hold_before, 0.0)} {
+  lappend failed [format "hold from %.1f to %.1f ps" $hold_before $hold_after]
+}
+if {$slew_after > $slew_before} {
+  lappend failed "slew misses from $slew_before to $slew_after"
+}
+if {[llength $failed] > 0} {
+  utl::error FLW 1050 "Routed ECO: [join $failed {, }]"
+}
+file copy -force $::env(XAE_ECO_WORK)/routed_eco.odb $::env(XAE_ECO_OUT)
