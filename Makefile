@@ -275,8 +275,10 @@ BACK_END_ECO   = flow/common/eco.tcl flow/common/routed_eco.tcl
 # slow-corner setup read 9 ps worse than the flow's own extraction. Slew
 # margin in percent of the limit. Hold margin in ps: the top's reset
 # pipeline hop met the global route stage's 15 ps and came to -3.7 ps at FF
-# once routed (run clean-d2ad4ae).
-XAE_ECO_MARGINS = XAE_ECO_SETUP_MARGIN=15 XAE_ECO_SLEW_MARGIN=10 XAE_ECO_HOLD_MARGIN=8
+# once routed (run clean-d2ad4ae). Passes of the routed ECO's detailed
+# route: on the routed partition of clean-d2ad4ae it reached its last
+# marker count in the third.
+XAE_ECO_MARGINS = XAE_ECO_SETUP_MARGIN=15 XAE_ECO_SLEW_MARGIN=10 XAE_ECO_HOLD_MARGIN=8 XAE_ECO_ROUTE_PASSES=8
 
 # $(call back_end,LEVEL) defines the stamps and stages after placement
 define back_end

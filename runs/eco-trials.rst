@@ -143,3 +143,57 @@ route (extraction, fillers taken out, cells locked, the incremental global
 route), not from reading the routed wires; which step was not found. The
 stage stays off (``XAE_HOLD_ECO=0``) until it routes the changed nets
 alone.
+
+6. Extraction before the route, probes p1 to p6
+===============================================
+
+Each probe read the routed top of run clean-d2ad4ae (``5_route_routed.odb``),
+made one change, and ran one pass of the detailed router at 4 threads,
+stopped at 20 to 40% of its pass. The counts are the router's own at 10%
+and 20% of the pass.
+
+.. table:: Probes on the routed top of clean-d2ad4ae
+
+   =====  ==================================================  ============  ============
+   Probe  Change before the detailed route                    At 10%        At 20%
+   =====  ==================================================  ============  ============
+   p1     Fillers taken out                                   84            84
+   p2     Incremental global route started and ended          89            89
+   p3     Every cell locked, detailed placement, unlocked     89            89
+   p4     The hold ECO of section 5 as it stood               268,674       (stopped)
+   p5     Guides taken off every net but three                89            89
+   p6     Parasitics extracted (``extract_parasitics``)       268,723       270,367
+   =====  ==================================================  ============  ============
+
+Extraction alone gives the hundreds of thousands of markers: it rewrites
+the routed wires of the database that it runs on, and the flow's own final
+report writes its database before it extracts. The routed ECO
+(``flow/common/routed_eco.tcl``, which replaces ``hold_eco.tcl``)
+therefore reads the SPEF that the threshold-voltage ECO extracted from the
+same wires, and extracts only after it has written its database.
+
+7. Setup uncertainty at the memory clock pins
+=============================================
+
+The partition's flow SDC sets a hold uncertainty of 28 ps on the memory
+clock pins. An uncertainty on a pin replaces the clock's own there for
+both checks, so the memory inputs had no setup uncertainty in the flow. On
+the routed partition of clean-d2ad4ae the state memory's address path
+read:
+
+.. table:: Path from row_out_ready to u_state_mem0 addr_in[5], slow corner
+
+   ====================================  ============  ===========  ========
+   View                                  Uncertainty   Required     Slack
+   ====================================  ============  ===========  ========
+   Flow SDC, before the fix              none          1,520.7 ps   +35.6 ps
+   Flow SDC with the setup value too     38 ps         1,482.7 ps   -2.4 ps
+   Sign-off, func mode                   38 ps         1,482.7 ps   -2.4 ps
+   ====================================  ============  ===========  ========
+
+Data arrival was 1,485.1 ps in all three. The flow SDC now sets the setup
+uncertainty on those pins as well, so the tree stage's memory taps, the
+global route stage's repairs and the ECOs all see it. The ECOs also read
+the constraints after the parasitics: the port budgets refer to the
+register nearest the mean clock arrival, which the constraints find when
+they are read, and sign-off reads them on its parasitics.

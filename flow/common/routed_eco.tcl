@@ -142,23 +142,66 @@ check_placement
 
 # The nets on the resized and new cells lose their wires and are routed
 # again
-set changed {}
+set ours {}
 foreach inst $resized {
-  foreach iterm [$inst getITerms] {
+  dict set ours [$inst getName] 1
+}
+foreach inst [$block getInsts] {
+  if {[string match *hold_eco_* [$inst getName]]} {
+    dict set ours [$inst getName] 1
+  }
+}
+set changed {}
+foreach name [dict keys $ours] {
+  foreach iterm [[$block findInst $name] getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
       dict set changed [[$iterm getNet] getName] 1
     }
   }
 }
-foreach inst [$block getInsts] {
-  if {[string match hold_eco_* [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
-        dict set changed [[$iterm getNet] getName] 1
+
+# A changed cell can sit under another net's wire, and the router cannot
+# clear a short between that wire and the cell's pins while the wire
+# stays (7 markers on the M2 of the partition of run clean-d2ad4ae). Every
+# signal net whose guides on M1 to M3 cross a changed cell loses its wire
+# as well, and is routed again in its own guides.
+set gap [ord::microns_to_dbu 0.5]
+set boxes {}
+foreach name [dict keys $ours] {
+  set box [[$block findInst $name] getBBox]
+  lappend boxes [list [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] \
+                      [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]]
+}
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > 3} {
+      continue
+    }
+    set rect [$guide getBox]
+    set x0 [$rect xMin]
+    set y0 [$rect yMin]
+    set x1 [$rect xMax]
+    set y1 [$rect yMax]
+    set hit 0
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+        set hit 1
+        break
       }
+    }
+    if {$hit} {
+      dict set changed [$net getName] 1
+      incr crossing
+      break
     }
   }
 }
+puts "Routed ECO: [dict size $ours] cells changed, $crossing more nets cross them"
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
@@ -172,20 +215,28 @@ foreach inst $held {
 
 # The detailed router routes every net that has guides, so only the nets
 # without wires keep the guides of this and the stage's global route
-set unwired 0
+set rerouted {}
 foreach net [$block getNets] {
   if {[$net getWire] eq "NULL"} {
-    incr unwired
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set rerouted [$net getName] 1
+    }
     continue
   }
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
   }
 }
-puts "Routed ECO: [dict size $changed] nets changed, $unwired nets to route"
+puts "Routed ECO: [dict size $changed] nets changed, [dict size $rerouted] nets to route"
+
+# The router finds about 170 markers on the routed partition's own wires
+# and cells, which it cannot clear in any number of passes (84 of M1
+# spacing among them, as many with nothing changed), and which sign-off's
+# DRC does not flag. The passes are bounded, and a marker counts against
+# the stage where it touches a net or cell that the stage changed.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(XAE_ECO_WORK)/routed_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(XAE_ECO_WORK)/routed_eco_drc.rpt -droute_end_iter $::env(XAE_ECO_ROUTE_PASSES) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(XAE_ECO_WORK)/routed_eco.odb
@@ -200,12 +251,24 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
+set markers 0
 set violations 0
-if {[file exists $::env(XAE_ECO_WORK)/routed_eco_drc.rpt]} {
-  set file [open $::env(XAE_ECO_WORK)/routed_eco_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $file]]
-  close $file
+set file [open $::env(XAE_ECO_WORK)/routed_eco_drc.rpt]
+foreach line [split [read $file] "\n"] {
+  if {[string match "violation type*" $line]} {
+    incr markers
+  } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    foreach source $sources {
+      if {([regexp {^net:(.*)$} $source -> name] && [dict exists $rerouted $name])
+          || ([regexp {^inst:(.*)$} $source -> name] && [dict exists $ours $name])} {
+        incr violations
+        break
+      }
+    }
+  }
 }
+close $file
+puts "Routed ECO: $markers markers, $violations on nets or cells that the stage changed"
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
