@@ -22,5 +22,5 @@ strap_pins VSS M6 GROUND
 source $::env(XAE_FLOW)/common/reserve_tracks.tcl
 source $::env(XAE_FLOW)/common/check_supply.tcl
 
-# Chain output registers
-source $::env(XAE_FLOW)/xae_slice/east_registers.tcl
+# Output registers at their edges
+source $::env(XAE_FLOW)/xae_slice/edge_registers.tcl

@@ -154,8 +154,8 @@ test (`flow/signoff`, `tests`). The reserved-track DRC runs only the kit
 deck's V5, M6, V6, M7 and V7 rules, because the full deck had not finished
 one latch-up rule after 53 minutes on the partition.
 
-The partition's chain output registers are placed at its east edge before
-global placement (`flow/xae_slice/east_registers.tcl`), and the top's core
+The partition's output registers are placed at the edge of their ports before
+global placement (`flow/xae_slice/edge_registers.tcl`), and the top's core
 reset pipeline in the middle of the central channel
 (`flow/xae_top/reset_registers.tcl`). Clock trunk guides that the global
 router left below the clock layers are moved back onto them before
