@@ -197,3 +197,49 @@ global route stage's repairs and the ECOs all see it. The ECOs also read
 the constraints after the parasitics: the port budgets refer to the
 register nearest the mean clock arrival, which the constraints find when
 they are read, and sign-off reads them on its parasitics.
+
+8. Routed ECO on the partition, runs e1 and e2
+==============================================
+
+Runs e1 and e2 ran ``flow/common/routed_eco.tcl`` at 4 threads on the
+routed partition of clean-d2ad4ae (its ``5_route.odb``, after the
+threshold-voltage ECO, and that ECO's SPEF), with margins of 15 ps for setup
+and 8 ps for hold. Run e1 read the flow SDC of that run, e2 the flow SDC
+with the memory pins' setup uncertainty (section 7).
+
+.. table:: Routed ECO runs on the partition of clean-d2ad4ae
+
+   ===  =============  ==============  ===========  ==========  =========================================
+   Run  Setup, ps      Hold, ps        Resized      Buffers     Detailed route
+   ===  =============  ==============  ===========  ==========  =========================================
+   e1   +5.5 before    +5.0 before     4            9           613 markers after the first pass, 168
+                                                                from the third on; stopped in the fifth
+   e2   -1.8 to +6.1   +5.0 to +8.4    16           10          171 markers after eight passes, 7 on
+                                                                changed nets; the stage failed
+   ===  =============  ==============  ===========  ==========  =========================================
+
+Of e2's 171 markers, 161 lie on the partition's own wires and cells (84 of
+M1 spacing, 77 of M2 spacing, most with VSS), as many as a detailed route of
+the unchanged database found in its first pass (probe p1), and sign-off's
+DRC passes that database. The router cannot clear them, because their nets
+keep their wires and have no guides. The 7 on changed nets were shorts on
+M2 between the pins of new hold buffers and the wires of other nets
+(``bcast_in_data[95]`` and ``net15455`` among them) that run over the
+place where the buffers were put.
+
+The stage was changed after e2: the nets whose guides on M1 to M3 cross a
+changed cell lose their wires too and are routed again in their own guides
+(216 such nets in the partition of run clean-a666eee), the detailed route
+stops after eight passes, and only markers on nets or cells that the stage
+changed fail it. In run clean-a666eee the stage then ran on the partition
+in the flow: it resized one cell, added 2 hold buffers, routed 225 nets
+again (216 of them crossing the changed cells), and ended with 183 markers,
+none on a changed net. On its own extraction after the route, setup went
+from -8.5 to +1.1 ps and hold from +3.8 to +8.3 ps. The worst path before
+it, the row_in_ready output, is a placement fault that the ECO cannot mend
+(commit 8a1558f). The sizing move alone did not reach the 15 ps margin in
+either run. Run e4 let the repair buffer and clone as well, on the same
+partition, and it stopped at once: buffering builds each net's tree from
+the global routes, which the routed database read afresh does not hold
+(``RSZ-0074 ... found route to 1 pins, expected 2``). The stage resizes
+only, and the nets that it changes are now found by their pins as well.

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# routed_eco.tcl  Setup sizing and hold buffers on the routed database
+# routed_eco.tcl  Setup and hold repair on the routed database
 # ----------------------------------------------------------------------------
 
 # Paths that the threshold-voltage swaps leave short of setup get larger
@@ -72,6 +72,18 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# The pins of every routed net, to find the nets that the repairs change
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
 global_route -start_incremental
 
 # ============================================================================
@@ -84,19 +96,26 @@ foreach inst [$block getInsts] {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
+# Cells are resized only. Buffering needs the global routes' trees of the
+# nets, which a routed database read afresh does not have (RSZ-0074 on the
+# partition of run clean-a666eee).
 if {$setup_before < $setup_margin} {
   repair_timing -setup -sequence sizeup -setup_margin $setup_margin -repair_tns 100 \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
 }
 set resized {}
+set added_setup 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $masters $name]} {
+    incr added_setup
+    lappend resized $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend resized $inst
     $inst setPlacementStatus PLACED
   }
 }
-puts "Routed ECO: [llength $resized] cells resized for setup"
+puts "Routed ECO: [expr {[llength $resized] - $added_setup}] cells resized and $added_setup added for setup"
 
 # ============================================================================
 # Hold
@@ -157,6 +176,12 @@ foreach name [dict keys $ours] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
       dict set changed [[$iterm getNet] getName] 1
     }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {SIGNAL CLOCK} && !([dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net])} {
+    dict set changed $name 1
   }
 }
 
