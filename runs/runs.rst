@@ -77,6 +77,10 @@ count. A dash marks a figure that the stage does not give.
    t2               xae_top    Global rt.  +4.5     -           +2.7      0         -    scan enable groups, 150 buffers
    t3               xae_top    Clock tree  -        -           -         -         -    leaf cut with its driver
    h1               xae_top    ECO         -        -           -3.7      -         -    hold ECO stopped in detailed route
+   clean-1aa452e    xae_slice  Sign-off    -18.9    -           +8.0      0         0    46,861 cells, VSS drop 1.45%
+   e2               xae_slice  ECO         +6.1     -           +8.4      -         7    routed ECO, 16 resized, 10 buffers
+   clean-a666eee    xae_slice  ECO         +1.1     -           +8.3      0         0    routed ECO in the flow; stopped there
+   h4               xae_top    ECO         -        -           -7.7      -         -    routed ECO on clean-1aa452e's top
    ===============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
@@ -92,8 +96,9 @@ The records of the runs that decided something are ``slice-place.rst``,
 ``top-clock.rst``, ``clean-a594483.rst``, ``trial-cebcff9.rst``,
 ``top-scan.rst``, ``clean-1aacbcd.rst``, ``skew-trials.rst`` (runs ``s1`` to
 ``s3``, ``t1``, ``s4``, ``s5``, ``t2`` and ``t3``), ``trunk-sinks.rst``,
-``resume-9644a44.rst``, ``clean-d2ad4ae.rst`` and ``eco-trials.rst`` (run
-``h1``). Figures
+``resume-9644a44.rst``, ``clean-d2ad4ae.rst``, ``eco-trials.rst`` (runs
+``h1``, ``e1``, ``e2``, ``e4`` and ``clean-a666eee``'s ECO) and
+``clean-1aa452e.rst`` (with run ``h4``). Figures
 of the ``first-pass``, ``eco-trials``, ``clean-*``, ``resume-*`` and
 ``trial-cebcff9`` sign-off rows are sign-off's (SS setup,
 FF hold, extracted); the other ``trial-*`` rows give the flow's own

@@ -1,0 +1,136 @@
+.. ----------------------------------------------------------------------------
+.. clean-1aa452e.rst  make signoff of commit 1aa452e from a clean checkout
+.. ----------------------------------------------------------------------------
+
+======================================================
+Run clean-1aa452e: ``make signoff`` from a clean clone
+======================================================
+
+1. Run
+======
+
+``make -j 4 signoff NUM_CORES=8 SIGNOFF_JOBS=4 SIGNOFF_JOBS_xae_top=8``
+ran at commit 1aa452e in a fresh clone, on an empty build folder, without a
+restart (18:06 onwards). It is the first full run with the branch nets of
+the partition's tree cut before the balancing, a leaf's driver counted in
+its span, 20 ps of setup kept by the global route stage's repairs and the
+scan enable's nets in groups of 32. Runs clean-a666eee and clean-8a1558f
+started beside it with the fixes that it led to (section 5). The clone has
+no ``../shared``, so the sign-off command's lock check had nothing to
+compare (N/A).
+
+2. Partition
+============
+
+.. table:: Partition stages
+
+   ================  =========  ================================================
+   Stage             Time       Result
+   ================  =========  ================================================
+   Clock tree        9 min      skew parts 62.5 ps (SS) and 46.0 ps (FF)
+                                against 70 ps
+   Global route      46 min     2,583 hold buffers, 167 scan enable buffers;
+                                setup -19.7 ps, hold +0.5 ps after the hook;
+                                skew 81.2 ps (SS), 59.2 ps (FF)
+   Detailed route    65 min     0 violations, 18.2 GB
+   ECO               -          78 swaps, setup -23.2 to +6.2 ps on the flow's
+                                extraction
+   ================  =========  ================================================
+
+The tree and global route figures equal those of run s5, which started from
+the placed partition of run clean-d2ad4ae with the same scripts
+(``runs/skew-trials.rst``).
+
+3. Partition sign-off
+=====================
+
+``signoff run signoff/xae_slice.toml -j 4`` ended SIGNOFF FAIL, on the
+supply drop, with slack open:
+
+.. code-block:: text
+
+   FAIL  ir           drop/VSS: 1.4477 % (at most 1), 10.1 mV at
+                      u_row_stage/u_out_gate/clkbranch_216284 (142.722, 16.2)
+   OPEN  slack        setup/func/SS: -0.018913 ns (at least 0), row_out_ready to
+                      u_state_mem0/u_macro/addr_in[1]; 8 of 11507 endpoints miss
+   OPEN  record       runs/signoff.csv has no row for xae_slice
+
+Every other check passed: hold +8.0 ps at FF, clocks, electrical, DRC (0
+violations), LVS, equivalence, bench, coverage (100% lines and branches),
+mutants, gate simulation. VDD's drop was 0.86%. Power 43.1 mW; 46,861
+placed cells in 21,584 um2.
+
+The setup miss is the flow's own blind spot: the flow SDC set a hold
+uncertainty on the memory clock pins, which removed the setup uncertainty
+there, so every stage saw 38 ps more setup on the memory inputs than
+sign-off (``runs/eco-trials.rst``, section 7). The drop comes from the grid:
+the memories' grid halo of 1.08 um equals the rows' gap, so the rail at the
+top of the first row below each memory had no via to the M5 straps over the
+memory's width, and under the east column it was fed from its west end
+alone. Two clock buffers at that rail's east end, one of them a branch
+buffer that the new branch cut placed there, drew 10.1 mV. Run
+clean-d2ad4ae had the same gap with 0.85% at the same place, without that
+buffer.
+
+4. Top and project checks
+=========================
+
+.. table:: Top stages
+
+   ================  =========  ================================================
+   Stage             Time       Result
+   ================  =========  ================================================
+   Clock tree        18 min     partition clock pins 2.3 ps (SS) and 1.8 ps
+                                (FF) apart
+   Global route      21 min     562 hold buffers, 154 scan enable buffers;
+                                setup +20.6 ps, hold +1.9 ps after the hook
+   Detailed route    48 min     0 violations
+   ECO               -          1 swap, setup +6.3 to +18.6 ps; hold -7.7 ps
+                                on the flow's extraction
+   ================  =========  ================================================
+
+The project's checks that had ended when this record was written:
+
+.. code-block:: text
+
+   check_final                    PASS  (utilization 0.546, channels 10.21 to 10.37 um,
+                                         717.120 x 302.080 um, aspect 2.37, SLVT 2.5% of 412,077)
+   manufacturability_xae_slice    FAIL  reserved 0, padding 0, trunk off its layers 97.197 um
+   manufacturability_xae_top      FAIL  reserved 0, padding 0, trunk off its layers 93.209 um
+   reset_xprop                    PASS
+   row_latency                    PASS
+   scan_shift_xae_slice           PASS
+   scan_shift_xae_top             PASS
+   track_drc_xae_slice            PASS
+
+The top's sign-off read hold -7.7 ps at FF on the reset pipeline hop from
+``u_reset_ctrl/reset_pipe[2]`` to ``reset_pipe[3]``, as the flow did; the
+run's own hold ECO is the threshold-voltage one, which adds no buffer. Run
+h4 (section 5) repaired it on this database. The top's sign-off, the flat
+timing and the top's reserved-track DRC had not ended when the session's
+work was committed.
+
+5. Fixes that followed
+======================
+
+.. table:: Faults found in this run and their fixes
+
+   ===========================================  ======================================================
+   Fault                                        Fix
+   ===========================================  ======================================================
+   Memory inputs without setup uncertainty in   Setup uncertainty set on the memory clock pins too
+   the flow (partition setup -18.9 ps)          (commit 656687b)
+   Hold ECO's detailed route wrecked by the     The routed ECO reads the threshold-voltage ECO's
+   extraction before it                         SPEF and extracts only after writing its database;
+                                                it also resizes cells for setup (656687b, a666eee,
+                                                e7c62c6)
+   Rail under each memory without vias          Memory grid halo 0.81 um above and below
+   (VSS drop 1.45%)                             (commit 5f91e46)
+   row_in_ready register 200 um from its west   West output registers held at the west edge, as the
+   pin (clean-a666eee, -10.1 ps)                east ones are (commit 8a1558f)
+   ===========================================  ======================================================
+
+Run h4 ran the routed ECO of commit e7c62c6 at 3 threads on this run's
+routed top: it put 2 hold buffers on ``reset_pipe[3]`` (-7.7 ps) and 1 on
+``u_bcast_north/bcast_data[195]`` (+7.0 ps against the 8 ps margin) and
+routed 41 changed nets again.

@@ -15,32 +15,35 @@ ports. The block is built on ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 ![Partition, final layout with its clock nets](runs/clean-d2ad4ae/xae_slice_clock.png)
 
 The block is **not signed off**. The latest `make signoff` is run
-`clean-d2ad4ae` (`runs/clean-d2ad4ae.rst`): commit d2ad4ae built from a
-clean clone on an empty build folder, resumed once from its own stamps
-after the session that started it ended during the partition's global
-route. It is the first run in the outline of the measured growth (53.9%
-partition utilization) and with block pins in drawn metal.
+`clean-1aa452e` (`runs/clean-1aa452e.rst`): commit 1aa452e built from a
+clean clone on an empty build folder without a restart, the first with the
+branch cut of the partition's tree, the leaf cut with its driver, the
+global route stage's 20 ps of setup and the scan enable groups. Its top's
+sign-off and the flat timing had not ended when this was written, and the
+top's figures below are still those of run `clean-d2ad4ae`.
 
-The partition's sign-off leaves setup 2.4 ps short on one register path,
-and fails only on a pending row whose item now passes (the scan enable
-slew). Its outputs, hold and every electrical limit are met. At the top,
-setup is met, one hop of the reset pipeline misses hold by 3.7 ps at FF,
-and 21 encoder clock pins see 128.4 ps of slew at TT against 60 ps. Skew
-across the levels is 118.4 ps at SS against 100 ps, from the partition's
-own spread behind one branch net of the normalizer's gated tree. The clock
-trunk still leaves its layers in short jogs (81.9 um in the partition and
-117.0 um at the top). Every open item stands in `signoff/pending` with its
-figure.
+The partition's sign-off fails on the VSS drop (1.45% against 1%, at a
+clock buffer at the east end of the rail below a memory) and leaves setup
+18.9 ps short on 8 paths into a state memory's address. Hold, clocks,
+electrical limits, DRC, LVS and the rest pass. Both misses have a fault
+of the flow behind them, each fixed since: the memory grid's halo left the
+rail along the first row below each memory without vias, and the flow SDC
+gave the memory inputs no setup uncertainty (a hold value on a pin
+replaces the clock's own for both checks). At the top, the reset
+pipeline hop misses hold by 7.7 ps at FF in the flow's extraction and in
+sign-off's. The clock trunk still leaves its layers in short jogs (97.2 um
+in the partition and 93.2 um at the top). Every open item stands in
+`signoff/pending` with its figure.
 
-Later commits take up the skew, the encoder slew and the setup margin,
-each judged on a trial: branch nets
-of the partition's tree cut before the balancing (run s5: the partition's
-routed spread from 105.0 to 75.0 ps at SS, `runs/skew-trials.rst`), a
-leaf's driver counted in its span (the encoder leaves), 20 ps of setup
-kept by the global route stage's repairs, and the scan enable's nets in
-groups of 32. No full run has used them yet. A hold ECO on the routed
-database is written but stays off, because its detailed route does not
-yet keep to the changed nets (`runs/eco-trials.rst`).
+Later commits, each judged on a trial: the routed ECO
+(`flow/common/routed_eco.tcl`) resizes cells for setup and puts delay
+buffers at endpoints short of hold, routing only the nets that change, now
+that extraction is known to rewrite the routed wires (`runs/eco-trials.rst`;
+on the partition of run `clean-a666eee` it took setup from -8.5 to +1.1 ps
+and hold from +3.8 to +8.3 ps); the memory grid halo of 0.81 um above and
+below; and the partition's west output registers held at the west edge.
+No full run has used all of them yet (runs `clean-a666eee` and
+`clean-8a1558f` were stopped or still running when this was written).
 
 RTL freeze: commit `379e5af`, the eight-lane design. Each partition has
 eight INT8 lanes, one score every four cycles and 8,192 cycles a tile, and
@@ -55,28 +58,28 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 800 MHz (1.25 ns) | sign-off setup at SS -2.4 ps on 1 register path, outputs met; hold met at FF (+5.0 ps) | `clean-d2ad4ae` |
+| Core clock, partition | 800 MHz (1.25 ns) | sign-off setup at SS -18.9 ps on 8 paths into a state memory's address; hold met at FF (+8.0 ps) | `clean-1aa452e` |
 | Core clock, top | 800 MHz (1.25 ns) | sign-off setup at SS met (+34.3 ps); hold -3.7 ps at FF on 1 endpoint (a hop of the reset pipeline) | `clean-d2ad4ae` |
 | Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | sign-off bench, `clean-d2ad4ae` |
 | Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-d2ad4ae` |
-| Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 43,005 placed, 46,075 final | `clean-d2ad4ae` |
+| Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 43,005 placed, 46,861 final | `clean-1aa452e` |
 | Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis, 34,191 placed, 37,058 final | `clean-d2ad4ae` |
 | Outline | about 2.4:1; at most 21,830 um2 (partition) and 219,000 um2 (top) | 717.12 x 302.08 um, 2.37:1, 216,628 um2; partition 151.20 x 142.752 um, 21,584 um2 | `clean-d2ad4ae` |
-| Partition utilization | 54% | 53.9%, within the script's band of 52 to 56% | `clean-d2ad4ae` |
-| Channels | at most 12 um | 10.21 to 10.37 um | `clean-d2ad4ae` |
-| SLVT share | at most 32% of cells | 2.3% of 405,658 cells, every copy counted | `clean-d2ad4ae` |
+| Partition utilization | 54% | 54.6%, within the script's band of 52 to 56% | `clean-1aa452e` |
+| Channels | at most 12 um | 10.21 to 10.37 um | `clean-1aa452e` |
+| SLVT share | at most 32% of cells | 2.5% of 412,077 cells, every copy counted | `clean-1aa452e` |
 | Skew across levels | 100 ps | 118.4 ps at SS, 94.6 ps at FF (flat timing); partition alone 105.0 ps against its 70 ps part | `clean-d2ad4ae` |
 | Clock-pin slew at TT | 60 ps | partition met; top 128.4 ps on 21 encoder pins | `clean-d2ad4ae` |
 | Flat timing | no violation | setup met at SS (+9.6 ps); hold -3.7 ps at FF on 1 (the top's reset pipeline); every hop between the levels met | `clean-d2ad4ae` |
-| Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 81.9 um (partition) and 117.0 um (top) | `clean-d2ad4ae` |
+| Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 97.2 um (partition) and 93.2 um (top) | `clean-1aa452e` |
 | Reserved-track DRC | no marker | passes at both levels (447 and 3,185 dummy wires) | `clean-d2ad4ae` |
 | Scan shift | every chain | passes, 8 chains (partition) and 21 chains (top) | `clean-d2ad4ae` |
 | DRC, LVS | no error | pass at both levels | `clean-d2ad4ae` |
-| IR drop | 1% partition, 2% top | passes at both levels | `clean-d2ad4ae` |
-| Power | | 42.9 mW for one partition (workload, TT) | `clean-d2ad4ae` |
+| IR drop | 1% partition, 2% top | partition VSS 1.45% (VDD 0.86%), fails; top passes (`clean-d2ad4ae`) | `clean-1aa452e` |
+| Power | | 43.1 mW for one partition (workload, TT) | `clean-1aa452e` |
 | Gate simulation | every run | passes at both levels (24 runs each) | `clean-d2ad4ae` |
 | Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `clean-d2ad4ae` |
-| Coverage | 90% lines and branches | partition 99.8% and 99.4%, top 99.89% and 99.75% | `clean-d2ad4ae` |
+| Coverage | 90% lines and branches | partition 100% and 100% (`clean-1aa452e`), top 99.89% and 99.75% | `clean-d2ad4ae` |
 
 ## Known weaknesses
 
@@ -114,6 +117,14 @@ These are open and listed so that nobody takes them as covered.
   each copy. Sign-off counts M5.S.5 among the rules that stock blocks break
   too and does not judge it; the pair's shapes were not read
   (`runs/south-pins.rst`).
+
+- The routed ECO's detailed route finds about 170 to 185 markers on the
+  partition's own unchanged wires and cells (M1 and M2 spacing, most with
+  VSS), which it cannot clear and which sign-off's DRC does not flag; as
+  many appear with nothing changed. The stage counts only the markers that
+  touch a net or cell that it changed. It resizes cells but cannot buffer,
+  because buffering needs global route trees that a routed database read
+  afresh lacks (`runs/eco-trials.rst`, section 8).
 
 ## Use
 
@@ -177,12 +188,17 @@ partition's memories are clocked from taps higher in its tree
 After the global route stage's hold repair, design rules are repaired once
 more at a wider slew margin (`flow/common/post_global_route.tcl`).
 
-After detailed routing, an `eco` stage (`flow/common/eco.tcl`) repairs
-setup on the routed database's own extraction by threshold-voltage swaps
-alone, and gives the drivers of nets near the slew limit their SLVT
-flavour, so that no cell moves and no wire changes. It fails if any cell
-changed more than its flavour or any routed net lost its wires. Repair with
-buffers and rerouting was tried and stopped (`runs/eco-trials.rst`).
+After detailed routing, an `eco` stage repairs the routed database in two
+sessions. The first (`flow/common/eco.tcl`) repairs setup on the routed
+database's own extraction by threshold-voltage swaps alone, and gives the
+drivers of nets near the slew limit their SLVT flavour, so that no cell
+moves and no wire changes. The second (`flow/common/routed_eco.tcl`) reads
+the first one's SPEF, resizes cells on paths still short of the setup
+margin, puts delay buffers at endpoints short of the hold margin, places
+only those cells, and routes again only the nets whose pins changed and
+those that cross the changed cells. It fails on worse setup, hold or slew,
+on an unrouted net, or on a routing marker that touches what it changed
+(`runs/eco-trials.rst`).
 
 ## Contents
 
