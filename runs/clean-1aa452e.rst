@@ -89,7 +89,7 @@ buffer.
                                 on the flow's extraction
    ================  =========  ================================================
 
-The project's checks that had ended when this record was written:
+The project's checks:
 
 .. code-block:: text
 
@@ -102,13 +102,43 @@ The project's checks that had ended when this record was written:
    scan_shift_xae_slice           PASS
    scan_shift_xae_top             PASS
    track_drc_xae_slice            PASS
+   signoff_xae_slice              FAIL
+   signoff_xae_top                FAIL
+   flat_timing                    FAIL  (hold -7.7 ps at FF, the reset pipeline hop)
 
-The top's sign-off read hold -7.7 ps at FF on the reset pipeline hop from
-``u_reset_ctrl/reset_pipe[2]`` to ``reset_pipe[3]``, as the flow did; the
-run's own hold ECO is the threshold-voltage one, which adds no buffer. Run
-h4 (section 5) repaired it on this database. The top's sign-off, the flat
-timing and the top's reserved-track DRC had not ended when the session's
-work was committed.
+``signoff run signoff/xae_top.toml -j 8`` ended SIGNOFF FAIL on one stale
+pending row, with slack, levels and record open:
+
+.. code-block:: text
+
+   FAIL  clocks       pending/*: nothing fails under the pending row xae_top:clocks: remove the row
+   OPEN  slack        hold/func/FF: -0.007722 ns (at least 0), u_reset_ctrl/reset_pipe[2]$_DFF_P_/QN
+                      to u_reset_ctrl/reset_pipe[3]$_DFF_P_/D; 1 of 12989 endpoints miss
+                      (the same in shift mode)
+   OPEN  levels       xae_slice: report.json says FAIL
+
+The encoder clock pins that saw 128.4 ps of slew at TT in run clean-d2ad4ae
+now see 39.5 ps at worst (the leaf cut with its driver). Setup at SS is
++34.3 ps, the supply drop 1.48% (VSS) and 1.42% (VDD) against 2%, DRC and
+LVS pass, coverage 99.89% of lines and 99.75% of branches, 37,189 placed
+cells. The reset pipeline hop is the only hold miss, and the run's own ECO
+is the threshold-voltage one, which adds no buffer.
+
+The flat timing of both netlists with their extractions:
+
+.. code-block:: text
+
+   flat_timing func slow setup: WNS 13.8 ps, TNS 0.0 ps, 0 violating endpoints PASS
+   flat_timing func slow hold: WNS 19.7 ps, TNS 0.0 ps, 0 violating endpoints PASS
+   clock_skew func slow clk: 81.1 ps over 44034 register clock pins PASS
+   flat_timing func fast hold: WNS -7.7 ps, TNS -7.7 ps, 1 violating endpoints FAIL
+   clock_skew func fast clk: 60.7 ps over 44034 register clock pins PASS
+   flat_timing func slow crossing setup: worst 40.6 ps (row, u_slice6 to u_slice5) PASS
+
+Skew across the levels is 81.1 ps at SS and 60.7 ps at FF against 100 ps
+(118.4 and 94.6 ps in run clean-d2ad4ae), and the hold miss is the same
+hop. The top's reserved-track DRC had not ended when this record was
+written.
 
 5. Fixes that followed
 ======================

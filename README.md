@@ -18,9 +18,8 @@ The block is **not signed off**. The latest `make signoff` is run
 `clean-1aa452e` (`runs/clean-1aa452e.rst`): commit 1aa452e built from a
 clean clone on an empty build folder without a restart, the first with the
 branch cut of the partition's tree, the leaf cut with its driver, the
-global route stage's 20 ps of setup and the scan enable groups. Its top's
-sign-off and the flat timing had not ended when this was written, and the
-top's figures below are still those of run `clean-d2ad4ae`.
+global route stage's 20 ps of setup and the scan enable groups. Its
+top's reserved-track DRC had not ended when this was written.
 
 The partition's sign-off fails on the VSS drop (1.45% against 1%, at a
 clock buffer at the east end of the rail below a memory) and leaves setup
@@ -29,9 +28,11 @@ electrical limits, DRC, LVS and the rest pass. Both misses have a fault
 of the flow behind them, each fixed since: the memory grid's halo left the
 rail along the first row below each memory without vias, and the flow SDC
 gave the memory inputs no setup uncertainty (a hold value on a pin
-replaces the clock's own for both checks). At the top, the reset
-pipeline hop misses hold by 7.7 ps at FF in the flow's extraction and in
-sign-off's. The clock trunk still leaves its layers in short jogs (97.2 um
+replaces the clock's own for both checks). The top's sign-off fails
+only on a pending row whose item now passes (the encoder clock-pin slew,
+39.5 ps at worst against 60 ps) and leaves one hop of the reset pipeline
+7.7 ps short of hold at FF. Skew across the levels is now 81.1 ps at SS
+against 100 ps (118.4 ps in run `clean-d2ad4ae`). The clock trunk still leaves its layers in short jogs (97.2 um
 in the partition and 93.2 um at the top). Every open item stands in
 `signoff/pending` with its figure.
 
@@ -59,27 +60,27 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 800 MHz (1.25 ns) | sign-off setup at SS -18.9 ps on 8 paths into a state memory's address; hold met at FF (+8.0 ps) | `clean-1aa452e` |
-| Core clock, top | 800 MHz (1.25 ns) | sign-off setup at SS met (+34.3 ps); hold -3.7 ps at FF on 1 endpoint (a hop of the reset pipeline) | `clean-d2ad4ae` |
+| Core clock, top | 800 MHz (1.25 ns) | sign-off setup at SS met (+34.3 ps); hold -7.7 ps at FF on 1 endpoint (a hop of the reset pipeline) | `clean-1aa452e` |
 | Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | sign-off bench, `clean-d2ad4ae` |
 | Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-d2ad4ae` |
 | Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 43,005 placed, 46,861 final | `clean-1aa452e` |
-| Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis, 34,191 placed, 37,058 final | `clean-d2ad4ae` |
+| Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis, 37,189 placed cells at the end (sign-off's count) | `clean-1aa452e` |
 | Outline | about 2.4:1; at most 21,830 um2 (partition) and 219,000 um2 (top) | 717.12 x 302.08 um, 2.37:1, 216,628 um2; partition 151.20 x 142.752 um, 21,584 um2 | `clean-d2ad4ae` |
 | Partition utilization | 54% | 54.6%, within the script's band of 52 to 56% | `clean-1aa452e` |
 | Channels | at most 12 um | 10.21 to 10.37 um | `clean-1aa452e` |
 | SLVT share | at most 32% of cells | 2.5% of 412,077 cells, every copy counted | `clean-1aa452e` |
-| Skew across levels | 100 ps | 118.4 ps at SS, 94.6 ps at FF (flat timing); partition alone 105.0 ps against its 70 ps part | `clean-d2ad4ae` |
-| Clock-pin slew at TT | 60 ps | partition met; top 128.4 ps on 21 encoder pins | `clean-d2ad4ae` |
-| Flat timing | no violation | setup met at SS (+9.6 ps); hold -3.7 ps at FF on 1 (the top's reset pipeline); every hop between the levels met | `clean-d2ad4ae` |
+| Skew across levels | 100 ps | 81.1 ps at SS, 60.7 ps at FF (flat timing); partition alone 81.2 ps at SS on the global routes against its 70 ps part | `clean-1aa452e` |
+| Clock-pin slew at TT | 60 ps | met at both levels (top 39.5 ps at worst) | `clean-1aa452e` |
+| Flat timing | no violation | setup met at SS (+13.8 ps); hold -7.7 ps at FF on 1 (the top's reset pipeline); every hop between the levels met | `clean-1aa452e` |
 | Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 97.2 um (partition) and 93.2 um (top) | `clean-1aa452e` |
 | Reserved-track DRC | no marker | passes at both levels (447 and 3,185 dummy wires) | `clean-d2ad4ae` |
 | Scan shift | every chain | passes, 8 chains (partition) and 21 chains (top) | `clean-d2ad4ae` |
-| DRC, LVS | no error | pass at both levels | `clean-d2ad4ae` |
-| IR drop | 1% partition, 2% top | partition VSS 1.45% (VDD 0.86%), fails; top passes (`clean-d2ad4ae`) | `clean-1aa452e` |
+| DRC, LVS | no error | pass at both levels | `clean-1aa452e` |
+| IR drop | 1% partition, 2% top | partition VSS 1.45% (VDD 0.86%), fails; top 1.48% (VSS) and 1.42% (VDD), passes | `clean-1aa452e` |
 | Power | | 43.1 mW for one partition (workload, TT) | `clean-1aa452e` |
 | Gate simulation | every run | passes at both levels (24 runs each) | `clean-d2ad4ae` |
 | Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `clean-d2ad4ae` |
-| Coverage | 90% lines and branches | partition 100% and 100% (`clean-1aa452e`), top 99.89% and 99.75% | `clean-d2ad4ae` |
+| Coverage | 90% lines and branches | partition 100% and 100%, top 99.89% and 99.75% | `clean-1aa452e` |
 
 ## Known weaknesses
 
