@@ -161,6 +161,8 @@ written.
    ===========================================  ======================================================
 
 Run h4 ran the routed ECO of commit e7c62c6 at 3 threads on this run's
-routed top: it put 2 hold buffers on ``reset_pipe[3]`` (-7.7 ps) and 1 on
-``u_bcast_north/bcast_data[195]`` (+7.0 ps against the 8 ps margin) and
-routed 41 changed nets again.
+routed top. It chose 2 hold buffers for ``reset_pipe[3]`` (-7.7 ps) and 1
+for ``u_bcast_north/bcast_data[195]`` (+7.0 ps against the 8 ps margin), 41
+nets to route again, and was then stopped by the kernel for lack of memory
+halfway through its detailed route's first pass (202 markers at 50%), while
+the top's sign-off ran beside it. It was started again at 4 threads.
