@@ -37,6 +37,10 @@ compare (N/A).
                                 extraction
    ================  =========  ================================================
 
+.. figure:: clean-1aa452e/xae_slice_clock.png
+
+   Partition, final layout, clock nets alone over the cells
+
 The tree and global route figures equal those of run s5, which started from
 the placed partition of run clean-d2ad4ae with the same scripts
 (``runs/skew-trials.rst``).
@@ -123,6 +127,10 @@ now see 39.5 ps at worst (the leaf cut with its driver). Setup at SS is
 LVS pass, coverage 99.89% of lines and 99.75% of branches, 37,189 placed
 cells. The reset pipeline hop is the only hold miss, and the run's own ECO
 is the threshold-voltage one, which adds no buffer.
+
+.. figure:: clean-1aa452e/xae_top_clock.png
+
+   Top, final layout, clock nets alone over the partitions' abstracts
 
 The flat timing of both netlists with their extractions:
 
