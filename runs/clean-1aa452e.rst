@@ -173,4 +173,14 @@ routed top. It chose 2 hold buffers for ``reset_pipe[3]`` (-7.7 ps) and 1
 for ``u_bcast_north/bcast_data[195]`` (+7.0 ps against the 8 ps margin), 41
 nets to route again, and was then stopped by the kernel for lack of memory
 halfway through its detailed route's first pass (202 markers at 50%), while
-the top's sign-off ran beside it. It was started again at 4 threads.
+the top's sign-off ran beside it. Started again at 4 threads, its detailed
+route went from 393 markers after the first pass to 339 after the second,
+and then stopped on a pin that it could not reach:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_penc/bias_word\[51\]$_DFFE_PP_/D does not have access point
+
+The same stop ended the routed ECO of run clean-8a1558f's partition
+(``runs/eco-trials.rst``, section 9), so the reset pipeline hop stays
+7.7 ps short of hold on this database.

@@ -243,3 +243,42 @@ partition, and it stopped at once: buffering builds each net's tree from
 the global routes, which the routed database read afresh does not hold
 (``RSZ-0074 ... found route to 1 pins, expected 2``). The stage resizes
 only, and the nets that it changes are now found by their pins as well.
+
+9. Pins without access in the routed ECO's detailed route
+=========================================================
+
+In run clean-8a1558f the partition's routed ECO resized one cell, put 34
+hold buffers at the endpoints under the 8 ps margin (the database read
++4.0 ps of setup and +1.2 ps of hold before it), routed 651 nets again (577
+of them crossing the changed cells) and stopped 70% of the way through its
+detailed route's first pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_state_io/prefetch_output\[587\]$_DFF_P_/SE does not have access point
+
+That flop stands clear of every changed cell. Its scan enable net
+(``scan_enable_net_4019615``, made by the global route stage's hook) was
+among the nets that cross changed cells, and was routed again in the
+guides that the routed database kept. Run h4 on the top of run
+clean-1aa452e stopped the same way on ``u_penc/bias_word[51]`` D in its
+third pass. Two changes were tried on the same partition and dropped:
+
+.. table:: Trials on the DRT-1231 stop, partition of clean-8a1558f
+
+   =====  ==========================================================  ===================================
+   Run    Change                                                      Result
+   =====  ==========================================================  ===================================
+   e6     Nets of every cell within 1 um of a changed cell routed     Same stop at the same pin
+          again too (465 more nets)
+   e7     Every net routed again gets a new global route (a pin       ODB-0370 on a hold buffer marked
+          taken off and put back marks it for the incremental route)  dont_touch
+   e8     As e7, with the first pin of a cell that is not dont_touch  Same stop at the same pin
+   =====  ==========================================================  ===================================
+
+Neither the net's guides nor its neighbours' wires within 1 um are the
+cause, so the pin's access is lost to something else in the session; which
+was not found. Counting crossing nets by their wires rather than their
+gcell guides would route far fewer untouched nets again (577 here), and is
+the next thing to try. Until the stage routes clean, it stops the flow at
+the partition's ECO.

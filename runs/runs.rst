@@ -80,7 +80,8 @@ count. A dash marks a figure that the stage does not give.
    clean-1aa452e    xae_slice  Sign-off    -18.9    -           +8.0      0         0    46,861 cells, VSS drop 1.45%
    e2               xae_slice  ECO         +6.1     -           +8.4      -         7    routed ECO, 16 resized, 10 buffers
    clean-a666eee    xae_slice  ECO         +1.1     -           +8.3      0         0    routed ECO in the flow; stopped there
-   h4               xae_top    ECO         -        -           -7.7      -         -    routed ECO on clean-1aa452e's top; OOM
+   clean-8a1558f    xae_slice  ECO         +4.0     -           +1.2      0         0    routed ECO stopped, DRT-1231
+   h4               xae_top    ECO         -        -           -7.7      -         -    routed ECO on clean-1aa452e's top; DRT-1231
    ===============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the

@@ -41,8 +41,11 @@ Later commits, each judged on a trial: the routed ECO
 buffers at endpoints short of hold, routing only the nets that change, now
 that extraction is known to rewrite the routed wires (`runs/eco-trials.rst`;
 on the partition of run `clean-a666eee` it took setup from -8.5 to +1.1 ps
-and hold from +3.8 to +8.3 ps); the memory grid halo of 0.81 um above and
-below; and the partition's west output registers held at the west edge.
+and hold from +3.8 to +8.3 ps, but on the partition of run `clean-8a1558f`
+and on the top of run `clean-1aa452e` its detailed route stopped with
+`DRT-1231`, a pin without access point, so the flow now stops there); the
+memory grid halo of 0.81 um above and below; and the partition's west
+output registers held at the west edge.
 No full run has used all of them yet (runs `clean-a666eee` and
 `clean-8a1558f` were stopped or still running when this was written).
 
