@@ -280,5 +280,6 @@ Neither the net's guides nor its neighbours' wires within 1 um are the
 cause, so the pin's access is lost to something else in the session; which
 was not found. Counting crossing nets by their wires rather than their
 gcell guides would route far fewer untouched nets again (577 here), and is
-the next thing to try. Until the stage routes clean, it stops the flow at
-the partition's ECO.
+the next thing to try. Until the stage routes clean it stays off
+(``XAE_ROUTED_ECO=0``), and the threshold-voltage ECO writes the routed
+database as before.

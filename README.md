@@ -43,7 +43,8 @@ that extraction is known to rewrite the routed wires (`runs/eco-trials.rst`;
 on the partition of run `clean-a666eee` it took setup from -8.5 to +1.1 ps
 and hold from +3.8 to +8.3 ps, but on the partition of run `clean-8a1558f`
 and on the top of run `clean-1aa452e` its detailed route stopped with
-`DRT-1231`, a pin without access point, so the flow now stops there); the
+`DRT-1231`, a pin without access point, so it stays off,
+`XAE_ROUTED_ECO=0`); the
 memory grid halo of 0.81 um above and below; and the partition's west
 output registers held at the west edge.
 No full run has used all of them yet (runs `clean-a666eee` and
@@ -196,7 +197,9 @@ After detailed routing, an `eco` stage repairs the routed database in two
 sessions. The first (`flow/common/eco.tcl`) repairs setup on the routed
 database's own extraction by threshold-voltage swaps alone, and gives the
 drivers of nets near the slew limit their SLVT flavour, so that no cell
-moves and no wire changes. The second (`flow/common/routed_eco.tcl`) reads
+moves and no wire changes. The second (`flow/common/routed_eco.tcl`, on
+with `XAE_ROUTED_ECO=1`, off by default until its detailed route is clean)
+reads
 the first one's SPEF, resizes cells on paths still short of the setup
 margin, puts delay buffers at endpoints short of the hold margin, places
 only those cells, and routes again only the nets whose pins changed and
