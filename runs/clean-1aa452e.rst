@@ -161,7 +161,8 @@ written.
    Hold ECO's detailed route wrecked by the     The routed ECO reads the threshold-voltage ECO's
    extraction before it                         SPEF and extracts only after writing its database;
                                                 it also resizes cells for setup (656687b, a666eee,
-                                                e7c62c6)
+                                                e7c62c6); off by default since 038ceea, after
+                                                DRT-1231 stops
    Rail under each memory without vias          Memory grid halo 0.81 um above and below
    (VSS drop 1.45%)                             (commit 5f91e46)
    row_in_ready register 200 um from its west   West output registers held at the west edge, as the
