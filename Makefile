@@ -264,8 +264,8 @@ pictures: $(BUILD)/xae_slice/final.done $(BUILD)/xae_top/final.done
 # ============================================================================
 
 BACK_END_CTS   = flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/balance_leaves.tcl flow/common/padding.tcl \
-                 flow/common/memory_skew.tcl flow/common/scan_leaves.tcl flow/xae_top/clock_trunk.tcl \
-                 flow/xae_top/trunk_delay.tcl flow/common/report_skew.tcl
+                 flow/common/memory_skew.tcl flow/common/scan_leaves.tcl flow/common/report_skew.tcl
+BACK_END_CTS_xae_top = flow/xae_top/clock_trunk.tcl flow/xae_top/trunk_delay.tcl
 BACK_END_ROUTE = flow/common/pre_global_route.tcl flow/common/padding.tcl flow/common/trunk_route.tcl \
                  flow/common/clock_guides.tcl flow/common/post_global_route.tcl flow/common/report_skew.tcl
 BACK_END_FINAL = flow/common/pre_final_report.tcl
@@ -288,7 +288,7 @@ XAE_ROUTED_ECO ?= 0
 # $(call back_end,LEVEL) defines the stamps and stages after placement
 define back_end
 $(BUILD)/$(1)/stamps/cts.sha: FORCE
-	$$(call stamp,$(BACK_END_CTS),,flow/$(1)/config.mk,Clock tree)
+	$$(call stamp,$(BACK_END_CTS) $(BACK_END_CTS_$(1)),,flow/$(1)/config.mk,Clock tree)
 $(BUILD)/$(1)/stamps/route.sha: FORCE
 	$$(call stamp,$(BACK_END_ROUTE),,flow/$(1)/config.mk,Routing)
 $(BUILD)/$(1)/stamps/final.sha: FORCE

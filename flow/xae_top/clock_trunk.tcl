@@ -168,11 +168,21 @@ dict for {x net} $::xae_column_taps {
 
 # Sinks west of the centre go to the west strip's tap, the others east. Each
 # tap stands in the central channel at the mean x of its sinks.
+#
+# The reset pipeline's registers stand side by side across the centre, and
+# all of them go to the west tap. Split between the taps in run
+# clean-1aa452e, the hop from reset_pipe[2] on the west tree to reset_pipe[3]
+# on the east one saw the capture clock 87 ps late at FF and missed hold by
+# 7.7 ps once routed.
 set strips {}
 foreach iterm $strip_sinks {
   lassign [$iterm getAvgXY] found x y
   set x [expr {double($x) / $::xae_dbu}]
-  dict lappend strips [expr {$x < $centre_x ? "west" : "east"}] [list $iterm $x]
+  set side [expr {$x < $centre_x ? "west" : "east"}]
+  if {[string match $::env(XAE_RESET_REGISTERS) [[$iterm getInst] getName]]} {
+    set side west
+  }
+  dict lappend strips $side [list $iterm $x]
 }
 set ::xae_strip_heads {}
 set strip_nets {}
