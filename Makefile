@@ -101,7 +101,7 @@ SLICE_CONFIG    = flow/xae_slice/config.mk
 SLICE_SYNTH     = flow/xae_slice/files.mk $(SLICE_RTL) $(wildcard $(dir $(XAE_SLICE_SDC))xae_slice_*.sdc)
 SLICE_FLOORPLAN = $(wildcard flow/xae_slice/*.tcl) \
                   $(FLOORPLAN_COMMON)
-SLICE_PLACE     = flow/common/padding.tcl flow/common/post_global_place.tcl \
+SLICE_PLACE     = flow/common/padding.tcl flow/common/post_global_place.tcl flow/common/port_buffers.tcl \
                   flow/common/scan_stitch.tcl flow/common/check_endpoints.tcl
 SLICE_VIEWS_IN  = flow/common/write_views.tcl
 

@@ -83,6 +83,7 @@ count. A dash marks a figure that the stage does not give.
    clean-8a1558f    xae_slice  ECO         +4.0     -           +1.2      0         0    routed ECO stopped, DRT-1231
    h4               xae_top    ECO         -        -           -7.7      -         -    routed ECO on clean-1aa452e's top; DRT-1231
    reset-tap        xae_top    Clock tree  -4.1     -           +27.0     -         -    reset pipeline on one tap (hop only)
+   port-buffers     xae_slice  Placement   -        -           -         -         -    444 port buffers moved midway
    ===============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
@@ -98,7 +99,7 @@ The records of the runs that decided something are ``slice-place.rst``,
 ``top-clock.rst``, ``clean-a594483.rst``, ``trial-cebcff9.rst``,
 ``top-scan.rst``, ``clean-1aacbcd.rst``, ``skew-trials.rst`` (runs ``s1`` to
 ``s3``, ``t1``, ``s4``, ``s5``, ``t2`` and ``t3``), ``trunk-sinks.rst``,
-``resume-9644a44.rst``, ``clean-d2ad4ae.rst``, ``reset-tap.rst``, ``eco-trials.rst`` (runs
+``resume-9644a44.rst``, ``clean-d2ad4ae.rst``, ``reset-tap.rst``, ``port-buffers.rst``, ``eco-trials.rst`` (runs
 ``h1``, ``e1``, ``e2``, ``e4`` and ``clean-a666eee``'s ECO) and
 ``clean-1aa452e.rst`` (with run ``h4``). Figures
 of the ``first-pass``, ``eco-trials``, ``clean-*``, ``resume-*`` and

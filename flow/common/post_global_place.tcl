@@ -14,3 +14,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Placement: $released cells held through global placement are free again"
+
+if {[info exists ::env(XAE_PORT_BUFFER_REACH)]} {
+  source $::env(XAE_FLOW)/common/port_buffers.tcl
+}

@@ -103,6 +103,10 @@ export PRE_RESIZE_TCL          = $(XAE_FLOW)/common/padding.tcl
 export PRE_DETAIL_PLACE_TCL    = $(XAE_FLOW)/common/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(XAE_FLOW)/common/padding.tcl
 
+# Input port buffers farther than this from their pin, with loads as far,
+# move midway (port_buffers.tcl)
+export XAE_PORT_BUFFER_REACH   = 60
+
 # improve_placement swaps cells without regard to padding
 export ENABLE_DPO              = 0
 
