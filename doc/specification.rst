@@ -501,7 +501,9 @@ asynchronous one, and every flip-flop is on a scan chain.
 
 The synchronized core reset first clears the stream ready outputs. One cycle
 later it starts a reset pipeline of four registers in the central channel,
-whose last stage is the partitions' ``rst_n``. Each partition registers it
+whose last stage is the partitions' ``rst_n``. Its four registers stand
+side by side and hang on one strip's clock tap, so that no hop between them
+sees the skew between the two strips' trees. Each partition registers it
 once more. The ready outputs rise again only after that partition stage has
 released. The clock gate wrapper opens its gate while its domain's reset is
 asserted, so every gated register sees the reset.
