@@ -82,7 +82,7 @@ count. A dash marks a figure that the stage does not give.
    clean-a666eee    xae_slice  ECO         +1.1     -           +8.3      0         0    routed ECO in the flow; stopped there
    clean-8a1558f    xae_slice  ECO         +4.0     -           +1.2      0         0    routed ECO stopped, DRT-1231
    clean-8a1558f    xae_slice  Sign-off    +4.0     -           +3.0      0         0    36,558 cells (no buffers); 2 slew misses
-   clean-8a1558f    xae_top    Sign-off    +20.8    -           -9.9      0         0    29,135 cells; reset hop hold
+   clean-8a1558f    xae_top    Sign-off    +20.8    -           -9.9      0         0    29,135 cells (no buffers); reset hop
    h4               xae_top    ECO         -        -           -7.7      -         -    routed ECO on clean-1aa452e's top; DRT-1231
    reset-tap        xae_top    Clock tree  -4.1     -           +27.0     -         -    reset pipeline on one tap (hop only)
    port-buffers     xae_slice  Placement   -        -           -         -         -    444 port buffers moved midway
