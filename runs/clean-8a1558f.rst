@@ -105,16 +105,16 @@ The hop's cause and its fix are in ``runs/reset-tap.rst``.
                                           88.5 um in 142 segments
    manufacturability, top        FAIL     reserved 0, padding 0, trunk off its layers
                                           140.4 um in 150 segments
-   scan shift, both levels       PASS
+   scan shift, both levels       PASS     8 chains of 617 (partition), 21 chains (top)
    reset X-propagation           PASS
-   row latency                   PASS
-   track DRC, partition          PASS
+   row latency                   PASS     11 cycles at worst, bound 14
+   track DRC, both levels        PASS     447 and 3,185 reserved-track wires, no marker
    ============================  =======  ==================================================
 
 The flat timing's hops between the levels all meet: the worst setup
 crossing is 119.7 ps (rows, ``u_slice6`` to ``u_slice5``) and the worst
-hold crossing 1.7 ps at FF (rows, ``u_slice3`` to the top). The top's
-reserved-track DRC had not ended when this was written.
+hold crossing 1.7 ps at FF (rows, ``u_slice3`` to the top). The make
+ended at 05:19 with exit code 2, from the failed verdicts.
 
 5. What followed
 ================

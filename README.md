@@ -14,41 +14,34 @@ ports. The block is built on ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 
 ![Partition, final layout with its clock nets](runs/clean-d2ad4ae/xae_slice_clock.png)
 
-The block is **not signed off**. The latest `make signoff` is run
-`clean-1aa452e` (`runs/clean-1aa452e.rst`): commit 1aa452e built from a
-clean clone on an empty build folder without a restart, the first with the
-branch cut of the partition's tree, the leaf cut with its driver, the
-global route stage's 20 ps of setup and the scan enable groups. Its
-top's reserved-track DRC had not ended when this was written.
+The block is **not signed off**. The latest complete `make signoff` is
+run `clean-8a1558f` (`runs/clean-8a1558f.rst`): commit 8a1558f from a clean
+clone, resumed twice from its stamps (last at commit 038ceea, with the
+routed ECO off). It is the first full run with the memory pins' setup
+uncertainty in the flow SDC, the memory grid halo of 0.81 um and the west
+output registers at the west edge.
 
-The partition's sign-off fails on the VSS drop (1.45% against 1%, at a
-clock buffer at the east end of the rail below a memory) and leaves setup
-18.9 ps short on 8 paths into a state memory's address. Hold, clocks,
-electrical limits, DRC, LVS and the rest pass. Both misses have a fault
-of the flow behind them, each fixed since: the memory grid's halo left the
-rail along the first row below each memory without vias, and the flow SDC
-gave the memory inputs no setup uncertainty (a hold value on a pin
-replaces the clock's own for both checks). The top's sign-off fails
-only on a pending row whose item now passes (the encoder clock-pin slew,
-39.5 ps at worst against 60 ps) and leaves one hop of the reset pipeline
-7.7 ps short of hold at FF. Skew across the levels is now 81.1 ps at SS
-against 100 ps (118.4 ps in run `clean-d2ad4ae`). The clock trunk still leaves its layers in short jogs (97.2 um
-in the partition and 93.2 um at the top). Every open item stands in
-`signoff/pending` with its figure.
+The partition's sign-off fails only on the slew at two broadcast port
+buffers (324.8 and 322.8 ps against 320 ps), which global placement had put
+beside their east-edge registers, 143 um of M4 from the port. Setup (+4.0
+ps at SS), hold (+3.0 ps at FF) and the supply drop (0.86%) now pass, with
+DRC, LVS, clocks and the rest. The top's sign-off is open only on one hop
+of the reset pipeline, 9.9 ps short of hold at FF, whose two registers
+hung on the two strips' clock taps. Flat timing meets setup (+6.8 ps) and
+skew across the levels (81.5 ps at SS, 73.6 ps at FF, against 100 ps), and
+misses only that hop. The clock trunk still leaves its layers in short
+jogs (88.5 um in the partition, 140.4 um at the top). Every open item stands
+in `signoff/pending` with its figure.
 
-Later commits, each judged on a trial: the routed ECO
-(`flow/common/routed_eco.tcl`) resizes cells for setup and puts delay
-buffers at endpoints short of hold, routing only the nets that change, now
-that extraction is known to rewrite the routed wires (`runs/eco-trials.rst`;
-on the partition of run `clean-a666eee` it took setup from -8.5 to +1.1 ps
-and hold from +3.8 to +8.3 ps, but on the partition of run `clean-8a1558f`
-and on the top of run `clean-1aa452e` its detailed route stopped with
-`DRT-1231`, a pin without access point, so it stays off,
-`XAE_ROUTED_ECO=0`); the
-memory grid halo of 0.81 um above and below; and the partition's west
-output registers held at the west edge.
-No full run has used all of them yet (runs `clean-a666eee` and
-`clean-8a1558f` were stopped or still running when this was written).
+Commits since, each judged on a trial: input port buffers move midway
+between their pin and far loads (`runs/port-buffers.rst`, worst port net
+slew 238.8 to 113.0 ps at placement), and the reset pipeline hangs on one
+strip tap (`runs/reset-tap.rst`, the hop +27.0 ps at the tree stage). Run
+`clean-b366d74` with both was still running when this was written. The
+routed ECO (`flow/common/routed_eco.tcl`) stays off (`XAE_ROUTED_ECO=0`):
+its detailed route stopped with `DRT-1231`, a pin without access point, on
+the partition of run `clean-8a1558f` and the top of run `clean-1aa452e`
+(`runs/eco-trials.rst`).
 
 RTL freeze: commit `379e5af`, the eight-lane design. Each partition has
 eight INT8 lanes, one score every four cycles and 8,192 cycles a tile, and
@@ -63,28 +56,29 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 800 MHz (1.25 ns) | sign-off setup at SS -18.9 ps on 8 paths into a state memory's address; hold met at FF (+8.0 ps) | `clean-1aa452e` |
-| Core clock, top | 800 MHz (1.25 ns) | sign-off setup at SS met (+34.3 ps); hold -7.7 ps at FF on 1 endpoint (a hop of the reset pipeline) | `clean-1aa452e` |
-| Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | sign-off bench, `clean-d2ad4ae` |
-| Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-d2ad4ae` |
-| Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 43,005 placed, 46,861 final | `clean-1aa452e` |
-| Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis, 37,189 placed cells at the end (sign-off's count) | `clean-1aa452e` |
-| Outline | about 2.4:1; at most 21,830 um2 (partition) and 219,000 um2 (top) | 717.12 x 302.08 um, 2.37:1, 216,628 um2; partition 151.20 x 142.752 um, 21,584 um2 | `clean-d2ad4ae` |
-| Partition utilization | 54% | 54.6%, within the script's band of 52 to 56% | `clean-1aa452e` |
-| Channels | at most 12 um | 10.21 to 10.37 um | `clean-1aa452e` |
-| SLVT share | at most 32% of cells | 2.5% of 412,077 cells, every copy counted | `clean-1aa452e` |
-| Skew across levels | 100 ps | 81.1 ps at SS, 60.7 ps at FF (flat timing); partition alone 81.2 ps at SS on the global routes against its 70 ps part | `clean-1aa452e` |
-| Clock-pin slew at TT | 60 ps | met at both levels (top 39.5 ps at worst) | `clean-1aa452e` |
-| Flat timing | no violation | setup met at SS (+13.8 ps); hold -7.7 ps at FF on 1 (the top's reset pipeline); every hop between the levels met | `clean-1aa452e` |
-| Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 97.2 um (partition) and 93.2 um (top) | `clean-1aa452e` |
-| Reserved-track DRC | no marker | passes at both levels (447 and 3,185 dummy wires) | `clean-d2ad4ae` |
-| Scan shift | every chain | passes, 8 chains (partition) and 21 chains (top) | `clean-d2ad4ae` |
-| DRC, LVS | no error | pass at both levels | `clean-1aa452e` |
-| IR drop | 1% partition, 2% top | partition VSS 1.45% (VDD 0.86%), fails; top 1.48% (VSS) and 1.42% (VDD), passes | `clean-1aa452e` |
-| Power | | 43.1 mW for one partition (workload, TT) | `clean-1aa452e` |
-| Gate simulation | every run | passes at both levels (24 runs each) | `clean-d2ad4ae` |
-| Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `clean-d2ad4ae` |
-| Coverage | 90% lines and branches | partition 100% and 100%, top 99.89% and 99.75% | `clean-1aa452e` |
+| Core clock, partition | 800 MHz (1.25 ns) | sign-off setup at SS +4.0 ps, hold at FF +3.0 ps | `clean-8a1558f` |
+| Core clock, top | 800 MHz (1.25 ns) | sign-off setup at SS +20.8 ps; hold -9.9 ps at FF on 1 endpoint (a hop of the reset pipeline) | `clean-8a1558f` |
+| Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | sign-off bench, `clean-8a1558f` |
+| Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-8a1558f` |
+| Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 42,798 placed, 47,175 final | `clean-8a1558f` |
+| Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis, 34,169 placed, 37,102 final | `clean-8a1558f` |
+| Outline | about 2.4:1; at most 21,830 um2 (partition) and 219,000 um2 (top) | 717.12 x 302.08 um, 2.37:1, 216,628 um2; partition 151.20 x 142.752 um, 21,584 um2 | `clean-8a1558f` |
+| Partition utilization | 54% | 54.8%, within the script's band of 52 to 56% | `clean-8a1558f` |
+| Channels | at most 12 um | 10.21 to 10.37 um | `clean-8a1558f` |
+| SLVT share | at most 32% of cells | 2.2% of 414,502 cells, every copy counted | `clean-8a1558f` |
+| Skew across levels | 100 ps | 81.5 ps at SS, 73.6 ps at FF (flat timing); partition alone 73.7 ps at SS on the global routes against its 70 ps part | `clean-8a1558f` |
+| Clock-pin slew at TT | 60 ps | partition 38.7 ps, top 36.4 ps at worst | `clean-8a1558f` |
+| Flat timing | no violation | setup met at SS (+6.8 ps); hold -9.9 ps at FF on 1 (the top's reset pipeline); every hop between the levels met | `clean-8a1558f` |
+| Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 88.5 um (partition) and 140.4 um (top); best top figure 93.2 um in `clean-1aa452e` | `clean-8a1558f` |
+| Reserved-track DRC | no marker | passes at both levels (447 and 3,185 dummy wires) | `clean-8a1558f` |
+| Scan shift | every chain | passes, 8 chains (partition) and 21 chains (top) | `clean-8a1558f` |
+| DRC, LVS | no error | pass at both levels | `clean-8a1558f` |
+| Electrical (slew, capacitance, fanout) | Liberty and the limits | top passes; partition fails on 2 pins (324.8 ps against 320 ps) | `clean-8a1558f` |
+| IR drop | 1% partition, 2% top | partition 0.86% (VDD) and 0.85% (VSS); top 1.43% (VDD) and 1.48% (VSS); both pass | `clean-8a1558f` |
+| Power | | 43.3 mW for one partition, 354.8 mW for the block (workload, TT) | `clean-8a1558f` |
+| Gate simulation | every run | passes at both levels (24 runs each) | `clean-8a1558f` |
+| Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `clean-8a1558f` |
+| Coverage | 90% lines and branches | partition 100% and 100%, top 99.89% and 99.75% | `clean-8a1558f` |
 
 ## Known weaknesses
 
