@@ -328,20 +328,24 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/stamps/eco.sha $(BUILD)/$(1)/route.done
 	$(XAE_ECO_MARGINS) \
 	$$(call openroad_run,$(1),flow/common/eco.tcl,eco)
 	$(if $(filter 1,$(XAE_ROUTED_ECO)),,echo "Routed ECO off (XAE_ROUTED_ECO)"; exit 0;) \
-	XAE_SLOW_LIBS="$$$$($$(call orfs_var,$(1),SLOW_LIB_FILES))" \
-	XAE_FAST_LIBS="$$$$($$(call orfs_var,$(1),FAST_LIB_FILES))" \
-	PRE_FINAL_REPORT_TCL="$$$$($$(call orfs_var,$(1),PRE_FINAL_REPORT_TCL))" \
-	FILL_CELLS="$$$$($$(call orfs_var,$(1),FILL_CELLS))" \
-	MIN_ROUTING_LAYER="$$$$($$(call orfs_var,$(1),MIN_ROUTING_LAYER))" \
-	MAX_ROUTING_LAYER="$$$$($$(call orfs_var,$(1),MAX_ROUTING_LAYER))" \
-	MIN_CLK_ROUTING_LAYER="$$$$($$(call orfs_var,$(1),MIN_CLK_ROUTING_LAYER))" \
-	XAE_HOLD_BUFFER="$$$$($$(call orfs_var,$(1),XAE_HOLD_BUFFER))" \
-	XAE_ECO_IN=$(BUILD)/$(1)/results/asap7/$(1)/base/5_route_vt.odb \
-	XAE_ECO_SPEF=$(BUILD)/$(1)/eco/eco.spef \
-	XAE_ECO_OUT=$(BUILD)/$(1)/results/asap7/$(1)/base/5_route.odb \
-	XAE_ECO_WORK=$(BUILD)/$(1)/eco XAE_SDC=$$(XAE_SDC_$(1)) PLATFORM_DIR=$(PLATFORM_COPY) \
-	$(XAE_ECO_MARGINS) \
-	$$(call openroad_run,$(1),flow/common/routed_eco.tcl,routed_eco)
+	rm -f $(BUILD)/$(1)/eco/access_nets; \
+	for attempt in 1 2 3 4; do \
+	  XAE_SLOW_LIBS="$$$$($$(call orfs_var,$(1),SLOW_LIB_FILES))" \
+	  XAE_FAST_LIBS="$$$$($$(call orfs_var,$(1),FAST_LIB_FILES))" \
+	  PRE_FINAL_REPORT_TCL="$$$$($$(call orfs_var,$(1),PRE_FINAL_REPORT_TCL))" \
+	  FILL_CELLS="$$$$($$(call orfs_var,$(1),FILL_CELLS))" \
+	  MIN_ROUTING_LAYER="$$$$($$(call orfs_var,$(1),MIN_ROUTING_LAYER))" \
+	  MAX_ROUTING_LAYER="$$$$($$(call orfs_var,$(1),MAX_ROUTING_LAYER))" \
+	  MIN_CLK_ROUTING_LAYER="$$$$($$(call orfs_var,$(1),MIN_CLK_ROUTING_LAYER))" \
+	  XAE_HOLD_BUFFER="$$$$($$(call orfs_var,$(1),XAE_HOLD_BUFFER))" \
+	  XAE_ECO_IN=$(BUILD)/$(1)/results/asap7/$(1)/base/5_route_vt.odb \
+	  XAE_ECO_SPEF=$(BUILD)/$(1)/eco/eco.spef \
+	  XAE_ECO_OUT=$(BUILD)/$(1)/results/asap7/$(1)/base/5_route.odb \
+	  XAE_ECO_WORK=$(BUILD)/$(1)/eco XAE_SDC=$$(XAE_SDC_$(1)) PLATFORM_DIR=$(PLATFORM_COPY) \
+	  $(XAE_ECO_MARGINS) \
+	  $$(call openroad_run,$(1),flow/common/routed_eco.tcl,routed_eco_$$$$attempt) && break; \
+	  grep -q FLW-1053 $(BUILD)/$(1)/run/routed_eco_$$$$attempt.log && [ $$$$attempt -lt 4 ] || exit 1; \
+	done
 	touch $$@
 
 # Density fill, extraction, final report and GDS

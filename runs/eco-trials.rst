@@ -283,3 +283,56 @@ gcell guides would route far fewer untouched nets again (577 here), and is
 the next thing to try. Until the stage routes clean it stays off
 (``XAE_ROUTED_ECO=0``), and the threshold-voltage ECO writes the routed
 database as before.
+
+10. The stopping net routed from the start, runs e9 and e10
+===========================================================
+
+The sign-off command's notes on closing give a recipe for DRT-1231 in an
+ECO's detailed route: destroy the wires of the nets it stops on as well,
+and route again. Run e9 (commit after 9d35a7b, 4 threads, on the Vt ECO's
+database of clean-8a1558f's partition) tried that inside the session: on
+the stop it destroyed ``scan_enable_net_4019615``'s wire, gave it a global
+route and started the detailed route again. That second route ran its 8
+passes, but the stopped route had already taken every wire out of the
+database:
+
+.. code-block:: text
+
+   Routed ECO: 3204 markers, 1900 on nets or cells that the stage changed
+   [ERROR FLW-1050] Routed ECO: 48514 nets without wires, 1900 routing violations,
+   hold from 1.2 to -69.6 ps
+
+The stage now stops on DRT-1231 after writing the pin's net to
+``access_nets`` in its work folder, and the Makefile runs it again, up to
+four times, from the routed database with the listed nets' wires destroyed
+from the start. Run e10 is that second try on the same database (the file
+holding the net of e9's stop), two earlier starts of it having been
+stopped for lack of memory beside other runs:
+
+.. code-block:: text
+
+   Routed ECO: 35 cells changed, 577 more nets cross them
+   Routed ECO: 1 more nets from earlier tries' DRT-1231
+   Routed ECO: 652 nets changed, 661 nets to route
+   Routed ECO: 320 markers, 0 on nets or cells that the stage changed
+   worst slack max 13.7
+   worst slack min 6.9
+
+.. table:: Partition of clean-8a1558f, flow's extraction, before and after e10
+
+   =====================  ==========  ==========
+   Figure                 Before      After e10
+   =====================  ==========  ==========
+   Setup at SS            +4.0 ps     +13.7 ps
+   Hold at FF             +1.2 ps     +6.9 ps
+   Hold buffers added     -           34
+   Markers, changed nets  -           0
+   Markers, other nets    -           320
+   =====================  ==========  ==========
+
+The detailed route settled at 320 markers from its fourth pass on, all
+Metal Spacing on M1 (214) and M2 (106), on untouched nets, most of them
+the tree's balancing nets (``clkbal_net_*``) against VSS or VDD. e10's
+database was not taken through sign-off, so whether its DRC flags them is
+not known; the stage stays off by default (``XAE_ROUTED_ECO=0``) until a
+full run has signed off its output.

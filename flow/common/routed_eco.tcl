@@ -227,6 +227,20 @@ foreach net [$block getNets] {
   }
 }
 puts "Routed ECO: [dict size $ours] cells changed, $crossing more nets cross them"
+
+# Nets that stopped an earlier try of this stage with DRT-1231
+set access 0
+if {[file exists $::env(XAE_ECO_WORK)/access_nets]} {
+  set file [open $::env(XAE_ECO_WORK)/access_nets]
+  foreach name [split [string trim [read $file]] "\n"] {
+    if {[$block findNet $name] ne "NULL" && ![dict exists $changed $name]} {
+      dict set changed $name 1
+      incr access
+    }
+  }
+  close $file
+}
+puts "Routed ECO: $access more nets from earlier tries' DRT-1231"
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
@@ -261,7 +275,33 @@ puts "Routed ECO: [dict size $changed] nets changed, [dict size $rerouted] nets 
 # the stage where it touches a net or cell that the stage changed.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(XAE_ECO_WORK)/routed_eco_drc.rpt -droute_end_iter $::env(XAE_ECO_ROUTE_PASSES) -verbose 1
+#
+# The router also rips up nets that the stage left alone, and one of them can
+# then stop it with a pin that has no access point (DRT-1231; the partition
+# of run clean-8a1558f, the top of run clean-1aa452e). A route stopped that
+# way has already taken every wire out of the database, so the stage
+# records the pin's net in access_nets and stops, and the Makefile runs it
+# again from the routed database with that net's wire destroyed from the
+# start.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $::env(XAE_ECO_WORK)/routed_eco_drc.rpt \
+  -droute_end_iter $::env(XAE_ECO_ROUTE_PASSES) -verbose 1} message]
+set output [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+    error $message
+  }
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]] eq "NULL"
+      || [set net [$iterm getNet]] eq "NULL"} {
+    utl::error FLW 1052 "Routed ECO: DRT-1231 on $pin, which names no connected pin"
+  }
+  set file [open $::env(XAE_ECO_WORK)/access_nets a]
+  puts $file [$net getName]
+  close $file
+  utl::error FLW 1053 "Routed ECO: DRT-1231 on $pin, net [$net getName] added to access_nets"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(XAE_ECO_WORK)/routed_eco.odb
