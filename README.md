@@ -38,10 +38,14 @@ between their pin and far loads (`runs/port-buffers.rst`, worst port net
 slew 238.8 to 113.0 ps at placement), and the reset pipeline hangs on one
 strip tap (`runs/reset-tap.rst`, the hop +27.0 ps at the tree stage). Run
 `clean-b366d74` with both was still running when this was written. The
-routed ECO (`flow/common/routed_eco.tcl`) stays off (`XAE_ROUTED_ECO=0`):
-its detailed route stopped with `DRT-1231`, a pin without access point, on
-the partition of run `clean-8a1558f` and the top of run `clean-1aa452e`
-(`runs/eco-trials.rst`).
+routed ECO (`flow/common/routed_eco.tcl`) stays off (`XAE_ROUTED_ECO=0`).
+Its detailed route stopped with `DRT-1231`, a pin without access point, on
+the partition of run `clean-8a1558f` and the top of run `clean-1aa452e`.
+It now records the stopping net and runs again with that net routed from
+the start, and so routed that partition with no marker on a changed net
+(run e10: setup +4.0 to +13.7 ps, hold +1.2 to +6.9 ps on the flow's
+extraction), but no full run has signed off its output
+(`runs/eco-trials.rst`, section 10).
 
 RTL freeze: commit `379e5af`, the eight-lane design. Each partition has
 eight INT8 lanes, one score every four cycles and 8,192 cycles a tile, and
@@ -120,7 +124,8 @@ These are open and listed so that nobody takes them as covered.
 - The routed ECO's detailed route finds about 170 to 185 markers on the
   partition's own unchanged wires and cells (M1 and M2 spacing, most with
   VSS), which it cannot clear and which sign-off's DRC does not flag; as
-  many appear with nothing changed. The stage counts only the markers that
+  many appear with nothing changed. Run e10 left 320 such markers, most on
+  the tree's balancing nets, and its database was not signed off. The stage counts only the markers that
   touch a net or cell that it changed. It resizes cells but cannot buffer,
   because buffering needs global route trees that a routed database read
   afresh lacks (`runs/eco-trials.rst`, section 8).
