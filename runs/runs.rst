@@ -83,6 +83,7 @@ count. A dash marks a figure that the stage does not give.
    clean-8a1558f    xae_slice  ECO         +4.0     -           +1.2      0         0    routed ECO stopped, DRT-1231
    clean-8a1558f    xae_slice  Sign-off    +4.0     -           +3.0      0         0    36,558 cells (no buffers); 2 slew misses
    clean-8a1558f    xae_top    Sign-off    +20.8    -           -9.9      0         0    29,135 cells (no buffers); reset hop
+   clean-b366d74    xae_slice  Sign-off    +14.8    -           +3.8      0         0    SIGNOFF PASS with --record; 48,136 cells
    h4               xae_top    ECO         -        -           -7.7      -         -    routed ECO on clean-1aa452e's top; DRT-1231
    reset-tap        xae_top    Clock tree  -4.1     -           +27.0     -         -    reset pipeline on one tap (hop only)
    port-buffers     xae_slice  Placement   -        -           -         -         -    444 port buffers moved midway
@@ -101,7 +102,7 @@ The records of the runs that decided something are ``slice-place.rst``,
 ``top-clock.rst``, ``clean-a594483.rst``, ``trial-cebcff9.rst``,
 ``top-scan.rst``, ``clean-1aacbcd.rst``, ``skew-trials.rst`` (runs ``s1`` to
 ``s3``, ``t1``, ``s4``, ``s5``, ``t2`` and ``t3``), ``trunk-sinks.rst``,
-``resume-9644a44.rst``, ``clean-d2ad4ae.rst``, ``reset-tap.rst``, ``port-buffers.rst``, ``clean-8a1558f.rst``, ``eco-trials.rst`` (runs
+``resume-9644a44.rst``, ``clean-d2ad4ae.rst``, ``reset-tap.rst``, ``port-buffers.rst``, ``clean-8a1558f.rst``, ``clean-b366d74.rst``, ``eco-trials.rst`` (runs
 ``h1``, ``e1``, ``e2``, ``e4`` and ``clean-a666eee``'s ECO) and
 ``clean-1aa452e.rst`` (with run ``h4``). Figures
 of the ``first-pass``, ``eco-trials``, ``clean-*``, ``resume-*`` and

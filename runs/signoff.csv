@@ -1,0 +1,14 @@
+name,figure,value
+xae_slice,bench_tile_cycles,8192
+xae_slice,cell_area_um2,6306.04
+xae_slice,core_area_um2,20925.2
+xae_slice,die_area_um2,21584.1
+xae_slice,excepted_endpoints,0
+xae_slice,exceptions,3
+xae_slice,hold_slack_ns,0.003815
+xae_slice,period_ns,1.25
+xae_slice,power_mw,43.332
+xae_slice,setup_slack_ns,0.014816
+xae_slice,synth_cells,39689
+xae_slice,timed_endpoints,29042
+xae_slice,wire_length_um,492615

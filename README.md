@@ -14,37 +14,34 @@ ports. The block is built on ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 
 ![Partition, final layout with its clock nets](runs/clean-d2ad4ae/xae_slice_clock.png)
 
-The block is **not signed off**. The latest complete `make signoff` is
-run `clean-8a1558f` (`runs/clean-8a1558f.rst`): commit 8a1558f from a clean
-clone, resumed twice from its stamps (last at commit 038ceea, with the
-routed ECO off). It is the first full run with the memory pins' setup
-uncertainty in the flow SDC, the memory grid halo of 0.81 um and the west
-output registers at the west edge.
+The block is **not signed off**. The partition is: run `clean-b366d74`
+(`runs/clean-b366d74.rst`), `make signoff` of commit b366d74 from a clean
+clone without a restart, gave SIGNOFF OPEN for `xae_slice` with every check
+passed and only its record open, and the same build then gave SIGNOFF PASS
+with `signoff run signoff/xae_slice.toml --record`, whose figures are in
+`runs/signoff.csv`. Setup is +14.8 ps at SS, hold +3.8 ps at FF, the supply
+drop 0.86% against 1%, and no pin is over the slew limit. The run's top
+level was still in its detailed route when this was written.
 
-The partition's sign-off fails only on the slew at two broadcast port
-buffers (324.8 and 322.8 ps against 320 ps), which global placement had put
-beside their east-edge registers, 143 um of M4 from the port. Setup (+4.0
-ps at SS), hold (+3.0 ps at FF) and the supply drop (0.86%) now pass, with
-DRC, LVS, clocks and the rest. The top's sign-off is open only on one hop
-of the reset pipeline, 9.9 ps short of hold at FF, whose two registers
-hung on the two strips' clock taps. Flat timing meets setup (+6.8 ps) and
-skew across the levels (81.5 ps at SS, 73.6 ps at FF, against 100 ps), and
-misses only that hop. The clock trunk still leaves its layers in short
-jogs (88.5 um in the partition, 140.4 um at the top). Every open item stands
-in `signoff/pending` with its figure.
+The run before it, `clean-8a1558f` (`runs/clean-8a1558f.rst`, commit
+8a1558f resumed twice), is the latest with a top-level sign-off. There the
+top was open only on one hop of the reset pipeline, 9.9 ps short of hold at
+FF, whose two registers hung on the two strips' clock taps, and flat timing
+met setup (+6.8 ps) and skew across the levels (81.5 ps at SS, 73.6 ps at
+FF, against 100 ps) and missed only that hop. Run `clean-b366d74` carries
+the fix: the reset pipeline hangs on one strip tap (`runs/reset-tap.rst`),
+and its tree put all four registers on one leaf net. The clock trunk
+still leaves its layers in short jogs (88.5 um in the partition at best,
+93.2 um at the top). Every open item stands in `signoff/pending` with its
+figure.
 
-Commits since, each judged on a trial: input port buffers move midway
-between their pin and far loads (`runs/port-buffers.rst`, worst port net
-slew 238.8 to 113.0 ps at placement), and the reset pipeline hangs on one
-strip tap (`runs/reset-tap.rst`, the hop +27.0 ps at the tree stage). Run
-`clean-b366d74` with both was still running when this was written. The
-routed ECO (`flow/common/routed_eco.tcl`) stays off (`XAE_ROUTED_ECO=0`).
-Its detailed route stopped with `DRT-1231`, a pin without access point, on
-the partition of run `clean-8a1558f` and the top of run `clean-1aa452e`.
-It now records the stopping net and runs again with that net routed from
-the start, and so routed that partition with no marker on a changed net
-(run e10: setup +4.0 to +13.7 ps, hold +1.2 to +6.9 ps on the flow's
-extraction), but no full run has signed off its output
+The routed ECO (`flow/common/routed_eco.tcl`) stays off
+(`XAE_ROUTED_ECO=0`). Its detailed route stopped with `DRT-1231`, a pin
+without access point, on the partition of run `clean-8a1558f` and the top
+of run `clean-1aa452e`. It now records the stopping net and runs again with
+that net routed from the start, and so routed that partition with no marker
+on a changed net (run e10: setup +4.0 to +13.7 ps, hold +1.2 to +6.9 ps on
+the flow's extraction), but no full run has signed off its output
 (`runs/eco-trials.rst`, section 10).
 
 RTL freeze: commit `379e5af`, the eight-lane design. Each partition has
@@ -60,11 +57,11 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 800 MHz (1.25 ns) | sign-off setup at SS +4.0 ps, hold at FF +3.0 ps | `clean-8a1558f` |
+| Core clock, partition | 800 MHz (1.25 ns) | sign-off setup at SS +14.8 ps, hold at FF +3.8 ps; SIGNOFF PASS | `clean-b366d74` |
 | Core clock, top | 800 MHz (1.25 ns) | sign-off setup at SS +20.8 ps; hold -9.9 ps at FF on 1 endpoint (a hop of the reset pipeline) | `clean-8a1558f` |
 | Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | sign-off bench, `clean-8a1558f` |
 | Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-8a1558f` |
-| Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 42,798 placed, 47,175 final | `clean-8a1558f` |
+| Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 42,798 placed, 48,136 final | `clean-b366d74` |
 | Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis, 34,169 placed, 37,102 final | `clean-8a1558f` |
 | Outline | about 2.4:1; at most 21,830 um2 (partition) and 219,000 um2 (top) | 717.12 x 302.08 um, 2.37:1, 216,628 um2; partition 151.20 x 142.752 um, 21,584 um2 | `clean-8a1558f` |
 | Partition utilization | 54% | 54.8%, within the script's band of 52 to 56% | `clean-8a1558f` |
@@ -77,12 +74,13 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Reserved-track DRC | no marker | passes at both levels (447 and 3,185 dummy wires) | `clean-8a1558f` |
 | Scan shift | every chain | passes, 8 chains (partition) and 21 chains (top) | `clean-8a1558f` |
 | DRC, LVS | no error | pass at both levels | `clean-8a1558f` |
-| Electrical (slew, capacitance, fanout) | Liberty and the limits | top passes; partition fails on 2 pins (324.8 ps against 320 ps) | `clean-8a1558f` |
-| IR drop | 1% partition, 2% top | partition 0.86% (VDD) and 0.85% (VSS); top 1.43% (VDD) and 1.48% (VSS); both pass | `clean-8a1558f` |
+| Electrical (slew, capacitance, fanout) | Liberty and the limits | partition passes (worst slew 283.2 ps against 320 ps) | `clean-b366d74` |
+| Electrical, top | Liberty and the limits | passes | `clean-8a1558f` |
+| IR drop | 1% partition, 2% top | partition 0.86% (VDD) and 0.85% (VSS), `clean-b366d74`; top 1.43% (VDD) and 1.48% (VSS), `clean-8a1558f`; both pass | both |
 | Power | | 43.3 mW for one partition, 354.8 mW for the block (workload, TT) | `clean-8a1558f` |
 | Gate simulation | every run | passes at both levels (24 runs each) | `clean-8a1558f` |
 | Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `clean-8a1558f` |
-| Coverage | 90% lines and branches | partition 100% and 100%, top 99.89% and 99.75% | `clean-8a1558f` |
+| Coverage | 90% lines and branches | partition 100% and 100% (`clean-b366d74`), top 99.89% and 99.75% (`clean-8a1558f`) | both |
 
 ## Known weaknesses
 
