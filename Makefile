@@ -280,10 +280,14 @@ BACK_END_ECO   = flow/common/eco.tcl flow/common/routed_eco.tcl
 # marker count in the third.
 XAE_ECO_MARGINS = XAE_ECO_SETUP_MARGIN=15 XAE_ECO_SLEW_MARGIN=10 XAE_ECO_HOLD_MARGIN=8 XAE_ECO_ROUTE_PASSES=8
 
-# The routed ECO stays off until its detailed route is clean: on the
-# partition of run clean-8a1558f and the top of run clean-1aa452e it
-# stopped with DRT-1231 (runs/eco-trials.rst, section 9)
+# The routed ECO stays off until a full run has signed off its output. It
+# stopped with DRT-1231 on the partition of run clean-8a1558f and the top of
+# run clean-1aa452e, and routes again since then with the stopping net taken
+# from the start (runs/eco-trials.rst, sections 9 and 10). Each level can
+# be switched on its own, for example XAE_ROUTED_ECO_xae_top=1.
 XAE_ROUTED_ECO ?= 0
+XAE_ROUTED_ECO_xae_slice ?= $(XAE_ROUTED_ECO)
+XAE_ROUTED_ECO_xae_top   ?= $(XAE_ROUTED_ECO)
 
 # $(call back_end,LEVEL) defines the stamps and stages after placement
 define back_end
@@ -294,7 +298,7 @@ $(BUILD)/$(1)/stamps/route.sha: FORCE
 $(BUILD)/$(1)/stamps/final.sha: FORCE
 	$$(call stamp,$(BACK_END_FINAL),,flow/$(1)/config.mk,Finishing)
 $(BUILD)/$(1)/stamps/eco.sha: FORCE
-	$$(call stamp,$(BACK_END_ECO),$$(XAE_SDC_$(1)) $(XAE_ECO_MARGINS) XAE_ROUTED_ECO=$(XAE_ROUTED_ECO))
+	$$(call stamp,$(BACK_END_ECO),$$(XAE_SDC_$(1)) $(XAE_ECO_MARGINS) XAE_ROUTED_ECO=$(XAE_ROUTED_ECO_$(1)))
 
 $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/stamps/cts.sha $(BUILD)/$(1)/place.done
 	$$(call orfs,$(1),do-cts,cts)
@@ -323,11 +327,11 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/stamps/eco.sha $(BUILD)/$(1)/route.done
 	XAE_FAST_LIBS="$$$$($$(call orfs_var,$(1),FAST_LIB_FILES))" \
 	PRE_FINAL_REPORT_TCL="$$$$($$(call orfs_var,$(1),PRE_FINAL_REPORT_TCL))" \
 	XAE_ECO_IN=$(BUILD)/$(1)/results/asap7/$(1)/base/5_route_routed.odb \
-	XAE_ECO_OUT=$(BUILD)/$(1)/results/asap7/$(1)/base/$(if $(filter 1,$(XAE_ROUTED_ECO)),5_route_vt.odb,5_route.odb) \
+	XAE_ECO_OUT=$(BUILD)/$(1)/results/asap7/$(1)/base/$(if $(filter 1,$(XAE_ROUTED_ECO_$(1))),5_route_vt.odb,5_route.odb) \
 	XAE_ECO_WORK=$(BUILD)/$(1)/eco XAE_SDC=$$(XAE_SDC_$(1)) PLATFORM_DIR=$(PLATFORM_COPY) \
 	$(XAE_ECO_MARGINS) \
 	$$(call openroad_run,$(1),flow/common/eco.tcl,eco)
-	$(if $(filter 1,$(XAE_ROUTED_ECO)),,echo "Routed ECO off (XAE_ROUTED_ECO)"; exit 0;) \
+	$(if $(filter 1,$(XAE_ROUTED_ECO_$(1))),,echo "Routed ECO off (XAE_ROUTED_ECO_$(1))"; exit 0;) \
 	rm -f $(BUILD)/$(1)/eco/access_nets; \
 	for attempt in 1 2 3 4; do \
 	  XAE_SLOW_LIBS="$$$$($$(call orfs_var,$(1),SLOW_LIB_FILES))" \

@@ -115,5 +115,23 @@ The top's tree put the four reset pipeline registers on one leaf net
 (``clksplit_net_17778``, all at 628.3 ps at FF with placement parasitics),
 and its global route stage ended at setup -21.0 ps on the flow's own view
 (the partitions' ``test_mode`` pins, which sign-off holds constant) and hold
-+3.3 ps. Its detailed route, sign-off and the flat timing had not ended when
-this was written.
++3.3 ps. Detailed routing ended with 0 violations and the final database at
+07:54; the threshold-voltage ECO swapped no cell. On the final extraction
+at FF the reset pipeline hop has +27.1 ps of hold.
+
+The top's sign-off had finished its slack check, and no more, when this was
+written. Hold at FF misses on one endpoint, a query input into the
+broadcast head's register, whose clock comes 60 ps after the port's
+reference:
+
+.. code-block:: text
+
+   FAIL  slack        hold/func/FF: -0.003553 ns (at least 0), s_axis_qry_tdata[210]
+                      to u_bcast_north/bcast_data[210]$_DFF_P_/D; 1 of 12989
+                      endpoints miss (the same in shift mode)
+
+It met the global route stage's hold margin and lost it once routed, as the
+reset hop did in earlier runs. The routed ECO, whose hold margin is 8 ps,
+found 26 such endpoints on this database (run h5, 4 threads, stopped for
+lack of memory beside the sign-off before its detailed route ended).
+

@@ -195,8 +195,8 @@ sessions. The first (`flow/common/eco.tcl`) repairs setup on the routed
 database's own extraction by threshold-voltage swaps alone, and gives the
 drivers of nets near the slew limit their SLVT flavour, so that no cell
 moves and no wire changes. The second (`flow/common/routed_eco.tcl`, on
-with `XAE_ROUTED_ECO=1`, off by default until its detailed route is clean)
-reads
+with `XAE_ROUTED_ECO=1` or for one level with `XAE_ROUTED_ECO_xae_top=1`,
+off by default until a full run has signed off its output) reads
 the first one's SPEF, resizes cells on paths still short of the setup
 margin, puts delay buffers at endpoints short of the hold margin, places
 only those cells, and routes again only the nets whose pins changed and
