@@ -135,3 +135,12 @@ reset hop did in earlier runs. The routed ECO, whose hold margin is 8 ps,
 found 26 such endpoints on this database (run h5, 4 threads, stopped for
 lack of memory beside the sign-off before its detailed route ended).
 
+Flat timing in ``func`` had finished at that time: setup +15.2 ps at SS,
+hold +8.0 ps at SS and +3.8 ps at FF with no violating endpoint, skew
+across the levels 85.7 ps at SS and 81.5 ps at FF against 100 ps, and every
+hop between the levels met (worst hold crossing 17.4 ps at FF). check_final
+passed (partition utilization 0.554, channels 10.21 to 10.37 um, 717.12 x
+302.08 um, SLVT 2.4% of 422,199 cells), as did the top's scan shift (21
+chains). The top's clock trunk leaves its layers for 87.7 um in 129
+segments, its best figure so far.
+

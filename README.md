@@ -20,8 +20,14 @@ clone without a restart, gave SIGNOFF OPEN for `xae_slice` with every check
 passed and only its record open, and the same build then gave SIGNOFF PASS
 with `signoff run signoff/xae_slice.toml --record`, whose figures are in
 `runs/signoff.csv`. Setup is +14.8 ps at SS, hold +3.8 ps at FF, the supply
-drop 0.86% against 1%, and no pin is over the slew limit. The run's top
-level was still in its detailed route when this was written.
+drop 0.86% against 1%, and no pin is over the slew limit. At the top
+level the reset pipeline hop now has +27.1 ps of hold, and sign-off's
+slack check misses hold by 3.6 ps at FF on one query input
+(`s_axis_qry_tdata[210]` into the broadcast head), which met the global
+route stage's margin and lost it once routed. Flat timing in `func` passes
+(setup +15.2 ps, hold +3.8 ps at FF, skew across the levels 85.7 ps at SS
+and 81.5 ps at FF). The rest of the top's sign-off had not ended when this
+was written.
 
 The run before it, `clean-8a1558f` (`runs/clean-8a1558f.rst`, commit
 8a1558f resumed twice), is the latest with a top-level sign-off. There the
@@ -58,19 +64,19 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 800 MHz (1.25 ns) | sign-off setup at SS +14.8 ps, hold at FF +3.8 ps; SIGNOFF PASS | `clean-b366d74` |
-| Core clock, top | 800 MHz (1.25 ns) | sign-off setup at SS +20.8 ps; hold -9.9 ps at FF on 1 endpoint (a hop of the reset pipeline) | `clean-8a1558f` |
+| Core clock, top | 800 MHz (1.25 ns) | sign-off hold -3.6 ps at FF on 1 endpoint (a query input), `clean-b366d74`; setup at SS +20.8 ps, `clean-8a1558f` | both |
 | Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | sign-off bench, `clean-8a1558f` |
 | Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-8a1558f` |
 | Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 42,798 placed, 48,136 final | `clean-b366d74` |
 | Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis, 34,169 placed, 37,102 final | `clean-8a1558f` |
 | Outline | about 2.4:1; at most 21,830 um2 (partition) and 219,000 um2 (top) | 717.12 x 302.08 um, 2.37:1, 216,628 um2; partition 151.20 x 142.752 um, 21,584 um2 | `clean-8a1558f` |
-| Partition utilization | 54% | 54.8%, within the script's band of 52 to 56% | `clean-8a1558f` |
+| Partition utilization | 54% | 55.4%, within the script's band of 52 to 56% | `clean-b366d74` |
 | Channels | at most 12 um | 10.21 to 10.37 um | `clean-8a1558f` |
-| SLVT share | at most 32% of cells | 2.2% of 414,502 cells, every copy counted | `clean-8a1558f` |
-| Skew across levels | 100 ps | 81.5 ps at SS, 73.6 ps at FF (flat timing); partition alone 73.7 ps at SS on the global routes against its 70 ps part | `clean-8a1558f` |
+| SLVT share | at most 32% of cells | 2.4% of 422,199 cells, every copy counted | `clean-b366d74` |
+| Skew across levels | 100 ps | 85.7 ps at SS, 81.5 ps at FF (flat timing); partition alone 81.4 ps at SS on the global routes against its 70 ps part | `clean-b366d74` |
 | Clock-pin slew at TT | 60 ps | partition 38.7 ps, top 36.4 ps at worst | `clean-8a1558f` |
-| Flat timing | no violation | setup met at SS (+6.8 ps); hold -9.9 ps at FF on 1 (the top's reset pipeline); every hop between the levels met | `clean-8a1558f` |
-| Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 88.5 um (partition) and 140.4 um (top); best top figure 93.2 um in `clean-1aa452e` | `clean-8a1558f` |
+| Flat timing | no violation | `func` met: setup +15.2 ps at SS, hold +3.8 ps at FF, every hop between the levels met; `shift` not ended | `clean-b366d74` |
+| Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 111.9 um (partition) and 87.7 um (top); best partition figure 88.5 um in `clean-8a1558f` | `clean-b366d74` |
 | Reserved-track DRC | no marker | passes at both levels (447 and 3,185 dummy wires) | `clean-8a1558f` |
 | Scan shift | every chain | passes, 8 chains (partition) and 21 chains (top) | `clean-8a1558f` |
 | DRC, LVS | no error | pass at both levels | `clean-8a1558f` |
