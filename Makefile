@@ -280,14 +280,16 @@ BACK_END_ECO   = flow/common/eco.tcl flow/common/routed_eco.tcl
 # marker count in the third.
 XAE_ECO_MARGINS = XAE_ECO_SETUP_MARGIN=15 XAE_ECO_SLEW_MARGIN=10 XAE_ECO_HOLD_MARGIN=8 XAE_ECO_ROUTE_PASSES=8
 
-# The routed ECO stays off until a full run has signed off its output. It
+# The routed ECO is on at the top, where routing took one query input 3.6 ps
+# under hold at FF that the global route stage had met (run clean-b366d74).
+# The partition signed off without it (same run) and keeps it off. It
 # stopped with DRT-1231 on the partition of run clean-8a1558f and the top of
 # run clean-1aa452e, and routes again since then with the stopping net taken
 # from the start (runs/eco-trials.rst, sections 9 and 10). Each level can
-# be switched on its own, for example XAE_ROUTED_ECO_xae_top=1.
+# be switched on its own, for example XAE_ROUTED_ECO_xae_top=0.
 XAE_ROUTED_ECO ?= 0
 XAE_ROUTED_ECO_xae_slice ?= $(XAE_ROUTED_ECO)
-XAE_ROUTED_ECO_xae_top   ?= $(XAE_ROUTED_ECO)
+XAE_ROUTED_ECO_xae_top   ?= 1
 
 # $(call back_end,LEVEL) defines the stamps and stages after placement
 define back_end

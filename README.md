@@ -41,14 +41,16 @@ still leaves its layers in short jogs (88.5 um in the partition at best,
 93.2 um at the top). Every open item stands in `signoff/pending` with its
 figure.
 
-The routed ECO (`flow/common/routed_eco.tcl`) stays off
-(`XAE_ROUTED_ECO=0`). Its detailed route stopped with `DRT-1231`, a pin
-without access point, on the partition of run `clean-8a1558f` and the top
-of run `clean-1aa452e`. It now records the stopping net and runs again with
-that net routed from the start, and so routed that partition with no marker
-on a changed net (run e10: setup +4.0 to +13.7 ps, hold +1.2 to +6.9 ps on
-the flow's extraction), but no full run has signed off its output
-(`runs/eco-trials.rst`, section 10).
+The routed ECO (`flow/common/routed_eco.tcl`) is on at the top and off in
+the partition. Routing took one query input of the top 3.6 ps under hold at
+FF in run `clean-b366d74`, after the global route stage had met it, and the
+partition of that run signed off without the ECO. The ECO's detailed route
+stopped with `DRT-1231`, a pin without access point, on the partition of
+run `clean-8a1558f` and the top of run `clean-1aa452e`. It now records the
+stopping net and runs again with that net routed from the start, and so
+routed that partition with no marker on a changed net (run e10: setup +4.0
+to +13.7 ps, hold +1.2 to +6.9 ps on the flow's extraction,
+`runs/eco-trials.rst`, section 10).
 
 RTL freeze: commit `379e5af`, the eight-lane design. Each partition has
 eight INT8 lanes, one score every four cycles and 8,192 cycles a tile, and
@@ -201,8 +203,7 @@ sessions. The first (`flow/common/eco.tcl`) repairs setup on the routed
 database's own extraction by threshold-voltage swaps alone, and gives the
 drivers of nets near the slew limit their SLVT flavour, so that no cell
 moves and no wire changes. The second (`flow/common/routed_eco.tcl`, on
-with `XAE_ROUTED_ECO=1` or for one level with `XAE_ROUTED_ECO_xae_top=1`,
-off by default until a full run has signed off its output) reads
+on at the top, and in the partition with `XAE_ROUTED_ECO_xae_slice=1`) reads
 the first one's SPEF, resizes cells on paths still short of the setup
 margin, puts delay buffers at endpoints short of the hold margin, places
 only those cells, and routes again only the nets whose pins changed and
