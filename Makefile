@@ -280,16 +280,18 @@ BACK_END_ECO   = flow/common/eco.tcl flow/common/routed_eco.tcl
 # marker count in the third.
 XAE_ECO_MARGINS = XAE_ECO_SETUP_MARGIN=15 XAE_ECO_SLEW_MARGIN=10 XAE_ECO_HOLD_MARGIN=8 XAE_ECO_ROUTE_PASSES=8
 
-# The routed ECO is on at the top, where routing took one query input 3.6 ps
-# under hold at FF that the global route stage had met (run clean-b366d74).
-# The partition signed off without it (same run) and keeps it off. It
-# stopped with DRT-1231 on the partition of run clean-8a1558f and the top of
-# run clean-1aa452e, and routes again since then with the stopping net taken
-# from the start (runs/eco-trials.rst, sections 9 and 10). Each level can
-# be switched on its own, for example XAE_ROUTED_ECO_xae_top=0.
+# Routing took one query input of the top 3.6 ps under hold at FF, which
+# the global route stage had met (run clean-b366d74). The top repairs hold
+# by threshold-voltage swaps, which change no wire; the partition signed off
+# without them in the same run and keeps its database as it was. The routed
+# ECO stays off: on that top its detailed route stopped with DRT-1231 at its
+# third pass in three tries, each on another untouched net
+# (runs/eco-trials.rst, section 11).
 XAE_ROUTED_ECO ?= 0
 XAE_ROUTED_ECO_xae_slice ?= $(XAE_ROUTED_ECO)
-XAE_ROUTED_ECO_xae_top   ?= 1
+XAE_ROUTED_ECO_xae_top   ?= $(XAE_ROUTED_ECO)
+XAE_HOLD_SWAP_xae_slice  ?= 0
+XAE_HOLD_SWAP_xae_top    ?= 1
 
 # $(call back_end,LEVEL) defines the stamps and stages after placement
 define back_end
@@ -300,7 +302,7 @@ $(BUILD)/$(1)/stamps/route.sha: FORCE
 $(BUILD)/$(1)/stamps/final.sha: FORCE
 	$$(call stamp,$(BACK_END_FINAL),,flow/$(1)/config.mk,Finishing)
 $(BUILD)/$(1)/stamps/eco.sha: FORCE
-	$$(call stamp,$(BACK_END_ECO),$$(XAE_SDC_$(1)) $(XAE_ECO_MARGINS) XAE_ROUTED_ECO=$(XAE_ROUTED_ECO_$(1)))
+	$$(call stamp,$(BACK_END_ECO) $(if $(filter 1,$(XAE_HOLD_SWAP_$(1))),flow/common/hold_swap.tcl),$$(XAE_SDC_$(1)) $(XAE_ECO_MARGINS) XAE_ROUTED_ECO=$(XAE_ROUTED_ECO_$(1))$(if $(filter 1,$(XAE_HOLD_SWAP_$(1))), XAE_HOLD_SWAP=1))
 
 $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/stamps/cts.sha $(BUILD)/$(1)/place.done
 	$$(call orfs,$(1),do-cts,cts)
@@ -317,8 +319,9 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/grt.done
 
 # Last repairs on the routed database. Threshold-voltage swaps for setup
 # first, on extracted parasitics, which change no wire
-# (flow/common/eco.tcl). Then cell sizing for setup and delay buffers for
-# hold, with the changed nets alone routed again, on the same parasitics
+# (flow/common/eco.tcl). Then swaps to RVT on paths short of hold, on the
+# same parasitics (flow/common/hold_swap.tcl). Then cell sizing for setup
+# and delay buffers for hold, with the changed nets alone routed again
 # (flow/common/routed_eco.tcl). The router's own database is kept as
 # 5_route_routed.odb, and each ECO starts from it.
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/stamps/eco.sha $(BUILD)/$(1)/route.done
@@ -329,10 +332,19 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/stamps/eco.sha $(BUILD)/$(1)/route.done
 	XAE_FAST_LIBS="$$$$($$(call orfs_var,$(1),FAST_LIB_FILES))" \
 	PRE_FINAL_REPORT_TCL="$$$$($$(call orfs_var,$(1),PRE_FINAL_REPORT_TCL))" \
 	XAE_ECO_IN=$(BUILD)/$(1)/results/asap7/$(1)/base/5_route_routed.odb \
-	XAE_ECO_OUT=$(BUILD)/$(1)/results/asap7/$(1)/base/$(if $(filter 1,$(XAE_ROUTED_ECO_$(1))),5_route_vt.odb,5_route.odb) \
+	XAE_ECO_OUT=$(BUILD)/$(1)/results/asap7/$(1)/base/$(if $(filter 1,$(XAE_ROUTED_ECO_$(1)) $(XAE_HOLD_SWAP_$(1))),5_route_vt.odb,5_route.odb) \
 	XAE_ECO_WORK=$(BUILD)/$(1)/eco XAE_SDC=$$(XAE_SDC_$(1)) PLATFORM_DIR=$(PLATFORM_COPY) \
 	$(XAE_ECO_MARGINS) \
 	$$(call openroad_run,$(1),flow/common/eco.tcl,eco)
+	$(if $(filter 1,$(XAE_HOLD_SWAP_$(1))), \
+	XAE_SLOW_LIBS="$$$$($$(call orfs_var,$(1),SLOW_LIB_FILES))" \
+	XAE_FAST_LIBS="$$$$($$(call orfs_var,$(1),FAST_LIB_FILES))" \
+	XAE_ECO_IN=$(BUILD)/$(1)/results/asap7/$(1)/base/5_route_vt.odb \
+	XAE_ECO_SPEF=$(BUILD)/$(1)/eco/eco.spef \
+	XAE_ECO_OUT=$(BUILD)/$(1)/results/asap7/$(1)/base/$(if $(filter 1,$(XAE_ROUTED_ECO_$(1))),5_route_hold.odb,5_route.odb) \
+	XAE_SDC=$$(XAE_SDC_$(1)) PLATFORM_DIR=$(PLATFORM_COPY) \
+	$(XAE_ECO_MARGINS) \
+	$$(call openroad_run,$(1),flow/common/hold_swap.tcl,hold_swap))
 	$(if $(filter 1,$(XAE_ROUTED_ECO_$(1))),,echo "Routed ECO off (XAE_ROUTED_ECO_$(1))"; exit 0;) \
 	rm -f $(BUILD)/$(1)/eco/access_nets; \
 	for attempt in 1 2 3 4; do \
@@ -344,7 +356,7 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/stamps/eco.sha $(BUILD)/$(1)/route.done
 	  MAX_ROUTING_LAYER="$$$$($$(call orfs_var,$(1),MAX_ROUTING_LAYER))" \
 	  MIN_CLK_ROUTING_LAYER="$$$$($$(call orfs_var,$(1),MIN_CLK_ROUTING_LAYER))" \
 	  XAE_HOLD_BUFFER="$$$$($$(call orfs_var,$(1),XAE_HOLD_BUFFER))" \
-	  XAE_ECO_IN=$(BUILD)/$(1)/results/asap7/$(1)/base/5_route_vt.odb \
+	  XAE_ECO_IN=$(BUILD)/$(1)/results/asap7/$(1)/base/$(if $(filter 1,$(XAE_HOLD_SWAP_$(1))),5_route_hold.odb,5_route_vt.odb) \
 	  XAE_ECO_SPEF=$(BUILD)/$(1)/eco/eco.spef \
 	  XAE_ECO_OUT=$(BUILD)/$(1)/results/asap7/$(1)/base/5_route.odb \
 	  XAE_ECO_WORK=$(BUILD)/$(1)/eco XAE_SDC=$$(XAE_SDC_$(1)) PLATFORM_DIR=$(PLATFORM_COPY) \

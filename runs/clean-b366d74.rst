@@ -119,8 +119,12 @@ and its global route stage ended at setup -21.0 ps on the flow's own view
 07:54; the threshold-voltage ECO swapped no cell. On the final extraction
 at FF the reset pipeline hop has +27.1 ps of hold.
 
-The top's sign-off had finished its slack check, and no more, when this was
-written. Hold at FF misses on one endpoint, a query input into the
+The top's sign-off was stopped at the session's end, at 08:43, while its
+drc check ran; every other check had ended. Slack failed and the rest
+passed: size, placement, structure, design, equiv, grid, crossings,
+parasitics, electrical, corners, macros, bench, coverage, rtl, exceptions,
+clocks, constrained, sdc, power, gatesim, lvs, routing, ir and mutants
+(lock, frozen, rebuilt and antenna not applicable). Hold at FF misses on one endpoint, a query input into the
 broadcast head's register, whose clock comes 60 ps after the port's
 reference:
 
@@ -135,10 +139,12 @@ reset hop did in earlier runs. The routed ECO, whose hold margin is 8 ps,
 found 26 such endpoints on this database (run h5, 4 threads, stopped for
 lack of memory beside the sign-off before its detailed route ended).
 
-Flat timing in ``func`` had finished at that time: setup +15.2 ps at SS,
+Flat timing passed in both modes. In ``func``: setup +15.2 ps at SS,
 hold +8.0 ps at SS and +3.8 ps at FF with no violating endpoint, skew
 across the levels 85.7 ps at SS and 81.5 ps at FF against 100 ps, and every
-hop between the levels met (worst hold crossing 17.4 ps at FF). check_final
+hop between the levels met (worst hold crossing 17.4 ps at FF). In
+``shift``: hold +3.8 ps at FF, skew 85.7 and 81.5 ps, and every hop met
+(worst hold crossing 25.5 ps at FF). check_final
 passed (partition utilization 0.554, channels 10.21 to 10.37 um, 717.12 x
 302.08 um, SLVT 2.4% of 422,199 cells), as did the top's scan shift (21
 chains). The top's clock trunk leaves its layers for 87.7 um in 129

@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. eco-trials.rst  Trials of repair on the routed partition
+.. eco-trials.rst  Trials of repair on the routed databases
 .. ----------------------------------------------------------------------------
 
 ===============================================
@@ -336,3 +336,79 @@ the tree's balancing nets (``clkbal_net_*``) against VSS or VDD. e10's
 database was not taken through sign-off, so whether its DRC flags them is
 not known; the stage stays off by default (``XAE_ROUTED_ECO=0``) until a
 full run has signed off its output.
+
+11. Hold on the routed top, runs h5, r3, s0 and s1
+==================================================
+
+Run clean-b366d74's top missed hold by 3.6 ps at FF on one query input
+(``s_axis_qry_tdata[210]`` into ``u_bcast_north/bcast_data[210]``), and the
+flow's view of the routed database after the threshold-voltage ECO read
+the same (-3.7 ps). The data path is three LVT cells, a port buffer, a
+placement buffer and the ingress mux (``input2290``, ``place7488``,
+``_1134_``, 68.5 ps in all), and its setup slack is 398.9 ps.
+
+Run h5 took the routed ECO (commit a900a0d, 4 threads) over that database.
+It chose 26 hold buffers for the endpoints under the 8 ps margin, all
+broadcast head registers fed from the input ports, and was stopped in its
+detailed route's first pass, which had taken 25 minutes to reach 70%, to
+give the machine to run r3.
+
+Run r3 resumed the build of clean-b366d74 at commit 4f2ab87, with the
+routed ECO on at the top and the partition's stages held
+(``make -o build/xae_slice/eco.done``, since only the routed ECO's script
+had changed and it is off in the partition). The partition's sign-off ran
+again with the pending list of that commit and gave SIGNOFF PASS, 28
+checks passed, the record among them. The top's routed ECO, at 8 threads,
+stopped three times in its detailed route's third pass, each time on a net
+that it had not changed, and the Makefile's retries added each net in
+turn:
+
+.. code-block:: text
+
+   try 1  [ERROR DRT-1231] Pin u_row_merge/m_axis_out_tdata\[442\]$_DFFE_PP_/SE does not have access point
+   try 2  [ERROR DRT-1231] Pin u_penc/g_key\[1\].g_pair\[3\].u_pair/_201_/A does not have access point
+   try 3  stopped in its second pass, to free the machine
+
+Each try took about 40 minutes to reach its stop and 17 GB of memory. Both
+pins have a preferred access point in the routed database, and the router
+computed pin access again at the start of each try, so the stop is not a
+missing access point in the database; its cause was not found. At a net a
+try, the stage cannot be trusted to end within a run's time, so it stays
+off.
+
+Hold is repaired instead by swapping cells of the short paths to their RVT
+flavour (``flow/common/hold_swap.tcl``). The flavours share footprint and
+pins, so no cell moves and no wire changes, and the parasitics of the
+threshold-voltage ECO's extraction stay valid. For each endpoint under the
+margin, the cells of its worst hold path, nearest the endpoint first, take
+RVT one at a time, and a swap stands only if the cell's output keeps the
+15 ps setup margin and no pin goes over the slew limit. Run s1 applied it
+to the same database (8 threads, 86 seconds):
+
+.. code-block:: text
+
+   Hold swaps: 26 endpoints short of the 8 ps hold margin
+   Hold swaps: u_bcast_north/bcast_data[210]$_DFF_P_/D hold -3.7 to 7.5 ps
+   Hold swaps: u_bcast_south/bcast_data[27]$_DFF_P_/D hold 2.5 to 5.1 ps
+   worst slack max 47.0
+   worst slack min 5.1
+   Hold swaps: 34 cells to RVT, 41556 routed nets kept
+
+.. table:: Top of clean-b366d74, flow's extraction, before and after s1
+
+   ===================  ==========  ==========
+   Figure               Before      After s1
+   ===================  ==========  ==========
+   Hold at FF           -3.7 ps     +5.1 ps
+   Setup at SS          +47.0 ps    +47.0 ps
+   Cells swapped        -           34
+   Routed nets          41,556      41,556
+   ===================  ==========  ==========
+
+Three endpoints stay under the 8 ps margin (5.1, 7.4 and 7.5 ps), because
+their paths have no more LVT cell that can take the delay; all are above
+zero. The
+same script on the partition of that run (trial s0) gave 25 swaps and took
+its flow hold from -0.8 to +2.6 ps, most of it at memory data inputs, where
+the flow's constraints add 20 ps of hold uncertainty; the partition was
+signed off without the swaps and keeps them off.

@@ -41,16 +41,17 @@ still leaves its layers in short jogs (88.5 um in the partition at best,
 93.2 um at the top). Every open item stands in `signoff/pending` with its
 figure.
 
-The routed ECO (`flow/common/routed_eco.tcl`) is on at the top and off in
-the partition. Routing took one query input of the top 3.6 ps under hold at
-FF in run `clean-b366d74`, after the global route stage had met it, and the
-partition of that run signed off without the ECO. The ECO's detailed route
-stopped with `DRT-1231`, a pin without access point, on the partition of
-run `clean-8a1558f` and the top of run `clean-1aa452e`. It now records the
-stopping net and runs again with that net routed from the start, and so
-routed that partition with no marker on a changed net (run e10: setup +4.0
-to +13.7 ps, hold +1.2 to +6.9 ps on the flow's extraction,
-`runs/eco-trials.rst`, section 10).
+Routing took one query input of the top 3.6 ps under hold at FF in run
+`clean-b366d74`, after the global route stage had met it. The top now
+repairs hold on the routed database by swapping cells of short paths to RVT
+(`flow/common/hold_swap.tcl`), which moves no cell and changes no wire: on
+that run's top, 34 swaps took the flow's hold at FF from -3.7 to +5.1 ps
+with setup unchanged (`runs/eco-trials.rst`, section 11). The partition
+signed off without the swaps and keeps them off. The routed ECO
+(`flow/common/routed_eco.tcl`) stays off at both levels: on the same top
+its detailed route stopped with `DRT-1231`, a pin without access point, at
+its third pass in three tries, each time on another net that it had not
+changed.
 
 RTL freeze: commit `379e5af`, the eight-lane design. Each partition has
 eight INT8 lanes, one score every four cycles and 8,192 cycles a tile, and
@@ -198,17 +199,20 @@ partition's memories are clocked from taps higher in its tree
 After the global route stage's hold repair, design rules are repaired once
 more at a wider slew margin (`flow/common/post_global_route.tcl`).
 
-After detailed routing, an `eco` stage repairs the routed database in two
-sessions. The first (`flow/common/eco.tcl`) repairs setup on the routed
-database's own extraction by threshold-voltage swaps alone, and gives the
-drivers of nets near the slew limit their SLVT flavour, so that no cell
-moves and no wire changes. The second (`flow/common/routed_eco.tcl`, on
-on at the top, and in the partition with `XAE_ROUTED_ECO_xae_slice=1`) reads
-the first one's SPEF, resizes cells on paths still short of the setup
-margin, puts delay buffers at endpoints short of the hold margin, places
-only those cells, and routes again only the nets whose pins changed and
-those that cross the changed cells. It fails on worse setup, hold or slew,
-on an unrouted net, or on a routing marker that touches what it changed
+After detailed routing, an `eco` stage repairs the routed database in up
+to three sessions. The first (`flow/common/eco.tcl`) repairs setup on the
+routed database's own extraction by threshold-voltage swaps alone, and
+gives the drivers of nets near the slew limit their SLVT flavour, so that no
+cell moves and no wire changes. At the top, the second
+(`flow/common/hold_swap.tcl`, set by `XAE_HOLD_SWAP_xae_top`) reads the
+first one's SPEF and gives cells on paths short of the 8 ps hold margin
+their RVT flavour, where the cell keeps the setup margin and no pin goes
+over the slew limit. The third (`flow/common/routed_eco.tcl`, on with
+`XAE_ROUTED_ECO=1`) resizes cells on paths still short of the setup margin,
+puts delay buffers at endpoints short of the hold margin, places only those
+cells, and routes again only the nets whose pins changed and those that
+cross the changed cells. It fails on worse setup, hold or slew, on an
+unrouted net, or on a routing marker that touches what it changed
 (`runs/eco-trials.rst`).
 
 ## Contents
