@@ -87,6 +87,11 @@ count. A dash marks a figure that the stage does not give.
    h4               xae_top    ECO         -        -           -7.7      -         -    routed ECO on clean-1aa452e's top; DRT-1231
    reset-tap        xae_top    Clock tree  -4.1     -           +27.0     -         -    reset pipeline on one tap (hop only)
    port-buffers     xae_slice  Placement   -        -           -         -         -    444 port buffers moved midway
+   clean-b366d74    xae_top    Sign-off    -        -           -3.6      0         0    1 query input; drc not ended
+   h5               xae_top    ECO         -        -           -3.7      -         -    routed ECO, stopped in first pass
+   r3               xae_top    ECO         +47.0    -           -3.7      -         -    routed ECO; DRT-1231 in 3 tries
+   s0               xae_slice  ECO         +14.8    -           +2.6      -         -    25 RVT swaps for hold (trial)
+   s1               xae_top    ECO         +47.0    -           +5.1      -         -    34 RVT swaps for hold
    ===============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
@@ -103,13 +108,15 @@ The records of the runs that decided something are ``slice-place.rst``,
 ``top-scan.rst``, ``clean-1aacbcd.rst``, ``skew-trials.rst`` (runs ``s1`` to
 ``s3``, ``t1``, ``s4``, ``s5``, ``t2`` and ``t3``), ``trunk-sinks.rst``,
 ``resume-9644a44.rst``, ``clean-d2ad4ae.rst``, ``reset-tap.rst``, ``port-buffers.rst``, ``clean-8a1558f.rst``, ``clean-b366d74.rst``, ``eco-trials.rst`` (runs
-``h1``, ``e1``, ``e2``, ``e4`` and ``clean-a666eee``'s ECO) and
+``h1``, ``e1``, ``e2``, ``e4``, ``clean-a666eee``'s ECO, ``h5``, ``r3``,
+``s0`` and ``s1``) and
 ``clean-1aa452e.rst`` (with run ``h4``). Figures
 of the ``first-pass``, ``eco-trials``, ``clean-*``, ``resume-*`` and
 ``trial-cebcff9`` sign-off rows are sign-off's (SS setup,
 FF hold, extracted); the other ``trial-*`` rows give the flow's own
 setup after the global route's repair, and the
-``top-trunk`` overflow is after 15 iterations.
+``top-trunk`` overflow is after 15 iterations. Rows ``h5``, ``r3``, ``s0``
+and ``s1`` give the flow's own figures on the routed database's extraction.
 For global routing runs the overflow column gives congested cells in the
 router's report after 20 iterations, except ``grt-block`` and
 ``grt-band045``, which give the final total in tracks. Setup and hold of the
