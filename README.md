@@ -14,44 +14,35 @@ ports. The block is built on ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 
 ![Partition, final layout with its clock nets](runs/clean-d2ad4ae/xae_slice_clock.png)
 
-The block is **not signed off**. The partition is: run `clean-b366d74`
-(`runs/clean-b366d74.rst`), `make signoff` of commit b366d74 from a clean
-clone without a restart, gave SIGNOFF OPEN for `xae_slice` with every check
-passed and only its record open, and the same build then gave SIGNOFF PASS
-with `signoff run signoff/xae_slice.toml --record`, whose figures are in
-`runs/signoff.csv`. Setup is +14.8 ps at SS, hold +3.8 ps at FF, the supply
-drop 0.86% against 1%, and no pin is over the slew limit. At the top
-level the reset pipeline hop now has +27.1 ps of hold, and sign-off's
-slack check misses hold by 3.6 ps at FF on one query input
-(`s_axis_qry_tdata[210]` into the broadcast head), which met the global
-route stage's margin and lost it once routed. Flat timing in `func` passes
-(setup +15.2 ps, hold +3.8 ps at FF, skew across the levels 85.7 ps at SS
-and 81.5 ps at FF). The rest of the top's sign-off had not ended when this
-was written.
+Both levels are signed off, but not yet from one run. The partition was
+signed off on the build of run `clean-b366d74` (`runs/clean-b366d74.rst`),
+`make signoff` of commit b366d74 from a clean clone without a restart: setup
++14.8 ps at SS, hold +3.8 ps at FF, supply drop 0.86% against 1%, and
+SIGNOFF PASS with `signoff run signoff/xae_slice.toml --record`. That run's
+top missed hold by 3.6 ps at FF on one query input, which met the global
+route stage's margin and lost it once routed. The top now repairs hold on
+the routed database by swapping cells of short paths to RVT
+(`flow/common/hold_swap.tcl`), which moves no cell and changes no wire.
+Run `resume-b366d74` (`runs/resume-b366d74.rst`) took that run's build
+through the swaps at commit 6a233a6 (34 cells) and gave SIGNOFF PASS for
+`xae_top` with `--record`: setup +46.9 ps at SS, hold +5.3 ps at FF,
+supply drop 1.43% and 1.49% against 2%. Both levels' figures are in
+`runs/signoff.csv`. Flat timing passes in both modes (setup +15.2 ps, hold
++3.8 ps at FF, skew across the levels 85.7 ps at SS and 81.5 ps at FF
+against 100 ps), as do check_final, scan shift, reserved-track DRC, reset
+X-propagation and row latency at both levels.
 
-The run before it, `clean-8a1558f` (`runs/clean-8a1558f.rst`, commit
-8a1558f resumed twice), is the latest with a top-level sign-off. There the
-top was open only on one hop of the reset pipeline, 9.9 ps short of hold at
-FF, whose two registers hung on the two strips' clock taps, and flat timing
-met setup (+6.8 ps) and skew across the levels (81.5 ps at SS, 73.6 ps at
-FF, against 100 ps) and missed only that hop. Run `clean-b366d74` carries
-the fix: the reset pipeline hangs on one strip tap (`runs/reset-tap.rst`),
-and its tree put all four registers on one leaf net. The clock trunk
-still leaves its layers in short jogs (88.5 um in the partition at best,
-93.2 um at the top). Every open item stands in `signoff/pending` with its
-figure.
+One item stays open: the clock trunk still leaves its layers in short jogs
+(111.9 um in the partition and 87.7 um at the top in run `clean-b366d74`,
+88.5 um in the partition at best in `clean-8a1558f`) after three
+approaches, so the manufacturability count is not zero. It stands in
+`signoff/pending` with its figures. A clean `make signoff` of the present
+commit must still end with SIGNOFF PASS at both levels before a release.
 
-Routing took one query input of the top 3.6 ps under hold at FF in run
-`clean-b366d74`, after the global route stage had met it. The top now
-repairs hold on the routed database by swapping cells of short paths to RVT
-(`flow/common/hold_swap.tcl`), which moves no cell and changes no wire: on
-that run's top, 34 swaps took the flow's hold at FF from -3.7 to +5.1 ps
-with setup unchanged (`runs/eco-trials.rst`, section 11). The partition
-signed off without the swaps and keeps them off. The routed ECO
-(`flow/common/routed_eco.tcl`) stays off at both levels: on the same top
-its detailed route stopped with `DRT-1231`, a pin without access point, at
-its third pass in three tries, each time on another net that it had not
-changed.
+The routed ECO (`flow/common/routed_eco.tcl`) stays off at both levels: on
+the top of `clean-b366d74` its detailed route stopped with `DRT-1231`, a pin
+without access point, at its third pass in three tries, each time on
+another net that it had not changed (`runs/eco-trials.rst`, section 11).
 
 RTL freeze: commit `379e5af`, the eight-lane design. Each partition has
 eight INT8 lanes, one score every four cycles and 8,192 cycles a tile, and
@@ -67,29 +58,29 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 800 MHz (1.25 ns) | sign-off setup at SS +14.8 ps, hold at FF +3.8 ps; SIGNOFF PASS | `clean-b366d74` |
-| Core clock, top | 800 MHz (1.25 ns) | sign-off hold -3.6 ps at FF on 1 endpoint (a query input), `clean-b366d74`; setup at SS +20.8 ps, `clean-8a1558f` | both |
-| Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | sign-off bench, `clean-8a1558f` |
-| Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `clean-8a1558f` |
+| Core clock, top | 800 MHz (1.25 ns) | sign-off setup at SS +46.9 ps, hold at FF +5.3 ps; SIGNOFF PASS | `resume-b366d74` |
+| Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | sign-off bench, `resume-b366d74` |
+| Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `resume-b366d74` |
 | Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 42,798 placed, 48,136 final | `clean-b366d74` |
-| Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis, 34,169 placed, 37,102 final | `clean-8a1558f` |
-| Outline | about 2.4:1; at most 21,830 um2 (partition) and 219,000 um2 (top) | 717.12 x 302.08 um, 2.37:1, 216,628 um2; partition 151.20 x 142.752 um, 21,584 um2 | `clean-8a1558f` |
+| Top size (own logic) | 16,000 planned, 32,000 ceiling | 31,524 after synthesis, 37,111 final | `resume-b366d74` |
+| Outline | about 2.4:1; at most 21,830 um2 (partition) and 219,000 um2 (top) | 717.12 x 302.08 um, 2.37:1, 216,628 um2; partition 151.20 x 142.752 um, 21,584 um2 | `resume-b366d74` |
 | Partition utilization | 54% | 55.4%, within the script's band of 52 to 56% | `clean-b366d74` |
-| Channels | at most 12 um | 10.21 to 10.37 um | `clean-8a1558f` |
+| Channels | at most 12 um | 10.21 to 10.37 um | `resume-b366d74` |
 | SLVT share | at most 32% of cells | 2.4% of 422,199 cells, every copy counted | `clean-b366d74` |
 | Skew across levels | 100 ps | 85.7 ps at SS, 81.5 ps at FF (flat timing); partition alone 81.4 ps at SS on the global routes against its 70 ps part | `clean-b366d74` |
-| Clock-pin slew at TT | 60 ps | partition 38.7 ps, top 36.4 ps at worst | `clean-8a1558f` |
-| Flat timing | no violation | `func` met: setup +15.2 ps at SS, hold +3.8 ps at FF, every hop between the levels met; `shift` not ended | `clean-b366d74` |
+| Clock-pin slew at TT | 60 ps | partition 39.6 ps (`clean-b366d74`), top 35.8 ps (`resume-b366d74`) | both |
+| Flat timing | no violation | both modes met: setup +15.2 ps at SS, hold +3.8 ps at FF, every hop between the levels met | `resume-b366d74` |
 | Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 111.9 um (partition) and 87.7 um (top); best partition figure 88.5 um in `clean-8a1558f` | `clean-b366d74` |
-| Reserved-track DRC | no marker | passes at both levels (447 and 3,185 dummy wires) | `clean-8a1558f` |
-| Scan shift | every chain | passes, 8 chains (partition) and 21 chains (top) | `clean-8a1558f` |
-| DRC, LVS | no error | pass at both levels | `clean-8a1558f` |
+| Reserved-track DRC | no marker | passes at both levels (447 and 3,185 dummy wires) | `resume-b366d74` |
+| Scan shift | every chain | passes, 8 chains (partition) and 21 chains (top) | `resume-b366d74` |
+| DRC, LVS | no error | pass at both levels | partition `clean-b366d74`, top `resume-b366d74` |
 | Electrical (slew, capacitance, fanout) | Liberty and the limits | partition passes (worst slew 283.2 ps against 320 ps) | `clean-b366d74` |
-| Electrical, top | Liberty and the limits | passes | `clean-8a1558f` |
-| IR drop | 1% partition, 2% top | partition 0.86% (VDD) and 0.85% (VSS), `clean-b366d74`; top 1.43% (VDD) and 1.48% (VSS), `clean-8a1558f`; both pass | both |
-| Power | | 43.3 mW for one partition, 354.8 mW for the block (workload, TT) | `clean-8a1558f` |
-| Gate simulation | every run | passes at both levels (24 runs each) | `clean-8a1558f` |
-| Mutants | the limits' bars | pass at both levels; survivors listed in `runs/mutants.rst` | `clean-8a1558f` |
-| Coverage | 90% lines and branches | partition 100% and 100% (`clean-b366d74`), top 99.89% and 99.75% (`clean-8a1558f`) | both |
+| Electrical, top | Liberty and the limits | passes (worst slew 285.3 ps against 320 ps) | `resume-b366d74` |
+| IR drop | 1% partition, 2% top | partition 0.86% (VDD) and 0.85% (VSS), `clean-b366d74`; top 1.43% (VDD) and 1.49% (VSS), `resume-b366d74`; both pass | both |
+| Power | | 43.3 mW for one partition, 354.9 mW for the block (workload, TT) | `resume-b366d74` |
+| Gate simulation | every run | passes at both levels (24 runs each) | `resume-b366d74` |
+| Mutants | the limits' bars | pass at both levels (top 28 of 30, 19 of 20 of control); survivors listed in `runs/mutants.rst` | `resume-b366d74` |
+| Coverage | 90% lines and branches | partition 100% and 100%, top 99.89% and 99.75% | `resume-b366d74` |
 
 ## Known weaknesses
 
