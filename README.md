@@ -14,30 +14,38 @@ ports. The block is built on ASAP7 at 800 MHz with OpenROAD-flow-scripts.
 
 ![Partition, final layout with its clock nets](runs/clean-d2ad4ae/xae_slice_clock.png)
 
-Both levels are signed off, but not yet from one run. The partition was
-signed off on the build of run `clean-b366d74` (`runs/clean-b366d74.rst`),
-`make signoff` of commit b366d74 from a clean clone without a restart: setup
-+14.8 ps at SS, hold +3.8 ps at FF, supply drop 0.86% against 1%, and
-SIGNOFF PASS with `signoff run signoff/xae_slice.toml --record`. That run's
-top missed hold by 3.6 ps at FF on one query input, which met the global
-route stage's margin and lost it once routed. The top now repairs hold on
-the routed database by swapping cells of short paths to RVT
-(`flow/common/hold_swap.tcl`), which moves no cell and changes no wire.
-Run `resume-b366d74` (`runs/resume-b366d74.rst`) took that run's build
-through the swaps at commit 6a233a6 (34 cells) and gave SIGNOFF PASS for
-`xae_top` with `--record`: setup +46.9 ps at SS, hold +5.3 ps at FF,
-supply drop 1.43% and 1.49% against 2%. Both levels' figures are in
-`runs/signoff.csv`. Flat timing passes in both modes (setup +15.2 ps, hold
-+3.8 ps at FF, skew across the levels 85.7 ps at SS and 81.5 ps at FF
-against 100 ps), as do check_final, scan shift, reserved-track DRC, reset
-X-propagation and row latency at both levels.
+The block is **not signed off from one run**, and release 1.0 has not been
+made. Run `clean-4f2ab87` (`runs/clean-4f2ab87.rst`), `make signoff` from a
+clean clone at 8 threads, restarted once when the top's hold swaps landed,
+came closest. Its partition passed every release bar (`signoff run
+signoff/xae_slice.toml --release`: SIGNOFF PASS, 29 checks), figure for
+figure as in run `clean-b366d74`. Its top passed every check of the
+release run but the record: setup is +19.9 ps at SS against the +46.9 ps
+recorded from run `resume-b366d74`, more than the record's 25 ps apart,
+because the top's global route repair does not repeat exactly. Hold is
++6.2 ps at FF after 28 swaps to RVT, the supply drop 1.43% and 1.49%
+against 2%. Flat timing misses setup by 10.5 ps on the same path, from the
+ready input `m_axis_out_tready` into the row merge's hold registers: flat
+timing measures input budgets from a partition register 74 ps later than
+the top register that the top's flow and sign-off use, and the top's flow
+does not yet repair against it. check_final, scan shift, reserved-track DRC,
+reset X-propagation and row latency pass, and the hand-off views of that
+build were written and checked (`make handoff`).
 
-One item stays open: the clock trunk still leaves its layers in short jogs
-(111.9 um in the partition and 87.7 um at the top in run `clean-b366d74`,
-88.5 um in the partition at best in `clean-8a1558f`) after three
-approaches, so the manufacturability count is not zero. It stands in
-`signoff/pending` with its figures. A clean `make signoff` of the present
-commit must still end with SIGNOFF PASS at both levels before a release.
+Each level has been signed off on its own build. The partition gave SIGNOFF
+PASS on run `clean-b366d74`'s build with `--record` (setup +14.8 ps, hold
++3.8 ps, supply drop 0.86%). The top gave SIGNOFF PASS on that build taken
+through the hold swaps (run `resume-b366d74`, `runs/resume-b366d74.rst`):
+setup +46.9 ps, hold +5.3 ps. Both records are in `runs/signoff.csv`.
+
+The top repairs hold on the routed database by swapping cells of short
+paths to RVT (`flow/common/hold_swap.tcl`), which moves no cell and changes
+no wire, since routing took query inputs 3.6 ps (`clean-b366d74`) and
+4.0 ps (`clean-4f2ab87`) under hold at FF after the global route stage had
+met them. The clock trunk still leaves its layers in short jogs (111.9 um
+in the partition and 97.3 um at the top in `clean-4f2ab87`, 88.5 um in the
+partition at best) after three approaches, so the manufacturability count
+is not zero. Every open item stands in `signoff/pending` with its figure.
 
 The routed ECO (`flow/common/routed_eco.tcl`) stays off at both levels: on
 the top of `clean-b366d74` its detailed route stopped with `DRT-1231`, a pin
@@ -57,8 +65,8 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 800 MHz (1.25 ns) | sign-off setup at SS +14.8 ps, hold at FF +3.8 ps; SIGNOFF PASS | `clean-b366d74` |
-| Core clock, top | 800 MHz (1.25 ns) | sign-off setup at SS +46.9 ps, hold at FF +5.3 ps; SIGNOFF PASS | `resume-b366d74` |
+| Core clock, partition | 800 MHz (1.25 ns) | sign-off setup at SS +14.8 ps, hold at FF +3.8 ps; SIGNOFF PASS, and with `--release` in `clean-4f2ab87` | `clean-b366d74`, `clean-4f2ab87` |
+| Core clock, top | 800 MHz (1.25 ns) | sign-off setup at SS +46.9 ps, hold at FF +5.3 ps, SIGNOFF PASS (`resume-b366d74`); setup +19.9 ps, hold +6.2 ps, release run failed on its record only (`clean-4f2ab87`) | both |
 | Tile rate | 8,192 cycles a tile (eight lanes) | 8,192, every steady-state interval | sign-off bench, `resume-b366d74` |
 | Row latency | 14 cycles | 11 at worst | `tests/row_latency/run.sh`, `resume-b366d74` |
 | Partition size | 27,000 cells planned, 54,000 ceiling | 39,689 after synthesis, 42,798 placed, 48,136 final | `clean-b366d74` |
@@ -69,8 +77,8 @@ Later RTL changes need a reason from a report, a review or a failing test.
 | SLVT share | at most 32% of cells | 2.4% of 422,199 cells, every copy counted | `clean-b366d74` |
 | Skew across levels | 100 ps | 85.7 ps at SS, 81.5 ps at FF (flat timing); partition alone 81.4 ps at SS on the global routes against its 70 ps part | `clean-b366d74` |
 | Clock-pin slew at TT | 60 ps | partition 39.6 ps (`clean-b366d74`), top 35.8 ps (`resume-b366d74`) | both |
-| Flat timing | no violation | both modes met: setup +15.2 ps at SS, hold +3.8 ps at FF, every hop between the levels met | `resume-b366d74` |
-| Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 111.9 um (partition) and 87.7 um (top); best partition figure 88.5 um in `clean-8a1558f` | `clean-b366d74` |
+| Flat timing | no violation | `func` setup -10.5 ps at SS on 19 endpoints (ready input into the row merge), hold +3.8 ps at FF, `shift` met (`clean-4f2ab87`); both modes met in `resume-b366d74` | both |
+| Manufacturability counts | 0, 0, 0 | reserved tracks 0 and padding 0 at both levels; trunk off its layers 111.9 um (partition) and 97.3 um (top); best figures 88.5 um (partition, `clean-8a1558f`) and 87.7 um (top, `clean-b366d74`) | `clean-4f2ab87` |
 | Reserved-track DRC | no marker | passes at both levels (447 and 3,185 dummy wires) | `resume-b366d74` |
 | Scan shift | every chain | passes, 8 chains (partition) and 21 chains (top) | `resume-b366d74` |
 | DRC, LVS | no error | pass at both levels | partition `clean-b366d74`, top `resume-b366d74` |
@@ -119,6 +127,14 @@ These are open and listed so that nobody takes them as covered.
   too and does not judge it; the pair's shapes were not read
   (`runs/south-pins.rst`).
 
+- The top's global route stage does not repeat exactly at a fixed thread
+  count: in runs `clean-b366d74` and `clean-4f2ab87` its repair read a
+  total negative slack 0.017 ps apart from its first step, and the worst
+  setup path ended 27 ps apart (`runs/clean-4f2ab87.rst`). The partition
+  repeats figure for figure.
+- The hold swaps give RVT only to LVT and SLVT cells of the data path, so
+  an endpoint whose path has no more such cells stays under the 8 ps margin
+  (three endpoints, all above zero, in run `resume-b366d74`).
 - The routed ECO's detailed route finds about 170 to 185 markers on the
   partition's own unchanged wires and cells (M1 and M2 spacing, most with
   VSS), which it cannot clear and which sign-off's DRC does not flag; as
