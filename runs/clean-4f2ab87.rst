@@ -142,7 +142,7 @@ difference between two runs of the same inputs is more than the record's
    scan_shift_xae_slice          PASS     8 chains
    scan_shift_xae_top            PASS     21 chains
    track_drc_xae_slice           PASS
-   track_drc_xae_top             -        still running when this was written
+   track_drc_xae_top             PASS     3,185 dummy wires, no new marker
    reset_xprop                   PASS
    row_latency                   PASS     11 cycles at worst
    manufacturability_xae_slice   FAIL     trunk off its layers 111.9 um (pending)
@@ -170,6 +170,16 @@ ready path had +15.2 ps in flat timing; here the top's route left it 27 ps
 shorter. Hold on the inputs and setup on the outputs move the other way,
 and both pass.
 
+The two means part after the tree is built. At the tree stage the trunk's
+delay chains brought the top's registers to 633.5 ps and the partitions'
+registers (the arrival at each partition pin plus the partition's own mean
+insertion of 390.9 ps from its view) to 642.7 ps at SS, on placement
+parasitics. Once routed and derated, the top's mean is 658.8 ps, while the
+flat reference is 732.9 ps: the partition pins' arrival grew by about 55 ps
+over its estimate (``u_slice5/clk`` at about 306 ps after the column tap),
+and the partitions' own insertion by about 40 ps with the 5% derate. The
+same offset stands in the skew across the levels (85.6 ps at SS).
+
 The fix that the next run needs is in the top's flow constraints: the
 maximum delay of each input on ``clk`` raised by the difference between the
 two references, so that repair closes input paths against the flat view as
@@ -191,7 +201,9 @@ failing on its blocked case:
    PASS: every reserved track on M6 M7 is open and every other track obstructed
 
 The manifest reads ``Run commit not recorded``, because the views were
-written before the make had ended and written its commit file.
+written before the make had ended and written its commit file
+(``152f618``, at 15:33, when the top's reserved-track DRC ended). The make
+then exited with an error, as it must while a verdict is FAIL.
 
 6. Outcome
 ==========
