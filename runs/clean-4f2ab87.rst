@@ -160,31 +160,37 @@ Flat timing fails on the same ready path, by 10.5 ps:
       560.0 1292.9 v input external delay
 
 The constraints measure the port budgets from the register whose clock
-arrives nearest the mean arrival of the registers that they see. At the
-top's own sign-off those are the top's registers, with a mean of 658.8 ps
-at SS, while in flat timing every partition register counts as well, and
-the reference moves to a partition register at 732.9 ps. Every input on
-``clk`` thus has 74 ps less in flat timing than at the top's sign-off and in
-the top's flow, which repairs against the top's view. In clean-b366d74 the
-ready path had +15.2 ps in flat timing; here the top's route left it 27 ps
-shorter. Hold on the inputs and setup on the outputs move the other way,
-and both pass.
+arrives nearest the mean arrival, at every corner at once, of the
+registers that they see. At the top's sign-off these are the top's own
+registers (mean 658.8 ps at SS), and the reference is
+``u_penc/embedding_queue[6]`` at 702.5 ps. In flat timing every partition
+register counts as well, and the reference is
+``u_slice5/u_score/query_vector[222]`` at 732.9 ps. Every input on ``clk``
+therefore has 30.4 ps less in flat timing than at the top's sign-off, which
+is the ready path's whole difference (+19.9 ps against -10.5 ps, with the
+capture clock at 1,853.3 ps in both). The top's flow repairs against the
+top's view. In clean-b366d74 the ready path had +15.2 ps in flat timing;
+here the top's route left it 27 ps shorter. Hold on the inputs and setup on
+the outputs move the other way, and both pass.
 
-The two means part after the tree is built. At the tree stage the trunk's
-delay chains brought the top's registers to 633.5 ps and the partitions'
-registers (the arrival at each partition pin plus the partition's own mean
-insertion of 390.9 ps from its view) to 642.7 ps at SS, on placement
-parasitics. Once routed and derated, the top's mean is 658.8 ps, while the
-flat reference is 732.9 ps: the partition pins' arrival grew by about 55 ps
-over its estimate (``u_slice5/clk`` at about 306 ps after the column tap),
-and the partitions' own insertion by about 40 ps with the 5% derate. The
-same offset stands in the skew across the levels (85.6 ps at SS).
+At the tree stage the trunk's delay chains brought the partitions'
+registers (the arrival at each partition pin plus the 390.9 ps mean
+insertion of the partition's view) to 642.7 ps and the top's registers to
+633.5 ps at SS, on placement parasitics. A probe on the routed top, with
+the flow's extraction and constraints, reads the partition pins at 288.7 to
+293.7 ps, the partitions' registers at 681.7 ps by the view's insertion and
+the top's at 658.8 ps, 22.9 ps apart. With the maximum delays of the three
+input groups on ``clk`` raised by those 22.9 ps, the probe reads the ready
+path at -2.2 ps (4 endpoints, -7.6 ps in all) in the top's view, and no
+other input path under zero.
 
-The fix that the next run needs is in the top's flow constraints: the
-maximum delay of each input on ``clk`` raised by the difference between the
-two references, so that repair closes input paths against the flat view as
-well, with the minimum delays, which bind hold at the top's sign-off, left
-as they are. It was not written in this run's time.
+The fix that the next run needs is in the top's flow constraints: once the
+tree is built, the maximum delay of each input on ``clk`` raised by the
+difference between the partitions' register mean and the top's, so that
+repair closes input paths against the flat view as well (its 20 ps setup
+margin covers the 7.5 ps by which the view-based figure falls short of the
+flat one), with the minimum delays, which bind hold at the top's sign-off,
+left as they are. It was not written in this run's time.
 
 5. Hand-off views
 =================

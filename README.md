@@ -26,7 +26,7 @@ because the top's global route repair does not repeat exactly. Hold is
 +6.2 ps at FF after 28 swaps to RVT, the supply drop 1.43% and 1.49%
 against 2%. Flat timing misses setup by 10.5 ps on the same path, from the
 ready input `m_axis_out_tready` into the row merge's hold registers: flat
-timing measures input budgets from a partition register 74 ps later than
+timing measures input budgets from a partition register 30.4 ps later than
 the top register that the top's flow and sign-off use, and the top's flow
 does not yet repair against it. check_final, scan shift, reserved-track DRC,
 reset X-propagation and row latency pass, and the hand-off views of that
