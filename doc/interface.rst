@@ -120,13 +120,16 @@ The APB interface follows APB3 with ``pready`` and ``pslverr``. ``apb_pslverr``
 is high only in the cycle in which ``apb_pready`` ends a refused access. Addresses
 are byte addresses, aligned to 4. All registers are 32 bits. The ``pclk``
 registers answer with no wait state. Registers and memory in the ``clk``
-domain answer after the synchronizing handshake, in about 10 ``pclk``
-cycles.
+domain answer after the synchronizing handshake, with 4 wait states at the
+rated clocks. Such an access, a ``STATUS`` read included, acts in one ``clk``
+cycle of its access phase, and which cycle is free.
 
 The release of ``presetn`` passes a two-stage synchronizer, so the APB
 logic stays in reset at the first two ``pclk`` edges at which ``presetn`` is
-sampled high, and acts from the third. An access whose setup phase is
-sampled at the first or second of these edges starts at the third, and its
+sampled high, and acts from the third. Its assertion passes the same
+synchronizer, so the APB logic still acts at the first two edges at which
+``presetn`` is sampled low. An access whose setup phase is sampled at the
+first or second edge with ``presetn`` high starts at the third, and its
 access phase takes the wait states of the following table. Answers in
 ``pclk`` are those of ``ID``, ``APB_STATUS``, unmapped addresses and
 accesses refused while the core is in reset. The other accesses pass the
@@ -163,10 +166,15 @@ The fields are as follows.
    ============  =====  ===========  ==============================================
    Register      Bits   Field        Meaning
    ============  =====  ===========  ==============================================
-   APB_STATUS    0      CORE_RESET   The core is in reset, as seen in pclk
+   APB_STATUS    0      CORE_RESET   The core is in reset, as seen in pclk. Reads 1
+                                     from 3 clk and 3 pclk cycles after rst_n
+                                     falls, and 0 from 7 clk and 3 pclk cycles
+                                     after it rises. Between an edge of rst_n and
+                                     its bound either value can be read
    CTRL          3:0    S1           Shift after the MLP's first layer
    CTRL          11:8   S2           Shift after the MLP's second layer
-   STATUS        1:0    PHASE        0 query load, 1 tiles, 2 output drain
+   STATUS        1:0    PHASE        0 query load, 1 tiles, 2 output drain (1 from
+                                     the cycle after the 512th query is accepted)
    STATUS        4      PARAM_LOCK   Parameter memory and CTRL are locked
    STATUS        8      TOK_FRAMING  Token TLAST misplaced, write 1 to clear
    STATUS        9      QRY_FRAMING  Query TLAST misplaced, write 1 to clear
@@ -184,6 +192,7 @@ The 256 words of 64 bits appear at ``0x800 + 8w`` (bits 31 to 0) and
 ``0x804 + 8w`` (bits 63 to 32). A write to the low half is held in a staging
 register. A write to the high half writes the whole word, the staged low half
 with the new high half. A read of either half reads the word from memory.
+The staging register is kept through both resets.
 
 .. table:: Parameter memory layout
 
@@ -214,9 +223,11 @@ as follows.
    ===================================================  =====================================================
    Requests                                             Outcome
    ===================================================  =====================================================
-   APB access to PARAM or a CTRL write in the tile      Refused with pslverr and no effect. PARAM_LOCK is set
-   phase, from the frame's first accepted token until   over exactly this period. Reads of CTRL are served.
-   its last tile's beat 63 is accepted
+   APB access to PARAM or a CTRL write                  Refused with pslverr and no effect if it acts while
+                                                        PARAM_LOCK is 1. PARAM_LOCK is 1 from the cycle
+                                                        after the frame's first token is accepted to the
+                                                        cycle in which its last tile's beat 63 is accepted.
+                                                        Reads of CTRL are served
    APB access to PARAM outside the tile phase           Served. The encoder reads the memory only in the
                                                         tile phase
    Query beat offered during the tile or drain phase    Not accepted: s_axis_qry_tready is low
@@ -224,10 +235,12 @@ as follows.
    Query and token beats offered together               Only the stream of the current phase is taken
    APB access to a clk register or PARAM while the      Ends at once with pslverr and no effect
    core is in reset (CORE_RESET is 1)
-   APB access pending in clk when rst_n is asserted     Ends with pslverr. Whether a write took effect is
-                                                        not defined
-   APB access pending when presetn is asserted          Abandoned without pready. Whether a write took
-                                                        effect is not defined
+   APB access pending in clk when rst_n is asserted     Ends with pslverr, or with its own answer if the clk
+                                                        domain had given it before the reset acted. Whether
+                                                        a write took effect is not defined
+   APB access pending when presetn is asserted          Abandoned, though pready can still rise at the first
+                                                        two pclk edges at which presetn is sampled low.
+                                                        Whether a write took effect is not defined
    Write of STATUS flags while the flag is set again    The new event wins: the flag stays set
    in the same cycle
    ===================================================  =====================================================
@@ -239,6 +252,8 @@ Each reset must be held low for its minimum length, with both clocks
 running: ``rst_n`` for 32 ``clk`` cycles and at least 40 ns, ``presetn`` for
 4 ``pclk`` cycles. The first access may be made in the first cycle after the
 reset ends. After ``presetn`` it takes the wait states given in section 3.
+After ``rst_n``, accesses to ``clk`` registers and ``PARAM`` are refused at
+once until ``CORE_RESET`` reads 0.
 A port whose logic is in reset accepts nothing.
 
 .. table:: Effect of one reset alone
@@ -255,7 +270,7 @@ A port whose logic is in reset accepts nothing.
    ========  ==================================================  =============================================
 
 The stream ready outputs fall at a clock edge, before the logic behind them
-enters reset, and rise only after the last stage of the reset pipeline has
-released the partitions. Data accepted before a core reset is discarded.
-After ``rst_n`` the query memories hold stale queries, and a new query set
-must be loaded, as the phase rules of section 2 require.
+enters reset. ``s_axis_qry_tready`` rises at the seventh ``clk`` edge at
+which ``rst_n`` is sampled high. Data accepted before a core reset is
+discarded. After ``rst_n`` the query memories hold stale queries, and a new
+query set must be loaded, as the phase rules of section 2 require.

@@ -205,8 +205,8 @@ and the RTL hold without overflow.
    ==================================  ============================  =====
    r[i]                                +-167,706,624                 29
    p[i][k]                             +-1,878,523,904               32
-   B1[j] + sum(W1 x)                   -196,608 to 229,375           19
-   B2[j] + sum(W2 h)                   -552,960 to 549,151           21
+   B1[j] + sum(W1 x)                   -227,840 to 229,375           19
+   B2[j] + sum(W2 h)                   -552,960 to 548,895           21
    ==================================  ============================  =====
 
 3.6 Encoder schedule
@@ -504,9 +504,10 @@ later it starts a reset pipeline of four registers in the central channel,
 whose last stage is the partitions' ``rst_n``. Its four registers stand
 side by side and hang on one strip's clock tap, so that no hop between them
 sees the skew between the two strips' trees. Each partition registers it
-once more. The ready outputs rise again only after that partition stage has
-released. The clock gate wrapper opens its gate while its domain's reset is
-asserted, so every gated register sees the reset.
+once more. ``s_axis_qry_tready`` rises again at the edge at which that
+partition stage releases, the seventh ``clk`` edge at which ``rst_n`` is
+sampled high. The clock gate wrapper opens its gate while its domain's reset
+is asserted, so every gated register sees the reset.
 
 .. table:: Minimum reset lengths
 
