@@ -69,9 +69,13 @@ run yet is marked as planned.
    R15   An APB write to the parameter memory during   Medium    PARAM and CTRL writes are refused with        Bench run ``apb``
          a frame mixes old and new matrix words in               pslverr in the tile phase, and PARAM_LOCK
          the keys being encoded.                                 shows the period.
-   R16   A core reset of 7 cycles (8.75 ns) can fall   Medium    The minimum core reset is 32 clk cycles and   Bench runs ``core_reset`` and
-         between two pclk edges, so the APB side                 40 ns, four pclk periods. A pending access    ``both_resets``
-         never sees it and the handshake hangs.                  then ends with pslverr.
+   R16   A core reset of 7 cycles (8.75 ns) can fall   Medium    The minimum core reset is 32 clk cycles and   Bench runs ``core_reset`` (``rst_n`` in
+         between two pclk edges, so the APB side                 40 ns, four pclk periods. A pending access    each of clk cycles 0 to 40 of a PARAM
+         never sees it and the handshake hangs.                  then ends with pslverr, or with its own       read and of a CTRL read) and
+                                                                 answer if the clk side had given it. The clk  ``both_resets``
+                                                                 side acts on no request in either reset and
+                                                                 holds its answer from the acknowledge until
+                                                                 the next request.
    ====  ============================================  ========  ============================================  ==========================================
 
 2. Eight-lane change

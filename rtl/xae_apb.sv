@@ -136,20 +136,23 @@ module xae_apb (
     end
   end
 
+  // Read data and request fields hold in reset
   always_ff @(posedge pclk) begin
-    if (start && sel_id) begin
-      apb_prdata <= ID_VALUE;
-    end else if (start && sel_apb_status) begin
-      apb_prdata <= {31'd0, core_reset_seen};
-    end else if ((start && refused) || core_abort) begin
-      apb_prdata <= 32'd0;
-    end else if (core_done) begin
-      apb_prdata <= ack_rdata;
+    if (!apb_reset) begin
+      if (start && sel_id) begin
+        apb_prdata <= ID_VALUE;
+      end else if (start && sel_apb_status) begin
+        apb_prdata <= {31'd0, core_reset_seen};
+      end else if ((start && refused) || core_abort) begin
+        apb_prdata <= 32'd0;
+      end else if (core_done) begin
+        apb_prdata <= ack_rdata;
+      end
     end
   end
 
   always_ff @(posedge pclk) begin
-    if (core_start) begin
+    if (core_start && !apb_reset) begin
       request_addr  <= apb_paddr[11:2];
       request_write <= apb_pwrite;
       request_wdata <= apb_pwdata;

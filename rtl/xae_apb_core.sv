@@ -54,8 +54,10 @@ module xae_apb_core (
     .q   (request_seen)
   );
 
-  // Decode, fields held by the pclk side while the request is high
-  assign execute         = request_seen & ~ack & ~read_wait;
+  // Decode, fields held by the pclk side while the request is high.
+  // Nothing acts on a request in either reset, because the request can
+  // still be seen there after the reset has cleared the acknowledge.
+  assign execute         = request_seen & ~ack & ~read_wait & ~receiver_reset;
   assign sel_param       = request_addr[11];
   assign sel_ctrl        = ~request_addr[11] & (request_addr[10:2] == 9'h004);
   assign sel_status      = ~request_addr[11] & (request_addr[10:2] == 9'h005);
@@ -101,8 +103,9 @@ module xae_apb_core (
   end
 
   // Acknowledge
-  // A memory read takes one more cycle. The answer is held while the
-  // acknowledge is high, for the pclk side to sample.
+  // A memory read takes one more cycle. The answer is held from the
+  // acknowledge until the next request executes, through either reset, since
+  // the pclk side can sample it after the reset has cleared the acknowledge.
   always_ff @(posedge clk) begin
     if (receiver_reset) begin
       ack       <= 1'b0;
@@ -120,7 +123,7 @@ module xae_apb_core (
   end
 
   always_ff @(posedge clk) begin
-    if (read_wait) begin
+    if (read_wait && !receiver_reset) begin
       ack_rdata <= request_addr[2] ? mem_rdata[63:32] : mem_rdata[31:0];
       ack_error <= 1'b0;
     end else if (execute) begin

@@ -119,8 +119,13 @@ reason = "four-phase APB handshake and the core reset state seen in pclk"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb.request_addr", "u_apb.request_write", "u_apb.request_wdata", "u_apb.u_core.ack_rdata", "u_apb.u_core.ack_error"]
-reason = "held stable while the synchronized request or acknowledge is high"
+from   = ["u_apb.request_addr", "u_apb.request_write", "u_apb.request_wdata"]
+reason = "loaded at the start of a transfer while no request is open, never in the APB reset, and held until the next transfer, so stable while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_core.ack_rdata", "u_apb.u_core.ack_error"]
+reason = "loaded only when a request executes or its memory read returns, never in either reset, and held from the acknowledge until the next request executes, so stable while the pclk side samples them on the synchronized acknowledge"
 
 # ============================================================================
 # Unread inputs

@@ -22,6 +22,7 @@ module xae_tb;
   localparam int StallLimit     = 30000;
   localparam int PhaseSettle    = 32;
   localparam int ErrorsShown    = 20;
+  localparam int LastResetFall  = 40;
 
   // Sequences drive the ports this long after a clock edge. Verilator lets
   // the design see a nonblocking assignment made by a process resumed at
@@ -42,6 +43,11 @@ module xae_tb;
   localparam logic [31:0] QryFraming     = 32'h0000_0200;
   localparam logic [31:0] ParamLock      = 32'h0000_0010;
   localparam logic [31:0] StatusBits     = 32'h0000_0313;
+
+  // read across rst_n, so neither 0 nor the CTRL reset value
+  localparam int          ProbeWord      = 6;
+  localparam logic [63:0] ProbeParam     = 64'h9A1C_0B53_6E75_F62D;
+  localparam logic [31:0] ProbeCtrl      = 32'h0000_0905;
 
   // sentinels mark entries that no vector file filled
   localparam logic [287:0] TokenEmpty    = '1;
@@ -1628,7 +1634,7 @@ module xae_tb;
     check_idle(case_ctrl[0], "after power-on");
   endtask
 
-  // rst_n alone in query load, tiles and the drain
+  // rst_n alone in query load, tiles, the drain and register reads
   task automatic test_core_reset();
     logic [31:0] data;
     bit          error;
@@ -1686,6 +1692,9 @@ module xae_tb;
     restore_ctrl();
     wait_frames(1);
     check_idle(case_ctrl[0], "after reset in drain");
+
+    // register reads in the clk handshake
+    sweep_core_reset_reads();
   endtask
 
   // presetn alone in each pclk cycle of a transfer to a clk register
@@ -1796,6 +1805,95 @@ module xae_tb;
     restore_ctrl();
     wait_frames(1);
     check_idle(case_ctrl[0], "after both resets");
+  endtask
+
+  // rst_n at each clk cycle of a read of PARAM and of CTRL, from the edge
+  // that samples its setup phase. The read ends refused or with the word
+  // held before the reset, and the next read of the register must be right.
+  // Called with the block idle outside the tile phase, so that PARAM can
+  // be written.
+  task automatic sweep_core_reset_reads();
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          abandoned;
+    logic [11:0] address;
+    logic [31:0] held;
+    logic [31:0] after;
+    string       name;
+    string       wrong;
+    int          refusals;
+    int          answers;
+
+    apb_write(AddrParam + 12'(8 * ProbeWord), ProbeParam[31:0]);
+    apb_write(AddrParam + 12'(8 * ProbeWord + 4), ProbeParam[63:32]);
+
+    for (int target = 0; target < 2; target++) begin
+      if (target == 0) begin
+        name    = "PARAM";
+        address = AddrParam + 12'(8 * ProbeWord);
+        held    = ProbeParam[31:0];
+        after   = ProbeParam[31:0];
+      end else begin
+        name    = "CTRL";
+        address = AddrCtrl;
+        held    = ProbeCtrl;
+        after   = CtrlReset;
+      end
+      wrong    = "";
+      refusals = 0;
+      answers  = 0;
+
+      for (int fall = 0; fall <= LastResetFall; fall++) begin
+        if (target == 1) begin
+          apb_write(AddrCtrl, ProbeCtrl);
+        end
+        apb_expect(address, held, {name, " before rst_n"});
+
+        // read, rst_n in clk cycle fall after its setup phase
+        apb_acquire();
+        fork
+          apb_transfer(1'b0, address, '0, data, error, waits, abandoned);
+          begin
+            @(posedge pclk);
+            repeat (fall + 1) @(posedge clk);
+            #(DriveSkew);
+            rst_n = 1'b0;
+            repeat (core_reset_cycles) @(posedge clk);
+            #(DriveSkew);
+            rst_n = 1'b1;
+          end
+        join
+        apb_busy = 1'b0;
+
+        if (abandoned) begin
+          fail($sformatf("%s read with rst_n at clk cycle %0d abandoned", name, fall));
+        end else if (error) begin
+          refusals++;
+        end else begin
+          answers++;
+          if (data !== held) begin
+            wrong = $sformatf("%s %0d", wrong, fall);
+            fail($sformatf("%s read with rst_n at clk cycle %0d: %h after %0d wait states without pslverr, %h held",
+                           name, fall, data, waits, held));
+          end
+        end
+
+        wait_core_ready();
+        apb_expect(address, after, {name, " after rst_n"});
+      end
+
+      $display("%s read with rst_n at clk cycles 0 to %0d: %0d refused, %0d answered, wrong at cycles%s", name,
+               LastResetFall, refusals, answers, wrong == "" ? " none" : wrong);
+      if (refusals == 0) begin
+        fail({"bench: no ", name, " read was pending at rst_n"});
+      end
+    end
+  endtask
+
+  task automatic test_apb_core_reset();
+    power_on();
+    sweep_core_reset_reads();
   endtask
 
   // Register map, parameter memory, lock, framing flags and access in reset
@@ -1975,19 +2073,20 @@ module xae_tb;
     load_case();
 
     case (test_name)
-      "workload":    test_workload();
-      "basic":       test_random(30, 20, 50);
-      "stalls":      test_stalls();
-      "tokrate":     test_tokrate();
-      "core_reset":  test_core_reset();
-      "apb_reset":   test_apb_reset();
-      "both_resets": test_both_resets();
-      "apb":         test_apb();
-      "onetile":     test_random(40, 10, 40);
-      "longest":     test_random(5, 0, 95);
-      "tokphase":    test_tokphase();
-      "poweron":     test_poweron();
-      "extremes":    test_extremes();
+      "workload":       test_workload();
+      "basic":          test_random(30, 20, 50);
+      "stalls":         test_stalls();
+      "tokrate":        test_tokrate();
+      "core_reset":     test_core_reset();
+      "apb_reset":      test_apb_reset();
+      "both_resets":    test_both_resets();
+      "apb_core_reset": test_apb_core_reset();
+      "apb":            test_apb();
+      "onetile":        test_random(40, 10, 40);
+      "longest":        test_random(5, 0, 95);
+      "tokphase":       test_tokphase();
+      "poweron":        test_poweron();
+      "extremes":       test_extremes();
       default: begin
         fail({"unknown test ", test_name});
       end
