@@ -59,3 +59,20 @@ set_output_delay {*}$apb_outside -min 0   $pclk_scan_output
 # nothing there.
 set_input_delay  {*}$outside -max 0    [get_ports test_mode]
 set_input_delay  {*}$outside -min 1250 [get_ports test_mode]
+
+# -- Flat input budgets ------------------------------------------------------
+
+# Flat timing of the whole block measures the input budgets from the register
+# nearest the mean arrival of all registers, which the partitions' registers
+# outnumber. Once routed, that reference came 30.4 ps after the top's own
+# (run clean-4f2ab87) and took all of the ready input's slack. With the tree
+# built, the max input delays on clk are raised by that much, so repair closes
+# the inputs against either reference. The min delays stay, since hold at the
+# top's own reference binds.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set flat_margin 30
+    set_input_delay {*}$outside -max [expr {500 + $flat_margin}] $token_inputs
+    set_input_delay {*}$outside -max [expr {440 + $flat_margin}] $query_inputs
+    set_input_delay {*}$outside -max [expr {560 + $flat_margin}] [get_ports m_axis_out_tready]
+    set_input_delay {*}$outside -max [expr {500 + $flat_margin}] $clk_scan_inputs
+}
