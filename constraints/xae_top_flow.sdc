@@ -67,12 +67,25 @@ set_input_delay  {*}$outside -min 1250 [get_ports test_mode]
 # outnumber. Once routed, that reference came 30.4 ps after the top's own
 # (run clean-4f2ab87) and took all of the ready input's slack. With the tree
 # built, the max input delays on clk are raised by that much, so repair closes
-# the inputs against either reference. The min delays stay, since hold at the
-# top's own reference binds.
+# the inputs against either reference.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set flat_margin 30
     set_input_delay {*}$outside -max [expr {500 + $flat_margin}] $token_inputs
     set_input_delay {*}$outside -max [expr {440 + $flat_margin}] $query_inputs
     set_input_delay {*}$outside -max [expr {560 + $flat_margin}] [get_ports m_axis_out_tready]
     set_input_delay {*}$outside -max [expr {500 + $flat_margin}] $clk_scan_inputs
+}
+
+# Hold on the stream inputs is repaired at the global route stage, where the
+# broadcast registers' clock can read far from its routed value: in trial t1
+# a leaf net into the south broadcast gate grew from 15.8 to 61.4 fF once
+# routed, and its registers went from 28 ps before the reference register to
+# 24 ps after it at FF, which left 186 input paths short of hold. The min
+# input delays of the stream inputs are lowered by 30 ps from the tree on, so
+# that the hold buffers cover such a shift. The ECOs on the routed database
+# (XAE_ECO_IN set) time hold at the sign-off budgets.
+if {[info exists ::clock_tree_built] && $::clock_tree_built && ![info exists ::env(XAE_ECO_IN)]} {
+    set hold_margin 30
+    set_input_delay {*}$outside -min [expr {-$hold_margin}] $token_inputs
+    set_input_delay {*}$outside -min [expr {-$hold_margin}] $query_inputs
 }
