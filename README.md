@@ -100,6 +100,12 @@ These are open and listed so that nobody takes them as covered.
   read the RTL without assertions, so none catches a mutant there, and the
   four-state reset test still drops the concurrent ones under Icarus
   (`runs/mutants.rst`).
+- The bench's sweep of `rst_n` across a pending APB read (run
+  `core_reset`, also `+test=apb_core_reset` alone) covers reads of one
+  PARAM low half and of CTRL at the 8:1 clock ratio, with `rst_n` falling
+  just after a `clk` edge. Writes pending at `rst_n`, reads of STATUS,
+  FRAME_COUNT and PARAM high halves, other clock phases and ratios are not
+  swept, and a refused read's data and wait states are not checked.
 - After `presetn` is released, the first APB access takes two wait states.
   The interface specification (section 3) now states it by the edge of the
   setup phase, and the bench's `apb` and `poweron` runs check it at both
