@@ -95,6 +95,9 @@ count. A dash marks a figure that the stage does not give.
    resume-b366d74   xae_top    Sign-off    +46.9    -           +5.3      0         0    SIGNOFF PASS with --record; 37,111 cells
    clean-4f2ab87    xae_slice  Sign-off    +14.8    -           +3.8      0         0    SIGNOFF PASS with --release
    clean-4f2ab87    xae_top    Sign-off    +19.9    -           +6.2      0         0    release run fails on record only
+   trial-a9cf13d    xae_top    ECO         -121.0   -           -33.4     0         0    tree-stage partition views; stopped
+   clean-6cee086    xae_slice  Sign-off    +14.8    -           +3.8      0         0    SIGNOFF PASS with --release
+   clean-6cee086    xae_top    Sign-off    +45.2    -           +8.8      0         0    SIGNOFF PASS with --release
    ===============  =========  ==========  =======  ==========  ========  ========  ===  ===================================
 
 Run ``place-0534a8b`` is ``make top-place`` from commit 0534a8b, with the
@@ -110,7 +113,7 @@ The records of the runs that decided something are ``slice-place.rst``,
 ``top-clock.rst``, ``clean-a594483.rst``, ``trial-cebcff9.rst``,
 ``top-scan.rst``, ``clean-1aacbcd.rst``, ``skew-trials.rst`` (runs ``s1`` to
 ``s3``, ``t1``, ``s4``, ``s5``, ``t2`` and ``t3``), ``trunk-sinks.rst``,
-``resume-9644a44.rst``, ``clean-d2ad4ae.rst``, ``reset-tap.rst``, ``port-buffers.rst``, ``clean-8a1558f.rst``, ``clean-b366d74.rst``, ``resume-b366d74.rst``, ``clean-4f2ab87.rst``, ``eco-trials.rst`` (runs
+``resume-9644a44.rst``, ``clean-d2ad4ae.rst``, ``reset-tap.rst``, ``port-buffers.rst``, ``clean-8a1558f.rst``, ``clean-b366d74.rst``, ``resume-b366d74.rst``, ``clean-4f2ab87.rst``, ``trial-a9cf13d.rst``, ``clean-6cee086.rst``, ``eco-trials.rst`` (runs
 ``h1``, ``e1``, ``e2``, ``e4``, ``clean-a666eee``'s ECO, ``h5``, ``r3``,
 ``s0`` and ``s1``) and
 ``clean-1aa452e.rst`` (with run ``h4``). Figures
