@@ -133,7 +133,7 @@ partition's release run.
                                           at FF
    check_final                   PASS
    scan_shift (both levels)      PASS
-   track_drc (partition)         PASS
+   track_drc (both levels)       PASS     447 and 3,185 dummy wires, no marker or short
    reset_xprop                   PASS
    row_latency                   PASS
    manufacturability (both)      FAIL     trunk off its layers 111.9 um (partition) and
@@ -159,6 +159,8 @@ ended.
 ==================
 
 The make's own top sign-off was stopped at its start, so its verdict file
-reads FAIL. The release run on the same build stands for it. The top's
-reserved-track DRC had not ended when this record was written. The global route congestion picture of the
-top was not made. The manufacturability count stays open.
+reads FAIL. The release run on the same build stands for it. The make
+ended at 04:26 with its verdicts: every one passes but that stopped top
+sign-off and the two manufacturability counts. The manufacturability count
+stays open. The top's pictures (routed clock nets, and the global route
+congestion of its tree-stage database) are in ``runs/clean-6cee086/``.
