@@ -55,9 +55,9 @@ run yet is marked as planned.
          of at least two cycles a query.                         one cycle in which the accumulators hold it.
    R11   Hold buffers on about 1,620 memory inputs     Medium    Memory clock pins on the register tree, and   Cell counts of the first placed run in the
          are missing from the size plan.                         the lane count checked at first placement.    run table
-   R12   A hop from one partition's edge register to   Medium    A hop runs from one partition's east-edge     Flat hold timing at FF (planned)
-         the next one's has almost no hold margin                register to the next one's east-edge
-         against 100 ps of skew.                                 register, across a channel and a partition.
+   R12   A hop from one partition's edge register to   Medium    A hop runs from one partition's east-edge     Flat hold timing at FF, run
+         the next one's has almost no hold margin                register to the next one's east-edge          ``clean-6cee086``: worst crossing hold
+         against 100 ps of skew.                                 register, across a channel and a partition.   +19.2 ps (row hop into the top)
    R13   With credit as the only condition, a frame's  High      Every frame loads 512 new queries. Tokens     Bench runs ``stalls`` and ``workload``
          tiles can start while its queries are still             are refused after reset and after a frame's
          refused, so it runs on the last frame's                 last token until the 512th query of the next
