@@ -17,7 +17,7 @@ in this top has no routed parasitics and no repair after the tree. The top
 holds the APB change of 189e7e7 and the flow constraints' 30 ps raise of the
 max input delays once the tree is built. The run stopped in its ECO stage,
 as below. No figure of it has been through sign-off, and it is not part of
-any build.
+any build. The top's flow constraints name it trial t1.
 
 2. Figures
 ==========
